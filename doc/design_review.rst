@@ -1,0 +1,159 @@
+Matapedia-FRC design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and who worked concrete cases through it. A second reading of the plan added six more
+cases (S1 to S6). Every finding below changed the plan, and the specification carries the fix.
+"Covered by" names the bench run (``+test=NAME``), assertion or layout run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Back-to-back tiles: tile n+1's first beat waits in the input FIFO from about cycle 920
+       until the engine frees near 1,758, and its latency reaches about 3,500 cycles. The
+       17-column passes were also counted at 272 cycles, not 288.
+     - high
+     - ``lsi_tready`` held low on a tile's first beat until the engine can start it within
+       about 170 cycles; column passes budgeted at 288.
+     - ``workload``: ``latency_cycles`` with an always-ready fabric, goal at 3,400
+   * - O2
+     - 16 absolute differences a cycle need two unaligned reference rows and the current
+       block every cycle, 8 to 10 reads from six single-port RAMs; 16-bit lanes need 832 words
+       where a half holds 768.
+     - high
+     - Six samples a 60-bit word (576 words a tile), word w of row r in RAM
+       3(r mod 2) + (w mod 3), current block in registers.
+     - ``periodic``: candidates at every x offset modulo 6 and both row parities, each SAD
+       checked through the records; ``latency_cycles``
+   * - O3
+     - Tile n+1 read its row-above entry at tile start, before tile n's handoff used the same
+       registers.
+     - medium
+     - The entry is read when the tile's own inverse row pass begins.
+     - ``periodic``: back-to-back flagged tiles in adjacent columns whose above tiles have
+       different peaks
+   * - O4
+     - Tile row 0 took the previous frame's bottom row as its tile above.
+     - medium
+     - A valid bit per column, cleared at frame start and pipeline reset.
+     - ``frames``: first-row tiles that would gain a wrong candidate from the previous frame
+   * - O5
+     - With the order luma, spectrum, window, spectrum writes overlapped the normalizer, about
+       3.7 accesses a cycle on two single-port RAMs.
+     - medium
+     - Spectrum first in each tile; a stall enable on every pass.
+     - ``stalls``: ``lsi_tvalid`` gaps inside the spectrum
+   * - E1
+     - ``lsi_tready`` fell two or three fabric cycles after ``core_rst_n``, and with the PLL
+       stopped the synchronous core resets never acted.
+     - high
+     - Ready withdrawn from a fabric flop after a synchronized request (see S2); the PLL clock
+       passes a gate only after lock is synchronized, and the core reset is held 8 core cycles
+       after that.
+     - ``reset_core``, ``reset_fab``, ``reset_ring``: no handshake after the allowance, an
+       access in the first cycle after release
+   * - E2
+     - ``cand`` and ``vec`` carried no frame position, so a dropped tile shifted every later
+       candidate and record.
+     - high
+     - Start-of-frame bits in ``cand_data`` and ``vec_data``; the core discards ``lsi`` and
+       ``cand`` until the next frame start after any reset, lock loss or malformed tile.
+     - ``malformed``, and the reset runs checking records after the next frame start
+   * - E3
+     - ``spo_tready`` low filled the 64-entry FIFO in about 15 cycles with no stall on the
+       engine.
+     - medium
+     - ``spo`` almost-full stalls the engine and, through admission, ``lsi``.
+     - ``stalls``: long ``spo_tready`` gaps
+   * - E4
+     - A core reset cleared both FIFO pointers, dropped ``spo_tvalid`` and ``vec_valid``
+       without a handshake and left the ``spo`` packet without ``tlast``.
+     - medium
+     - The fabric side finishes the transfer it offers, pads the ``spo`` packet with zero beats
+       to its length and ``tlast``, then clears the pointers.
+     - valid-held assertions on every output in all runs; ``reset_core`` with ``spo_tready``
+       low at the reset
+   * - E5
+     - Scan shift rewrote the PLL control register with the PLL enabled.
+     - medium
+     - PLL enable pin = register AND NOT ``test_mode``.
+     - scan shift simulation, ``enable`` low at the PLL while every chain shifts
+   * - B1
+     - The region under the notch (102 x 93.5 um) has about 3,700 um2 left after the PLL and
+       six RAMs, against about 4,000 needed by the transform and normalizer before scan and
+       buffers.
+     - high
+     - Transform and normalizer take the lower band from about x = 95 um to the right edge.
+     - utilization by region and congestion in the first placement record
+   * - B2
+     - Each luma write of the next tile took a cycle from the SAD, up to about 830 cycles.
+     - high
+     - A write buffer writes one word to each of the six RAMs in the same cycle, about 100
+       stalls a tile.
+     - ``workload``: ``latency_cycles`` and ``tile_cycles``
+   * - B3
+     - Same overwrite of the row-above registers as O3, found from the cycle budget.
+     - medium
+     - As O3.
+     - As O3.
+   * - B4
+     - ``lsi`` is 133 bits with ``tuser`` and ``tlast``, ``spo`` 65, against RAM widths of 128
+       and 64.
+     - low
+     - ``tuser`` and ``tlast`` packed into spare lane bits inside the FIFOs.
+     - every run
+   * - B5
+     - Column passes take 288 cycles, the normalizer adds a drain, and extra paths do not
+       speed up the normalizer or the peak search.
+     - low
+     - Tables corrected; the tile limit holds at every legal ``TRANSFORM_PATHS``.
+     - ``workload``: ``tile_cycles``; a short run at each other legal value
+   * - S1
+     - A stalled ``vec`` or candidates 2,500 cycles late: the engine went on, tile n+2 was
+       admitted into tile n's luma half, and tile n was scored on tile n+2's pixels.
+     - high
+     - Admission also waits for the luma half to be released by the rematch unit; the engine
+       holds the last samples of the inverse row pass until the rematch can take the handoff.
+     - ``stalls``: late candidates and long ``vec_ready`` gaps, records checked
+   * - S2
+     - A core reset cleared the fabric-side mask asynchronously, so ``lsi_tready`` fell in
+       mid-cycle at the sender's capture edge.
+     - high
+     - The request is synchronized into ``fab_clk`` and ready falls from a flop; the logic
+       behind the port is reset only after that.
+     - ``reset_core``, ``reset_fab``; timing of the ready flop in sign-off
+   * - S3
+     - ``spo`` had no frame start, so after a core reset the fabric stored the next frame's
+       packets under shifted tiles.
+     - medium
+     - Start-of-frame bit and frame number in spare bits of a frame's first ``spo`` beat.
+     - ``frames``, ``reset_core``
+   * - S4
+     - A reset near a frame boundary, after ``cand`` had given up the next frame's start,
+       paired tile 0 of frame N+1 with frame N+2's candidates.
+     - medium
+     - Frame numbers on both streams; after a reset each stream discards until both stand at
+       the start of the same frame.
+     - ``reset_core`` near a frame boundary
+   * - S5
+     - The last tile of frame N set its row-above valid bit after frame N+1's start had
+       cleared them, so a first-row tile took it as its tile above.
+     - medium
+     - A first-row flag travels with each tile, and the entry above is ignored when it is set.
+     - ``frames``: back-to-back frames with agreeing bottom-row peaks
+   * - S6
+     - No record was defined for a flagged block whose candidates all lie outside the window.
+     - medium
+     - The record carries the motion estimator's candidate 0, cost 0xFFFF and weight 7.
+     - ``periodic``: a block with every candidate beyond 8 pixels
+
+The reviewers found no fault in the 12-cycle handoff across the inside corner, the pin counts
+on each edge, the port budgets against the mean clock arrival or the ``ref_clk`` transition. IR
+drop and the SLVT share could not be judged before a layout and stay open until the first one.

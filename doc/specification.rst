@@ -1,0 +1,514 @@
+Matapedia-FRC specification
+===========================
+
+Matapedia-FRC is the periodic-structure protection stage of a 4K frame-rate converter. Motion
+estimators lock onto the wrong period of stripes, grilles and brick walls, and the interpolator
+then smears them. This block finds such structure by phase correlation and rescores the motion
+vectors of the blocks that sit on it.
+
+Each 32x32 tile of half-resolution luma is transformed, multiplied by the conjugate of the same
+tile's spectrum from the previous frame, normalized to unit magnitude and transformed back. The
+four largest peaks of the resulting correlation surface give the tile's candidate motions. When
+the second peak stands on a common lattice with the first, the tile is periodic, and each of its
+sixteen 8x8 blocks is scored by SAD against the motion estimator's four candidates and the
+peaks that agree with the dominant one. A blend stage then emits one record per block: a vector,
+a cost and a fallback weight for the interpolator.
+
+The block is flat ASAP7 at 1188 MHz, with 21 SRAM macros and a black-box PLL, in an L-shaped
+outline whose notch holds the interpolator. Ports, formats and registers are in the Matapedia-FRC
+interface specification. This document covers the function, the pipeline, the memories and the
+physical plan.
+
+Function
+--------
+
+Tiles and blocks
+~~~~~~~~~~~~~~~~
+
+Tiles are 32x32 samples at a stride of 16, so neighbouring tiles overlap by half. A
+half-resolution 4K frame (1920x1080) holds 119 tile columns and 66 tile rows, and the row-above
+peak table has room for 128 columns. With each tile the fabric sends the 48x48 window of the
+previous frame around it, with the tile at offset (8, 8) in the window. Block b of a tile sits at
+tile position (8(b mod 4), 8 floor(b/4)).
+
+Forward transform
+~~~~~~~~~~~~~~~~~
+
+Samples enter the transform as ``luma - 512``, a signed value in -512 to 511. The row pass runs a
+32-point transform over each of the 32 rows and keeps bins 0 to 16. The rest of each row is the
+conjugate mirror, because the input is real, so it is neither computed nor stored. The column
+pass then transforms each of the 17 kept columns, giving 544 bins (kx = 0..16, ky = 0..31).
+
+Each 32-point transform is a radix-2 decimation-in-frequency transform of five stages with
+16-bit real and imaginary parts. At stage s (half span h = 16 >> s), for each pair p, q:
+
+* u = p + q and v = p - q, exactly;
+* when the pass scales at stage s, u and v are shifted right by one (floor);
+* u and v are kept to 16 bits;
+* for s < 4, v is multiplied by W = exp(-j pi n / h), or its conjugate in the inverse, with
+  n the pair's place in its block.
+
+Twiddle factors are c = round(16384 cos theta) and d = round(-16384 sin theta) (sign of d
+flipped for the inverse). The product is rounded as ``(a c - b d + 8192) >>> 14`` and
+``(a d + b c + 8192) >>> 14``. Twiddles of 1 and -j come out exact, so the hardware skips the
+multiplier for them without changing a bit. Outputs leave in bit-reversed bin order.
+
+Scaling per pass keeps every value inside 16 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass
+     - input
+     - stages that halve
+     - largest magnitude
+   * - forward rows
+     - luma - 512
+     - none
+     - 32 x 512 = 16,384
+   * - forward columns
+     - row bins
+     - all five
+     - 16,384
+   * - inverse columns
+     - cross-power (unit 1024)
+     - stage 0
+     - about 16,900
+   * - inverse rows
+     - inverse column output
+     - all five
+     - about 16,900
+
+The spectrum keeps 12 bits a part: ``(x + 4) >>> 3``, saturated to -2048..2047. A flat white
+tile (511 after the offset) gives a DC bin of 16,352 before and 2,044 after this step, so
+saturation is reached only by content brighter than full scale.
+
+Normalizer
+~~~~~~~~~~
+
+For each bin we form P = A conj(B), A the current bin and B the previous frame's, with 25-bit
+parts. A zero product stays zero. Otherwise the magnitude is estimated as
+m = max + (min >> 2) + (min >> 3) of the absolute parts, which is within 3% of the true
+magnitude. With e the bit length of m, a 9-bit mantissa t = floor(m 2^(9-e)) indexes a
+reciprocal table r = floor(2^18 / t), and each part becomes
+``round(P r 2^(1-e))``, saturated to 12 bits. Unit magnitude is 1024, and every result lies
+within about 12% of it.
+
+Inverse transform and correlation surface
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The inverse column pass transforms the 17 cross-power columns. The inverse row pass then
+rebuilds each row's bins 17 to 31 as conjugates of bins 15 down to 1 of the same row, which holds
+because the correlation surface is real, and keeps the real part of each output. That gives a
+32x32 correlation surface c[y][x] of 16-bit samples. A perfect shift of a textured tile gives a
+peak near 16,384.
+
+Peaks and the lattice test
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The peak list keeps the four largest samples of the surface, ordered by value and, for equal
+values, by the smaller position y 32 + x. This order does not depend on the order in which the
+samples arrive. A peak at (x, y) means a displacement dx = x for x < 16 and x - 32 otherwise,
+and likewise dy, so displacements run from -16 to 15. Since P = A conj(B), a peak at d says that
+the tile's content moved by d since the previous frame.
+
+With d1, d2 the displacements of the first two peaks and v1, v2 their values, the lattice vector
+is L = d2 - d1, wrapped to -16..15 per component. The tile is flagged as periodic when
+
+* v1 > 0,
+* 16 v2 >= PEAK_RATIO v1 (PEAK_RATIO defaults to 10, so the second peak must reach 62.5% of
+  the first), and
+* L is not a neighbour of the origin, max(abs(Lx), abs(Ly)) >= 2.
+
+A peak agrees with the dominant peak when it lies within AGREE_TOL (default 1, Chebyshev
+distance, with wrap-around) of d1 - L, d1 or d1 + L, and its value is positive. The peaks of the
+tile above are considered only when that table entry is valid and the tile is not in the first
+tile row of its frame.
+
+Rematch and blend
+~~~~~~~~~~~~~~~~~
+
+For a flagged tile, each block is scored against up to twelve candidates in this order: the
+motion estimator's four, then this tile's agreeing peaks by rank, then the agreeing peaks of
+the tile above by rank. A vector (vx, vy) means content that moved by (vx, vy), so the
+reference block is the window at (8 + bx - vx, 8 + by - vy). Candidates with abs(vx) > 8 or
+abs(vy) > 8 fall outside the window and are dropped. The SAD is the sum of the 64 absolute
+differences, at most 65,472. The smallest SAD wins, and the earlier candidate wins a tie.
+
+Each block's record then carries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - vector
+     - cost
+     - fallback weight
+   * - flagged, a candidate in the window
+     - best candidate
+     - its SAD
+     - min(7, SAD >> BLEND_SHIFT)
+   * - flagged, no candidate in the window
+     - motion estimator's candidate 0
+     - 0xFFFF
+     - 7
+   * - not flagged
+     - motion estimator's candidate 0
+     - 0
+     - 0
+
+With the default BLEND_SHIFT of 8, a block whose pixels differ by 4 codes on average keeps a
+weight of 1, and one that differs by 28 or more falls back fully.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - ``core_clk``
+     - ``u_pll/clk_out``, 44 x ``ref_clk``
+     - 841.75 ps
+     - 25 / 8 ps
+   * - ``fab_clk``
+     - port, every data port
+     - 1.0 ns
+     - 30 / 8 ps
+   * - ``ring_clk``
+     - port, register ring
+     - 10 ns
+     - 300 / 8 ps
+   * - ``test_clk``
+     - port, both test modes
+     - 10 ns
+     - 300 / 8 ps
+   * - ``ref_clk``
+     - port, PLL reference only
+     - 37.04 ns (27 MHz)
+     -
+
+All clocks are asynchronous to each other. Each domain's root is a clock mux that selects
+``test_clk`` when ``test_mode`` is high. The PLL output passes a clock gate that opens only after
+``lock`` has been synchronized on the PLL's own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``test_se``
+     - registers clocked by
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``fab_clk``, ``ring_clk``
+   * - ``bypass``
+     - 1
+     - 0
+     - ``test_clk`` at every root (PLL bypass, scan capture, slow functional test)
+   * - ``shift``
+     - 1
+     - 1
+     - ``test_clk``, scan chains shifting
+
+``test_mode`` is static and changes only while every reset is asserted. In ``bypass`` the PLL
+enable pin is held low, so scan shifting, which rewrites the PLL control register, never
+reconfigures a running PLL.
+
+Resets
+------
+
+Three active-low resets are asserted asynchronously and released through a synchronizer in
+their own domain. Registers behind the synchronizers use synchronous resets, because the kit's
+scan flops have no asynchronous reset.
+
+Inside the core one pipeline reset covers four causes: a core reset, a fabric reset seen from
+the core, a lock loss (the core is then held in reset) and a malformed tile. It drops every tile
+in flight, empties the core side of every FIFO, clears the row-above valid bits and sends the
+input unit back to discarding until the next frame start. The per-port behaviour of each reset
+is specified in the interface specification.
+
+Data path and pipeline
+----------------------
+
+Per tile the fabric sends the previous-frame spectrum (136 beats), the tile's luma (128 beats)
+and the previous-frame window (288 beats). At 1 GHz that is 552 ns of a 1,724 ns tile period,
+a third of the port.
+
+#. **Input.** Two 64x64 register files side by side carry ``lsi`` into the core. The spectrum
+   goes to the cross-power RAMs, the tile luma to the six luma RAMs and, row by row, to the
+   transform paths, and the window to the luma RAMs only. The input unit checks the beat
+   sequence of each tile, counts tile columns and rows, and assigns each tile its column, first
+   row flag, frame start flag, luma half and frame number, which travel with the tile.
+#. **Transform engine.** ``TRANSFORM_PATHS`` pipelined 32-point paths, each taking one complex
+   sample a cycle. The engine runs a tile's passes strictly in order: spectrum load, forward
+   rows (paced by arriving luma), forward columns with the normalizer and the ``spo`` output,
+   inverse columns, inverse rows into the peak search. Every pass has one stall enable, driven
+   by ``spo`` back-pressure and by input that has not arrived.
+#. **Corner turn.** Two buffers of two 256x64 RAMs each hold 1,024 entries of 32 bits. The
+   forward buffer is written by the forward row pass and read by the forward column pass; the
+   inverse buffer by the inverse column and row passes.
+#. **Normalizer.** Two bins a cycle from the forward column pass. The cross-power RAMs first
+   receive the previous-frame spectrum as it arrives and are overwritten in place by the
+   cross-power.
+#. **Peak search.** Two correlation samples a cycle into the four-peak list, in a one-cycle
+   loop. The tile above's entry is read into registers when the inverse row pass begins, so the
+   handoff needs no RAM access and the next tile cannot overwrite it first. The tile's own
+   peaks are then written to the table.
+#. **Handoff.** From the last correlation sample to rematch start, at most 12 cycles, crossing
+   the inside corner of the L in registered stages. The engine holds the last samples of the
+   inverse row pass until the rematch unit can take the handoff, so a late candidate list or a
+   stalled ``vec`` port delays the tile without breaking this bound.
+#. **Rematch.** 16 absolute differences a cycle, two reference rows at a time. The current
+   block (640 bits) is loaded into registers in 4 cycles and serves all its candidates.
+#. **Blend.** One 40-bit record per block through a 32x46 register file to ``vec``.
+
+Handoff budget
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - peak list settles
+     - 2
+   * - lattice and agreement tests
+     - 4
+   * - transport across the inside corner
+     - 3
+   * - rematch start
+     - 1
+   * - in hand
+     - 2
+   * - limit
+     - 12
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+The worst-case latency at two paths, from the first tile sample on ``lsi`` to the last record
+on ``vec``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - core cycles
+   * - spectrum in (136 beats at 1 GHz)
+     - 162
+   * - input crossing and first luma rows
+     - 10
+   * - forward rows, forward columns, inverse columns, inverse rows
+     - 512 + 288 + 288 + 512
+   * - five pipeline drains
+     - 225
+   * - handoff
+     - 12
+   * - rematch, 16 blocks x 12 candidates x 4 cycles, and 16 block loads
+     - 832
+   * - stalls from the next tile's luma writes
+     - 100
+   * - blend and output crossing
+     - 30
+   * - total, against a limit of 3,400
+     - about 2,970
+
+A 17-column pass at two paths takes 9 rounds of 32 cycles, 288 in all. The engine spends about
+1,830 cycles on a tile, and the next tile is admitted about 170 cycles before the engine frees,
+so the sustained rate is one tile in about 1,830 cycles against a budget of 2,048. At 1188 MHz
+and 60 frames/s the budget covers 9,668 tiles a frame, 23% more than the 7,854 of a frame.
+
+A new tile is admitted, by holding ``lsi_tready`` low on its first beat, only when
+
+* the engine can start it within about 170 cycles,
+* the luma half that it will use is no longer needed by the rematch unit, and
+* the previous tile has been read out of the input FIFO completely.
+
+Extra transform paths shorten the row passes and the inverse column pass. The normalizer and
+the peak search take two values a cycle at every setting, so the passes that feed them stay at
+two a cycle, and the tile limit holds at every legal value of ``TRANSFORM_PATHS``.
+
+Memories
+--------
+
+All SRAMs are kit macros behind one wrapper module per size. The kit's 64x28 macro ships only an
+empty stub and its register files a model with other ports, so the project writes those models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - count
+     - macro
+     - size (um)
+     - instances
+   * - corner turn
+     - 4
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``u_transform/u_corner_ram0..3``
+   * - cross-power spectrum
+     - 2
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``u_transform/u_cross_ram0..1``
+   * - luma ping-pong
+     - 6
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - ``u_rematch/u_luma_ram0..5``
+   * - row-above peaks
+     - 2
+     - ``fakeram7_256x34``
+     - 8.93 x 42.0
+     - ``u_peaks/u_peak_ram0..1``
+   * - candidate lists
+     - 2
+     - ``fakeram7_64x28``
+     - 14.63 x 6.0
+     - ``u_rematch/u_cand_ram0..1``
+   * - ``lsi`` FIFO, ``spo`` FIFO
+     - 3
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - ``u_lsi_fifo``, ``u_spo_fifo``
+   * - ``cand`` FIFO, ``vec`` FIFO
+     - 2
+     - ``fakeregfile_32x46``
+     - 6.08 x 16.8
+     - ``u_cand_fifo``, ``u_vec_fifo``
+
+The macros' Liberty is one typical view with a 218 ps read, timed with a 10% derate, so every
+figure that rests on it is an estimate. Macro area is about 10,260 um2.
+
+Luma RAMs
+~~~~~~~~~
+
+The six luma RAMs form a ping-pong by address half: addresses 0 to 127 of every RAM hold one
+tile, 128 to 255 the next. Six 10-bit samples share a 60-bit word, so a tile row takes 6 words
+(the last one padded) and a window row 8. Word w of row r is stored in RAM 3(r mod 2) + (w mod
+3), so the three-word spans of two adjacent rows fall in six different RAMs and the SAD reads
+two unaligned 8-pixel rows in one cycle. A tile with its window uses 576 of the half's 768
+words. A write buffer gathers one word for each RAM and writes all six in the same cycle, which
+keeps the SAD's loss to writes near 100 cycles a tile.
+
+Cross-power RAMs and row-above table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two cross-power RAMs hold one tile's 544 bins, two to a word, in the order of the ``spo``
+stream: stream beat t sits in RAM (t mod 2) at address floor(t / 2). An ``lsi`` spectrum beat
+therefore writes one word to each RAM in the same cycle. The normalizer reads word t and writes
+its result back some cycles later, and the pipeline's odd latency puts the write in the other
+RAM, so neither RAM sees two accesses in a cycle. The spectrum of the next tile arrives only
+after the inverse column pass has read the cross-power, so one buffer is enough.
+
+The row-above table holds four 34-bit peaks ``{8'b0, value[15:0], y[4:0], x[4:0]}`` for each
+of 128 tile columns in two 256x34 RAMs, with 128 valid bits in flops.
+
+Size
+----
+
+About 50,000 cells at two paths: the transform engine about 22,000, the normalizer 6,000,
+rematch 8,000, peak search and table 3,000, luma buffer, write buffer and input 3,500, the five
+FIFOs' control 1,500, ring, registers and PLL control 1,500, blend 1,500, tile control 1,200
+and the rest 1,800. The first synthesis counts them, and ``TRANSFORM_PATHS`` is then set within
+2 to 4 to come nearest 50,000.
+
+Floorplan
+---------
+
+The outline is a 3:2 box less its upper-right 40% of width and 45% of height, where the
+interpolator sits. With about 7,000 um2 of cells, 10,260 um2 of SRAM and the PLL, a
+utilization of 53% over the L-shaped core needs about 34,900 um2 of core. The L keeps 82% of
+its box, so the box is about 42,500 um2, or 255 x 170 um at 3:2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - holds
+   * - lower band, left of about x = 95 um
+     - ``lsi`` and ``spo`` pins and their three FIFOs on the left edge, input distribution,
+       ring node and test control by the bottom edge
+   * - lower band, from about x = 95 um to the right edge
+     - transform engine and normalizer, their six RAMs in rows left of the PLL, the PLL in the
+       bottom-right corner
+   * - inside corner
+     - peak search, row-above table, handoff stages
+   * - upper left
+     - the six luma RAMs, rematch and blend, ``cand`` pins, FIFO and candidate lists under the
+       top edge, ``vec`` FIFO and pins on the notch's left wall
+
+The region under the notch alone (about 102 x 93 um) cannot hold the transform, the normalizer,
+their RAMs and the PLL, so the transform extends left under the upper arm. Data runs from the
+left edge to the lower right, around the inside corner and out of the notch wall. Macro pins
+face their logic. Macros sit flush with the core edge or leave at least 14 um of rows beside
+them, because shorter rows get no taps. Channels between facing pin edges are kept free of
+cells.
+
+The PLL (35 x 35 um) sits in the bottom-right corner in a 5 um keep-out with no cells, and its
+LEF blocks M1 to M7 over its whole area. ``ref_clk`` enters on the bottom edge just left of the
+keep-out, through one buffer outside it, and must reach the PLL pin within 40 ps of transition.
+
+Power
+-----
+
+Signals use M1 to M7. Power uses M8 and M9 straps over the L, with the cell rails and via stacks
+below. ``VDD`` and ``VSS`` are fed from bumps on a 40 um square array for each net, the two
+arrays offset by half a pitch, with none over the notch or the PLL keep-out. The core grid stops
+at the keep-out. ``VDD_PLL`` (0.7 V) has its own bump and M8 and M9 straps over the PLL, and
+the PLL's ``VSS`` joins the core ground in metal.
+
+Static drop is held to 3% on ``VDD`` and ``VSS`` and to 2% on ``VDD_PLL`` at 2.5 mW. For the
+analysis each 256-word SRAM draws 3.0 mW and each smaller one 1.5 mW. This block is flat, so
+the whole 3% belongs to it; a chip that adds its own grid drop above must share the budget
+with it.
+
+Test
+----
+
+Every flop but the synchronizers is a scan flop. There are eight chains, each inside one clock
+domain, stitched by location after global placement, with ``test_se`` as scan enable. No chain
+ends on a synchronizer's first stage. Clock gates take ``test_se`` on their test enable.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - measured by
+   * - every clock closed in every mode, SS 0.63 V 100 C with OCV, hold also at FF
+     - slack >= 0
+     - sign-off
+   * - SLVT share
+     - at most 32% of cells
+     - own script
+   * - first tile sample in to last vector out
+     - at most 3,400 core cycles
+     - bench figure ``latency_cycles``
+   * - core cycles per tile
+     - at most 2,048
+     - bench figure ``tile_cycles``
+   * - last correlation sample to rematch start
+     - at most 12 cycles
+     - RTL assertion and simulation count
+   * - static IR drop on ``VDD`` and ``VSS``
+     - at most 3%
+     - sign-off
+   * - static IR drop on ``VDD_PLL`` at 2.5 mW
+     - at most 2%
+     - own script
+   * - ``ref_clk`` transition at the PLL pin
+     - at most 40 ps at every corner
+     - own script
+   * - cells or signal wires in the PLL keep-out
+     - none
+     - own script
