@@ -1,0 +1,235 @@
+// Ring-side registers: PLL control, status, configuration and event counters
+//
+// Core events reach the ring clock as two-bit Gray counts, each bit through a synchronizer,
+// and the ring side adds the difference to the last count it saw. A core reset clears the
+// Gray counts; the ring side catches that reset and only follows the counts while it lasts. The PLL enable pin is the
+// register ANDed with not test_mode, so scan shift never starts or reconfigures the PLL.
+module frc_registers
+  import frc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        test_mode,
+
+  // access from the ring node
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [7:0]  access_address,
+  input  logic [15:0] access_data,
+  output logic        access_error,
+  input  logic [7:0]  read_address,
+  output logic [15:0] read_data,
+  input  logic        error_event,
+
+  // status
+  input  logic        pll_lock,
+  input  logic        core_rst,
+
+  // core events
+  input  logic        core_clk,
+  input  logic        evt_tile_done,
+  input  logic        evt_flagged,
+  input  logic        evt_restart,
+
+  // static outputs
+  output logic        pll_enable,
+  output logic [5:0]  pll_mult,
+  output logic [3:0]  cfg_peak_ratio,
+  output logic [1:0]  cfg_agree_tol,
+  output logic [3:0]  cfg_blend_shift
+);
+
+  // register map
+  localparam logic [7:0] ADDR_ID            = 8'h00;
+  localparam logic [7:0] ADDR_PLL_CTRL      = 8'h01;
+  localparam logic [7:0] ADDR_STATUS        = 8'h02;
+  localparam logic [7:0] ADDR_PEAK_RATIO    = 8'h03;
+  localparam logic [7:0] ADDR_AGREE_TOL     = 8'h04;
+  localparam logic [7:0] ADDR_BLEND_SHIFT   = 8'h05;
+  localparam logic [7:0] ADDR_TILE_COUNT    = 8'h08;
+  localparam logic [7:0] ADDR_FLAG_COUNT    = 8'h09;
+  localparam logic [7:0] ADDR_RESTART_COUNT = 8'h0A;
+  localparam logic [7:0] ADDR_RING_ERRORS   = 8'h0B;
+
+  logic        enable_bit;
+  logic [5:0]  mult_field;
+  logic [3:0]  peak_ratio;
+  logic [1:0]  agree_tol;
+  logic [3:0]  blend_shift;
+  logic [15:0] ring_errors;
+  logic [15:0] event_count [3];
+  logic [1:0]  status;
+
+  // access check
+  logic known;
+  logic read_only;
+  logic mult_refused;
+
+  always_comb begin
+    known     = 1'b1;
+    read_only = 1'b0;
+    case (access_address)
+      ADDR_ID, ADDR_STATUS, ADDR_TILE_COUNT, ADDR_FLAG_COUNT, ADDR_RESTART_COUNT, ADDR_RING_ERRORS: begin
+        read_only = 1'b1;
+      end
+      ADDR_PLL_CTRL, ADDR_PEAK_RATIO, ADDR_AGREE_TOL, ADDR_BLEND_SHIFT: begin
+        read_only = 1'b0;
+      end
+      default: begin
+        known = 1'b0;
+      end
+    endcase
+  end
+
+  assign mult_refused = (access_address == ADDR_PLL_CTRL) & enable_bit & (access_data[13:8] != mult_field);
+  assign access_error = ~known | (access_write & (read_only | mult_refused));
+
+  // writable registers
+  logic write_ok;
+
+  assign write_ok = access_valid & access_write & ~access_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_bit  <= 1'b0;
+      mult_field  <= PLL_MULT_DEFAULT;
+      peak_ratio  <= PEAK_RATIO_DEFAULT;
+      agree_tol   <= AGREE_TOL_DEFAULT;
+      blend_shift <= BLEND_SHIFT_DEFAULT;
+    end else if (write_ok) begin
+      case (access_address)
+        ADDR_PLL_CTRL: begin
+          enable_bit <= access_data[0];
+          mult_field <= access_data[13:8];
+        end
+        ADDR_PEAK_RATIO: begin
+          peak_ratio <= access_data[3:0];
+        end
+        ADDR_AGREE_TOL: begin
+          agree_tol <= access_data[1:0];
+        end
+        ADDR_BLEND_SHIFT: begin
+          blend_shift <= access_data[3:0];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_errors <= '0;
+    end else if (error_event) begin
+      ring_errors <= ring_errors + 16'd1;
+    end
+  end
+
+  // status and the ring's view of core resets, however short
+  logic lock_seen;
+  logic core_rst_caught;
+  logic core_rst_seen;
+
+  frc_sync_bit u_lock_seen (
+    .clk (clk),
+    .d   (pll_lock),
+    .q   (lock_seen)
+  );
+
+  frc_reset_sync #(
+    .STAGES (2)
+  ) u_core_rst_catch (
+    .clk    (clk),
+    .arst_n (~core_rst),
+    .rst    (core_rst_caught)
+  );
+
+  frc_sync_bit u_core_rst_seen (
+    .clk (clk),
+    .d   (core_rst_caught),
+    .q   (core_rst_seen)
+  );
+
+  assign status = {~core_rst_seen, lock_seen};
+
+  // event counts: core-side Gray counters, ring-side totals
+  logic [2:0] event_pulse;
+
+  assign event_pulse = {evt_restart, evt_flagged, evt_tile_done};
+
+  for (genvar e = 0; e < 3; e++) begin : g_event
+    logic [1:0] gray;
+    logic [1:0] gray_seen;
+    logic [1:0] gray_late;
+    logic [1:0] count_seen;
+    logic [1:0] count_last;
+    logic [1:0] step;
+
+    always_ff @(posedge core_clk) begin
+      if (core_rst) begin
+        gray <= 2'b00;
+      end else if (event_pulse[e]) begin
+        gray <= {gray[0], ~gray[1]};
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_bit
+      frc_sync_bit u_sync (
+        .clk (clk),
+        .d   (gray[b]),
+        .q   (gray_seen[b])
+      );
+    end
+
+    // One stage more than the reset view, so that the clearing of a count always arrives
+    // while the ring side still sees the core reset.
+    always_ff @(posedge clk) begin
+      gray_late <= gray_seen;
+    end
+
+    assign count_seen = {gray_late[1], gray_late[1] ^ gray_late[0]};
+    assign step       = count_seen - count_last;
+
+    always_ff @(posedge clk) begin
+      count_last <= count_seen;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        event_count[e] <= '0;
+      end else if (!core_rst_seen && step != 2'd0) begin
+        event_count[e] <= event_count[e] + 16'(step);
+      end
+    end
+  end
+
+  // read data
+  always_comb begin
+    case (read_address)
+      ADDR_ID:            read_data = CHIP_ID;
+      ADDR_PLL_CTRL:      read_data = {2'b00, mult_field, 7'b0, enable_bit};
+      ADDR_STATUS:        read_data = {14'b0, status};
+      ADDR_PEAK_RATIO:    read_data = {12'b0, peak_ratio};
+      ADDR_AGREE_TOL:     read_data = {14'b0, agree_tol};
+      ADDR_BLEND_SHIFT:   read_data = {12'b0, blend_shift};
+      ADDR_TILE_COUNT:    read_data = event_count[0];
+      ADDR_FLAG_COUNT:    read_data = event_count[1];
+      ADDR_RESTART_COUNT: read_data = event_count[2];
+      ADDR_RING_ERRORS:   read_data = ring_errors;
+      default:            read_data = 16'h0000;
+    endcase
+  end
+
+  // outputs
+  frc_and_cell u_pll_enable_and (
+    .a (enable_bit),
+    .b (~test_mode),
+    .y (pll_enable)
+  );
+
+  assign pll_mult        = mult_field;
+  assign cfg_peak_ratio  = peak_ratio;
+  assign cfg_agree_tol   = agree_tol;
+  assign cfg_blend_shift = blend_shift;
+
+endmodule
