@@ -318,10 +318,13 @@ two exceptions.
   is removed (``ring_out_valid`` low in its slot) and RING_ERRORS counts it. Any other
   malformed header passes unchanged.
 
-Valid runs are split into header and data pairs from the first word of each run. The error bit
+Valid runs are split into header and data pairs from the first word of each run. After
+``ring_rst_n`` rises, the node takes words again from the third ``ring_clk`` cycle, once its
+reset synchronizer has released; words in the first two cycles are dropped. The error bit
 is set for an unknown address, a write to a read-only register and a refused PLL_CTRL write;
 such a write changes nothing. RING_ERRORS counts every error response and every removed
-header.
+header. An error is counted before its response is formed, so a refused write of RING_ERRORS
+answers with the count that includes its own error.
 
 Registers
 ~~~~~~~~~
@@ -432,14 +435,16 @@ Resets
    * - ``core_rst_n`` low, PLL disabled, or lock lost
      - ready falls from a ``fab_clk`` flop within 3 ``fab_clk`` edges and stays low until both
        sides are out of reset; words taken in that window belong to the dropped tile
-     - the packet in progress is completed with zero beats and ``spo_tlast``
-     - the record on offer is held until taken; records not yet in the FIFO are lost
+     - the packet in progress is completed with zero beats and ``spo_tlast``; beats of it
+       still queued are replaced by zeros
+     - the record on offer is held until taken; records still queued are dropped
      - tiles in flight dropped, row-above table marked empty, input realigns at the next
        frame start; registers keep their values
    * - ``fab_rst_n`` low
-     - ready low from the first edge of the reset; port registers and FIFO fabric sides reset
-     - valid low, packet abandoned
-     - valid low
+     - ready falls from a flop within 3 ``fab_clk`` edges, then the port registers and the
+       FIFO's fabric side are reset
+     - valid withdrawn from a flop at the third edge, packet abandoned
+     - valid withdrawn at the third edge
      - the core drops the partial tile and realigns at the next frame start
    * - ``ring_rst_n`` low
      - as a core reset, since the PLL stops
@@ -448,7 +453,8 @@ Resets
      - every register to its reset value, counters to 0, PLL disabled; software must enable
        the PLL again
    * - malformed tile
-     - as a core reset, without a reset of the fabric sides
+     - as a core reset, with ready falling within 4 ``fab_clk`` edges of the malformed beat
+       leaving the FIFO
      - as a core reset
      - as a core reset
      - as a core reset; RESTART_COUNT counts it

@@ -47,24 +47,26 @@ class Registers:
         """Returns (error, data of the response)."""
         value = self.read(address)
         if value is None:
-            return self._error(0)
+            return self._error(address, 0)
         if not write:
             return False, value
         if address in READ_ONLY:
-            return self._error(value)
+            return self._error(address, value)
 
         new = data & WRITE_MASKS[address]
         if address == PLL_CTRL and value & 1 and (new >> 8) != (value >> 8):
-            return self._error(value)
+            return self._error(address, value)
         self.values[address] = new
         return False, new
 
     def count_error(self):
         self.values[RING_ERRORS] = (self.values[RING_ERRORS] + 1) & 0xFFFF
 
-    def _error(self, value):
-        # The response carries the value from before the error was counted.
+    def _error(self, address, value):
+        # A refused write to RING_ERRORS answers with the count that includes its own error.
         self.count_error()
+        if address == RING_ERRORS:
+            value = self.values[RING_ERRORS]
         return True, value
 
 
