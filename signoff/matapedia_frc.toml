@@ -3,7 +3,7 @@ include = "signoff/matapedia_frc.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/matapedia_frc.v"
+synth = "build/flow/synth/matapedia_frc.v"
 def = "build/pnr/final/matapedia_frc.def"
 gds = "build/pnr/final/matapedia_frc.gds"
 
@@ -45,3 +45,50 @@ name = "frc_pll"
 lef = "macros/frc_pll.lef"
 lib = { slow = "macros/frc_pll_ss.lib", typical = "macros/frc_pll_tt.lib", fast = "macros/frc_pll_ff.lib" }
 model = ["macros/frc_pll_model.sv"]
+
+# Port budgets in the test modes
+# The specification locks budgets for the functional mode only. In bypass and shift every
+# data port keeps its functional budget against test_clk, and the scan ports get 3 ns.
+[[timing.port]]
+name = "lsi_*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "spo_*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "vec_*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["bypass", "shift"]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "test_si*"
+modes = ["bypass", "shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "test_so*"
+modes = ["bypass", "shift"]
+output_ns = [0.0, 3.0]
