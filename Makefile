@@ -1,0 +1,58 @@
+# Matapedia-FRC build: model cases, benches, synthesis, layout and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR ?= /tmp
+
+SIGNOFF_CONFIG = signoff/matapedia_frc.toml
+
+include tools/tools.mk
+include model/cases.mk
+include tb/bench.mk
+include tools/bench_poppy.mk
+include tools/equivalence.mk
+-include tests/unit/fft/unit.mk
+-include tests/unit/engine/unit.mk
+-include tests/unit/peaks/unit.mk
+-include tests/unit/rematch/unit.mk
+-include tests/unit/infra/unit.mk
+
+help:
+	@echo "make cases         regenerate tests/cases from the reference model"
+	@echo "make bench         every top-level bench run in the simulator"
+	@echo "make synth         synthesized netlist at the slow corner"
+	@echo "make place         floorplan, power grid and global placement"
+	@echo "make ci            the checks that run on every landing"
+
+# Sign-off groups that need only the sources
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+
+# Constraints and taps on the placed design
+signoff-early: placed-def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# Floorplan and scan targets on the placed design
+floorplan-check: placed-def
+	$(LAYOUT_SHELL) checks/floorplan_check.tcl
+
+# Landing checks: the function group beside the flow through global placement
+SIGNOFF_THREADS ?= 8
+CI_DIR = build/ci
+
+ci-function: cases-check signoff-function
+
+ci-layout: place placed-def equivalence signoff-early floorplan-check
+
+ci:
+	mkdir -p $(CI_DIR)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_DIR)/layout.log 2>&1 & layout=$$!; \
+	wait $$function || status=1; \
+	echo "== function checks"; tail -n 25 $(CI_DIR)/function.log; \
+	wait $$layout || status=1; \
+	echo "== layout checks"; tail -n 40 $(CI_DIR)/layout.log; \
+	exit $$status
+
+.PHONY: help signoff-function signoff-early floorplan-check ci-function ci-layout ci

@@ -1,0 +1,64 @@
+# Layout settings for matapedia_frc, by stage of the flow
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = matapedia_frc
+export DESIGN_NICKNAME = matapedia_frc
+export PLATFORM = asap7
+
+# Design
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+# Libraries
+# RVT comes first, so taps, ties and fill are RVT; synthesis and repair may take LVT and SLVT.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MEMORY_MACROS = fakeram_256x64 fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64 fakeregfile_32x46
+MEMORY_LIBS = $(foreach macro,$(MEMORY_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MEMORY_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+                         $(PROJECT_DIR)/macros/frc_pll.lef
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PROJECT_DIR)/macros/frc_pll_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/macros/frc_pll_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/macros/frc_pll_ff.lib
+export GDS_ALLOW_EMPTY = fake.* frc_pll
+
+# Floorplan
+# The outline hook sizes the L-shaped die from the netlist at this utilization.
+export L_UTILIZATION = 53
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Parasitics
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export PLL_KEEP_OUT = 5
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/ref_clk.tcl
+
+# Taps
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+
+# Scan
+# Flops become scan flops after the floorplan and chains are stitched by location after global
+# placement, by these scripts once they exist. All pins are placed in the floorplan, so the
+# flow's first placement without pins is skipped and stitching follows the timed one.
+export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
+export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
