@@ -1,6 +1,7 @@
 # Holds a placed DEF and the layout settings to the floorplan targets
 # Run from the project root: openroad -no_init -exit checks/floorplan_check.tcl
-# with FLOORPLAN_DEF set to the placed DEF; FLOW_CONFIG may name another settings file.
+# with FLOORPLAN_DEF set to the placed DEF and SCAN_CHAIN_FILE to the stitch's chain list;
+# FLOW_CONFIG may name another settings file.
 
 set failures {}
 
@@ -376,6 +377,50 @@ if {[catch {
   check "routing layers" [expr {$top_signal eq "M7" && $bottom_signal in $signal_layers && [llength $high] == 0
                                 && [llength $bad_supply] == 0 && $supply_pin_layers eq "M9"}] \
     "signals $bottom_signal to $top_signal, [llength $high] signal pins or wires above M7, [llength $bad_supply] supply straps off M8 and M9, supply pins on [expr {[llength $supply_pin_layers] ? $supply_pin_layers : {nothing}}]"
+
+  # Scan chains
+  # The stitch writes the chains it made. There must be eight, each inside one clock root, that
+  # hold every scan flop of the DEF once, and none may end on a synchronizer stage.
+  set chain_file $::env(SCAN_CHAIN_FILE)
+  if {![file exists $chain_file]} {
+    error "no scan chain list at $chain_file"
+  }
+  set file [open $chain_file]
+  set chains {}
+  set chained {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)} $line -> index root length]} {
+      dict set chains $index [list $root $length]
+      set current $index
+    } elseif {[string length [string trim $line]] && ![string match "#*" $line]} {
+      dict lappend chained $current [string map {\\ {}} [string trim $line]]
+    }
+  }
+  close $file
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match "SDF*" [[$inst getMaster] getName]]} {
+      lappend scan_flops [string map {\\ {}} [$inst getName]]
+    }
+  }
+  set listed [concat {*}[dict values $chained]]
+  set short_chains {}
+  set bad_ends {}
+  dict for {index entry} $chains {
+    lassign $entry root length
+    set members [expr {[dict exists $chained $index] ? [dict get $chained $index] : {}}]
+    if {[llength $members] != $length || $length == 0} {
+      lappend short_chains $index
+    }
+    if {[regexp {first_stage|chain\[0\]} [lindex $members end]]} {
+      lappend bad_ends $index
+    }
+  }
+  set roots [lsort -unique [lmap {index entry} $chains {lindex $entry 0}]]
+  check "scan chains" [expr {[dict size $chains] == 8 && [llength $short_chains] == 0 && [llength $bad_ends] == 0
+                             && [llength $listed] == [llength [lsort -unique $listed]]
+                             && [lsort $listed] eq [lsort $scan_flops]}] \
+    "[dict size $chains] chains over [llength $roots] clock roots, [llength $listed] of [llength $scan_flops] scan flops listed, [llength $short_chains] chains of wrong length, [llength $bad_ends] ending on a synchronizer"
 } message]} {
   puts "FAIL   floorplan check could not run: $message"
   exit 1
