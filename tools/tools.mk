@@ -76,7 +76,7 @@ placed-def: place
 	$(LAYPNR) -exit $(FLOW_BUILD)/write_placed.tcl > $(FLOW_BUILD)/write_placed.log 2>&1
 
 # The floorplan check reads the placed DEF in OpenROAD.
-LAYOUT_SHELL = FLOORPLAN_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit
+LAYOUT_SHELL = FLOORPLAN_DEF=$(PLACED_DEF) SCAN_CHAIN_FILE=$(ORFS_RESULTS)/scan_chains.txt FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit
 
 .PHONY: synth floorplan place placed-def
 
