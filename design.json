@@ -111,7 +111,8 @@
       "+test=malformed",
       "+test=frames",
       "+test=ring",
-      "+test=bypass"
+      "+test=bypass",
+      "+test=slow_core"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,7 +8,7 @@ import sys
 from dataclasses import dataclass, field
 
 from model.frc_model import (CAND_PER_TILE, SPO_BEATS, Config, LsiBeat, StreamModel,
-                             StreamOptions, cand_word, forward_spectrum, tile_lsi_beats)
+                             StreamOptions, cand_word, forward_spectrum, process_tile, tile_lsi_beats)
 from model.frc_ring import (AGREE_TOL, BLEND_SHIFT, FLAG_COUNT, ID, PEAK_RATIO, PLL_CTRL, RESTART_COUNT,
                             RING_DELAY, RING_ERRORS, STATUS, TILE_COUNT, Registers, header, ring_run)
 
@@ -414,6 +414,19 @@ def case_resets():
     return Case("resets", workload_scene(61), frames, seed=601)
 
 
+def case_above():
+    # Row 1, column 0 moves by 9 pixels, and its tile above has peaks that agree and fit.
+    scene = TileWorlds({
+        (0, 0): Layer(row_stripes(8, 81), (8, 1), 2, 81),
+        (1, 0): Layer(checkerboard(8), (3, 2), 2, 82),
+        (2, 0): Layer(grid(8), (-2, 1), 2, 83),
+        (0, 1): Layer(row_stripes(8, 84), (9, 2), 2, 84),
+        (1, 1): Layer(grid(8), (2, 3), 2, 85),
+        (2, 1): Layer(row_stripes(8, 86), (1, -3), 2, 86),
+    })
+    return Case("above", scene, [FramePlan(0, 3, 2)], seed=801)
+
+
 def checks_periodic(case, result):
     offsets = scored_offsets(result)
     require(len(offsets) == 12, "scored offsets cover %d of 12 (x mod 6, row parity)" % len(offsets))
@@ -437,6 +450,13 @@ def checks_frames(case, result):
 def checks_malformed(case, result):
     require(result.restart_count == 3, "expected three restarts")
     require(result.tile_count == 7, "expected seven processed tiles")
+
+
+def checks_above(case, result):
+    tile = next(tile for tile in result.tiles if tile.job.data.column == 0 and tile.job.row == 1)
+    alone = process_tile(tile.job.data, None, case.config)
+    require(alone.records != tile.result.records, "row 1 column 0 does not depend on its tile above")
+    require(len(result.records) % 64 != 0, "records a multiple of 64: the vec FIFO pointers would end at zero")
 
 
 def checks_common(case, result):
@@ -508,6 +528,7 @@ CASES = [
     (case_malformed, checks_malformed, False),
     (case_frames, checks_frames, False),
     (case_resets, None, True),
+    (case_above, checks_above, False),
 ]
 
 

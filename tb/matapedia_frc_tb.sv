@@ -25,8 +25,9 @@ module matapedia_frc_tb;
   localparam logic [7:0] UNKNOWN_ADDRESSES [5] = '{8'h06, 8'h07, 8'h0C, 8'h80, 8'hFF};
   localparam logic [7:0] KNOWN_ADDRESSES [10] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0A, 8'h0B};
 
-  localparam logic [15:0] PLL_OFF = 16'h2C00;
-  localparam logic [15:0] PLL_ON  = 16'h2C01;
+  localparam logic [15:0] PLL_OFF  = 16'h2C00;
+  localparam logic [15:0] PLL_ON   = 16'h2C01;
+  localparam logic [15:0] PLL_SLOW = 16'h0801;
 
   // core clock from the PLL: 44 times the reference
   localparam real CORE_PERIOD = 37.04 / 44.0;
@@ -1075,15 +1076,62 @@ module matapedia_frc_tb;
     check_counters(info[6], info[7], info[8]);
   endtask
 
-  // All domains on test_clk, the PLL bypassed; the first tiles of the workload
+  // All domains on test_clk, the PLL bypassed; the first tiles of the workload. A core reset
+  // comes while the first record of the last tile waits on vec: that record is still taken and
+  // the records behind it are dropped.
   task automatic run_bypass();
     int tiles;
-    tiles = 3;
+    tiles = 4;
     power_up(1'b1);
     u_spo.limit = tiles * SPO_BEATS;
     u_vec.limit = tiles * RECORDS;
     start_traffic(frame_lsi[0] + tiles * TILE_BEATS, frame_cand[0] + (tiles + 1) * 64);
+
+    while (u_vec.index < (tiles - 1) * RECORDS) begin
+      @(posedge fabric_clk);
+    end
+    u_vec.hold = 1'b1;
+    @(negedge fabric_clk);
+    while (!vec_valid) begin
+      @(posedge fabric_clk);
+    end
+
+    // PLL_CTRL.enable was set at power-up, but the PLL's enable pin stays low in the test modes
+    expect_read(ADDR_STATUS, 16'h0002, "STATUS in bypass");
+
+    @(negedge fabric_clk);
+    core_rst_n = 1'b0;
+    u_vec.limit = u_vec.index + 1;
+    repeat (40) @(posedge fabric_clk);
+    release_outputs();
     wait_outputs();
+    core_rst_n = 1'b1;
+    #2000.0;
+  endtask
+
+  // The PLL at mult 8: the core runs at a fifth of the fabric rate, so the lsi FIFO stays full
+  // and every flush waits on the core side. The first tile goes alone, so that the engine idles
+  // between writing its peaks and taking the next tile. The short fabric reset at the end comes
+  // with the vec FIFO pointers away from zero: a fabric side that ran again before the core side
+  // had cleared would send stale records, and nothing may leave the block after it.
+  task automatic run_slow_core();
+    power_up(1'b0, 1'b0);
+    expect_write(ADDR_PLL_CTRL, PLL_SLOW, 1'b0, PLL_SLOW, "PLL enable at mult 8");
+    wait_running();
+
+    start_traffic(frame_lsi[0] + TILE_BEATS, -1);
+    while (u_vec.index < RECORDS) begin
+      @(posedge fabric_clk);
+    end
+    start_traffic();
+    wait_outputs();
+    check_counters(info[6], info[7], info[8]);
+
+    @(negedge fabric_clk);
+    fab_rst_n = 1'b0;
+    repeat (2) @(negedge fabric_clk);
+    fab_rst_n = 1'b1;
+    #3000.0;
   endtask
 
   // main
@@ -1178,6 +1226,11 @@ module matapedia_frc_tb;
         time_limit = 600000.0;
         quiet_limit = 200000.0;
         run_bypass();
+      end
+      "slow_core": begin
+        load_case("above");
+        time_limit = 300000.0;
+        run_slow_core();
       end
       default: begin
         fail_now($sformatf("unknown test %s", test_name));
