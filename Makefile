@@ -11,6 +11,7 @@ include model/cases.mk
 include tb/bench.mk
 include tools/bench_poppy.mk
 include tools/equivalence.mk
+include flow/report.mk
 -include tests/unit/fft/unit.mk
 -include tests/unit/engine/unit.mk
 -include tests/unit/peaks/unit.mk
@@ -22,6 +23,8 @@ help:
 	@echo "make bench         every top-level bench run in the simulator"
 	@echo "make synth         synthesized netlist at the slow corner"
 	@echo "make place         floorplan, power grid and global placement"
+	@echo "make picture       layout picture of the placed design"
+	@echo "make placement-figures  utilization, threshold flavours and congestion of the placement"
 	@echo "make ci            the checks that run on every landing"
 
 # Sign-off groups that need only the sources
@@ -30,7 +33,7 @@ signoff-function:
 
 # Constraints and taps on the placed design
 signoff-early: placed-def
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(EARLY_THREADS) --out build/signoff/early
 
 # Floorplan and scan targets on the placed design
 floorplan-check: placed-def
@@ -38,6 +41,7 @@ floorplan-check: placed-def
 
 # Landing checks: the function group beside the flow through global placement
 SIGNOFF_THREADS ?= 8
+EARLY_THREADS ?= 6
 CI_DIR = build/ci
 
 ci-function: cases-check signoff-function

@@ -1,0 +1,20 @@
+# Picture and figures of the placed design
+
+PYTHON_EXE ?= python3
+OPENROAD ?= openroad
+REPORT_DIR ?= $(FLOW_BUILD)/report
+PICTURE ?= $(REPORT_DIR)/$(DESIGN_NAME)_placed.png
+
+picture:
+	mkdir -p $(REPORT_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py $(PLACED_DEF) $(PICTURE) $(PICTURE_OPTIONS) \
+	  > $(REPORT_DIR)/picture.log 2>&1 || { tail -5 $(REPORT_DIR)/picture.log; exit 1; }
+	tail -1 $(REPORT_DIR)/picture.log
+
+placement-figures:
+	mkdir -p $(REPORT_DIR)
+	PLACED_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/placement_figures.tcl \
+	  > $(REPORT_DIR)/placement_figures.log 2>&1 || { tail -5 $(REPORT_DIR)/placement_figures.log; exit 1; }
+	sed -n '/^Die /,$$p' $(REPORT_DIR)/placement_figures.log | tee $(REPORT_DIR)/placement_figures.txt
+
+.PHONY: picture placement-figures
