@@ -274,19 +274,29 @@ Handoff budget
    :header-rows: 1
 
    * - step
-     - cycles
+     - budget (cycles)
+     - design (cycles)
    * - peak list settles
+     - 2
      - 2
    * - lattice and agreement tests
      - 4
+     - 3
    * - transport across the inside corner
+     - 3
      - 3
    * - rematch start
      - 1
+     - 1
    * - in hand
      - 2
+     - 3
    * - limit
      - 12
+     - 12
+
+The handoff strobe leaves the peak unit 8 cycles after the last correlation sample, and an
+assertion in the peak unit holds it to 12.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -386,29 +396,72 @@ empty stub and its register files a model with other ports, so the project write
 The macros' Liberty is one typical view with a 218 ps read, timed with a 10% derate, so every
 figure that rests on it is an estimate. Macro area is about 10,260 um2.
 
+Corner-turn RAMs
+~~~~~~~~~~~~~~~~
+
+The transform paths work in pairs. A pair takes two rows or two columns in lockstep, so each
+corner-turn word holds the two 32-bit results ``{im[15:0], re[15:0]}`` that the pair makes or
+needs in the same cycle, and no single-port RAM sees two accesses in a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - contents
+     - RAM
+     - address
+   * - A (RAMs 0, 1)
+     - W(m, k) = {row 2m+1, row 2m} of forward row bin k = 0..16
+     - k[0] xor m[0]
+     - 16 (k >> 1) + m
+   * - B (RAMs 2, 3), luma staging
+     - tile beat b, row y = b >> 2: samples 0 to 3 and 4 to 7, 10 bits each
+     - y[0] for samples 0 to 3, the other for 4 to 7
+     - b
+   * - B (RAMs 2, 3), inverse columns
+     - V(y, j) = {column 2j+1, column 2j} of inverse column output row y; V(y, 8) holds
+       column 16 alone
+     - y[0] xor j[0] xor j[3]
+     - 16 j + (y >> 1)
+
+Buffer B first stages the tile's luma, so the forward row pass can take two rows at the pace
+of the paths while the fabric delivers them four times faster, and is free again before the
+inverse column pass writes it.
+
+Cross-power RAMs
+~~~~~~~~~~~~~~~~
+
+The two cross-power RAMs hold one tile's 544 bins ``{im[11:0], re[11:0]}``, two to a word, in
+``spo`` stream order: beat t < 256 in RAM t[0] xor t[5] at address t >> 1, and beats 256 to 271
+(column 16) in RAM 1 at address 128 + (t - 256). The forward column pass reads the RAMs
+alternately by cycle, and each write-back of the normalizer lands an odd number of cycles after
+its read, in the other RAM. The spectrum of the next tile arrives only after the inverse column
+pass has read the cross-power, so one buffer is enough.
+
 Luma RAMs
 ~~~~~~~~~
 
 The six luma RAMs form a ping-pong by address half: addresses 0 to 127 of every RAM hold one
-tile, 128 to 255 the next. Six 10-bit samples share a 60-bit word, so a tile row takes 6 words
-(the last one padded) and a window row 8. Word w of row r is stored in RAM 3(r mod 2) + (w mod
-3), so the three-word spans of two adjacent rows fall in six different RAMs and the SAD reads
-two unaligned 8-pixel rows in one cycle. A tile with its window uses 576 of the half's 768
-words. A write buffer gathers one word for each RAM and writes all six in the same cycle, which
-keeps the SAD's loss to writes near 100 cycles a tile.
+tile with its window, 128 to 255 the next. Six 10-bit samples share a 60-bit word, sample k of
+word w in bits [10k+9:10k] holding sample 6w + k of its row. A tile row takes 6 words (the
+last one padded) and a window row 8. Word w of row r is stored in RAM 3(r mod 2) + (w mod 3)
+at local address 3 floor(r/2) + floor(w/3) for tile rows (0 to 47) and 48 + 3 floor(r/2) +
+floor(w/3) for window rows (48 to 119). The three-word spans of two adjacent rows therefore
+fall in six different RAMs, and the SAD reads two unaligned 8-pixel rows in one cycle. A write
+buffer gathers one word for each RAM and writes all six in the same cycle, which keeps the
+SAD's loss to writes near 100 cycles a tile. A half is released when its tile's 16th record
+has been pushed.
 
-Cross-power RAMs and row-above table
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Candidate lists and row-above table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The two cross-power RAMs hold one tile's 544 bins, two to a word, in the order of the ``spo``
-stream: stream beat t sits in RAM (t mod 2) at address floor(t / 2). An ``lsi`` spectrum beat
-therefore writes one word to each RAM in the same cycle. The normalizer reads word t and writes
-its result back some cycles later, and the pipeline's odd latency puts the write in the other
-RAM, so neither RAM sees two accesses in a cycle. The spectrum of the next tile arrives only
-after the inverse column pass has read the cross-power, so one buffer is enough.
+Tile n's 64 candidates go to list n mod 2, one RAM each, at address 4 b + c, as
+``{8'b0, vy, vx}``. A list is released with its tile's last record.
 
 The row-above table holds four 34-bit peaks ``{8'b0, value[15:0], y[4:0], x[4:0]}`` for each
-of 128 tile columns in two 256x34 RAMs, with 128 valid bits in flops.
+of 128 tile columns. Peak k of column c is word 2c + (k mod 2) of RAM floor(k/2). The 128 valid
+bits sit in flops. They are cleared at a pipeline reset, and when a frame's first tile issues
+its read of the table, after any write still owed by an older tile.
 
 Size
 ----
