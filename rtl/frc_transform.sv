@@ -6,7 +6,8 @@
 // and 1) carries the forward rows to the forward columns. Corner buffer B (RAMs 2 and 3)
 // first stages the tile's luma for the forward rows and later carries the inverse columns to
 // the inverse rows. The cross-power RAMs take the previous-frame spectrum as it arrives and
-// are overwritten in place by the normalizer.
+// are overwritten in place by the normalizer. The paths take each RAM's read data through a
+// register beside the RAM and select from those registers one cycle later.
 //
 // Corner buffer A, word W(m, k) = {row 2m+1, row 2m} of forward row bin k (k = 0..16):
 //   RAM k[0] ^ m[0], address 16 * (k >> 1) + m
@@ -116,6 +117,8 @@ module frc_transform
   logic [RAMS-1:0]        ram_enable;
   logic [RAMS-1:0][7:0]   ram_address;
   logic [RAMS-1:0][63:0]  ram_data;
+  logic [RAMS-1:0]        ram_read_last;
+  logic [RAMS-1:0][63:0]  ram_word;
 
   logic [47:0]            even_word;
   logic [47:0]            odd_word;
@@ -191,7 +194,7 @@ module frc_transform
       .lane      (feed_lane[i]),
       .conjugate (feed_conjugate[i]),
       .tag       (feed_tag[i]),
-      .ram_data  (ram_data),
+      .ram_word  (ram_word),
       .in_valid  (in_valid[i]),
       .in_re     (in_re[i]),
       .in_im     (in_im[i]),
@@ -382,6 +385,27 @@ module frc_transform
       .wdata (ram_write_data[4+r]),
       .rdata (ram_data[4+r])
     );
+  end
+
+  // read data registers of the paths
+  // A read held through a stall repeats on the RAM, so the data is taken on the first advance
+  // after any path read. Cross-power words fill only the low 48 bits.
+  always_ff @(posedge clk) begin
+    ram_read_last <= read_enable;
+  end
+
+  for (genvar r = 0; r < RAMS; r++) begin : g_word
+    localparam int WIDTH = (r < 4) ? 64 : 48;
+
+    logic [WIDTH-1:0] word;
+
+    always_ff @(posedge clk) begin
+      if (advance && ram_read_last[r]) begin
+        word <= ram_data[r][WIDTH-1:0];
+      end
+    end
+
+    assign ram_word[r] = 64'(word);
   end
 
   // correlation surface, two samples a cycle

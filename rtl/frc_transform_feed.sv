@@ -1,4 +1,4 @@
-// Input word register and sample format of one transform path
+// Read select stage, input word register and sample format of one transform path
 module frc_transform_feed (
   input  logic             clk,
   input  logic             rst,
@@ -11,7 +11,7 @@ module frc_transform_feed (
   input  logic [1:0]       lane,
   input  logic             conjugate,
   input  logic [4:0]       tag,
-  input  logic [5:0][63:0] ram_data,
+  input  logic [5:0][63:0] ram_word,
 
   output logic             in_valid,
   output logic [15:0]      in_re,
@@ -23,43 +23,78 @@ module frc_transform_feed (
   localparam logic [2:0] PHASE_COLUMNS         = 3'd2;
   localparam logic [2:0] PHASE_INVERSE_COLUMNS = 3'd3;
 
-  logic [63:0] word;
-  logic [1:0]  word_lane;
-  logic        word_conjugate;
+  localparam int RAMS     = 6;
+  localparam int QUARTERS = 4;
 
-  logic [63:0] source_data;
-  logic [9:0]  luma;
-  logic [31:0] half;
-  logic [23:0] bin;
+  logic                          select_valid;
+  logic                          select_load;
+  logic [QUARTERS-1:0][RAMS-1:0] select;
+  logic [1:0]                    select_lane;
+  logic                          select_conjugate;
+  logic [4:0]                    select_tag;
 
-  // word register, loaded from the RAM read one advance earlier
+  logic [63:0]                   word;
+  logic [1:0]                    word_lane;
+  logic                          word_conjugate;
+
+  logic [63:0]                   source_data;
+  logic [9:0]                    luma;
+  logic [31:0]                   half;
+  logic [23:0]                   bin;
+
+  // select stage, in step with the read data registers beside the RAMs
+  // The one-hot select is copied for each quarter of the word, so that each copy drives only
+  // the gates of its 16 bits and needs no buffer tree across the RAM row.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      select_valid <= 1'b0;
+    end else if (advance) begin
+      select_valid <= valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int q = 0; q < QUARTERS; q++) begin
+        for (int r = 0; r < RAMS; r++) begin
+          select[q][r] <= load & (source == 3'(r));
+        end
+      end
+      select_load      <= load;
+      select_lane      <= lane;
+      select_conjugate <= conjugate;
+      select_tag       <= tag;
+    end
+  end
+
+  // word register
   always_comb begin
-    case (source)
-      3'd0:    source_data = ram_data[0];
-      3'd1:    source_data = ram_data[1];
-      3'd2:    source_data = ram_data[2];
-      3'd3:    source_data = ram_data[3];
-      3'd4:    source_data = ram_data[4];
-      default: source_data = ram_data[5];
-    endcase
+    source_data = '0;
+    for (int q = 0; q < QUARTERS; q++) begin
+      for (int r = 0; r < RAMS; r++) begin
+        if (select[q][r]) begin
+          source_data[16*q +: 16] = source_data[16*q +: 16] | ram_word[r][16*q +: 16];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_valid <= 1'b0;
     end else if (advance) begin
-      in_valid <= valid;
+      in_valid <= select_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (load) begin
+      if (select_load) begin
         word <= source_data;
       end
-      word_lane      <= lane;
-      word_conjugate <= conjugate;
-      in_tag         <= tag;
+      word_lane      <= select_lane;
+      word_conjugate <= select_conjugate;
+      in_tag         <= select_tag;
     end
   end
 
