@@ -329,8 +329,8 @@ on ``vec``:
      - about 2,970
 
 A 17-column pass at two paths takes 9 rounds of 32 cycles, 288 in all. The engine spends about
-1,830 cycles on a tile, and the next tile is admitted about 170 cycles before the engine frees,
-so the sustained rate is one tile in about 1,830 cycles against a budget of 2,048. At 1188 MHz
+1,835 cycles on a tile, and the next tile is admitted about 170 cycles before the engine frees,
+so the sustained rate is one tile in about 1,850 cycles against a budget of 2,048. At 1188 MHz
 and 60 frames/s the budget covers 9,668 tiles a frame, 23% more than the 7,854 of a frame.
 
 A new tile is admitted, by holding ``lsi_tready`` low on its first beat, only when
