@@ -290,7 +290,9 @@ if {[catch {
     }
     foreach strip $strips {
       lassign $strip sx0 sy0 sx1 sy1
-      set in_core [expr {$sx0 >= $core_x0 && $sx1 <= $core_x1 && $sy0 >= $core_y0 && $sy1 <= $core_y1
+      # Coordinates come from database units, so edges are compared within a nanometre.
+      set in_core [expr {$sx0 >= $core_x0 - 1e-3 && $sx1 <= $core_x1 + 1e-3 && $sy0 >= $core_y0 - 1e-3
+                         && $sy1 <= $core_y1 + 1e-3
                          && ($sx1 <= $core_notch_x + 1e-3 || $sy1 <= $core_notch_y + 1e-3)}]
       set blocked_by {}
       foreach other $macros {
