@@ -114,7 +114,7 @@ cases (S1 to S6). Every finding below changed the plan, and the specification ca
        speed up the normalizer or the peak search.
      - low
      - Tables corrected; the tile limit holds at every legal ``TRANSFORM_PATHS``.
-     - ``workload``: ``tile_cycles``; a short run at each other legal value
+     - ``workload``: ``tile_cycles``; ``make bench-paths`` runs the workload at 3 and 4 paths
    * - S1
      - A stalled ``vec`` or candidates 2,500 cycles late: the engine went on, tile n+2 was
        admitted into tile n's luma half, and tile n was scored on tile n+2's pixels.

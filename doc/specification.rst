@@ -339,7 +339,8 @@ A new tile is admitted, by holding ``lsi_tready`` low on its first beat, only wh
 * the luma half that it will use is no longer needed by the rematch unit, and
 * the previous tile has been read out of the input FIFO completely.
 
-Extra transform paths shorten the row passes and the inverse column pass. The normalizer and
+Extra transform paths shorten the row passes and the inverse column pass. The engine's memory
+maps work in pairs of paths, so an odd value builds one path fewer: 3 paths build 2. The normalizer and
 the peak search take two values a cycle at every setting, so the passes that feed them stay at
 two a cycle, and the tile limit holds at every legal value of ``TRANSFORM_PATHS``.
 
@@ -521,6 +522,42 @@ Static drop is held to 3% on ``VDD`` and ``VSS`` and to 2% on ``VDD_PLL`` at 2.5
 analysis each 256-word SRAM draws 3.0 mW and each smaller one 1.5 mW. This block is flat, so
 the whole 3% belongs to it; a chip that adds its own grid drop above must share the budget
 with it.
+
+PLL
+---
+
+The PLL is the analog team's, and this block treats it as a black box with views that the
+project writes itself. No data sheet is in the repository, so the figures below are the
+block's assumptions, and they go into the PLL's LEF and Liberty through one table in the
+views' generator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - assumed value
+   * - size
+     - 35 x 35 um, signal pins on the left (M4) and top (M5) edges, M1 to M7 blocked
+   * - pins
+     - ``ref_clk``, ``enable``, ``mult[5:0]`` in; ``clk_out``, ``lock`` out; ``VDD_PLL``, ``VSS``
+   * - input capacitance
+     - 1.2 fF on ``ref_clk``, 0.6 fF on ``enable`` and each ``mult`` bit
+   * - output load
+     - at most 20 fF on ``clk_out`` and ``lock``
+   * - ``ref_clk`` transition
+     - at most 40 ps
+   * - output clock
+     - ``ref_clk`` x ``mult``; 44 x 27 MHz = 1188 MHz
+   * - lock
+     - raised 32 reference cycles after ``enable`` rises, asynchronous, no timing arc
+   * - configuration
+     - ``enable`` and ``mult`` are static while enabled; no timing arcs
+   * - supply and power
+     - 0.7 V on ``VDD_PLL``, 2.5 mW
+
+The behavioural model multiplies the measured reference period by ``mult`` once enabled, raises
+``lock`` after 32 reference cycles, and stops the clock and drops ``lock`` when ``enable``
+falls.
 
 Test
 ----

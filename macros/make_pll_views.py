@@ -35,7 +35,7 @@ SUPPLY_BARS = {"VSS": 2.5, "VDD_PLL": 6.875}
 SUPPLY_BAR_COUNT = 4
 OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
-# electrical figures from the PLL data sheet, per corner
+# electrical figures assumed for the PLL until its data sheet is in hand, per corner
 SUPPLY_VOLTAGE = 0.7
 POWER_MW = 2.5
 REF_CLK_MAX_TRANSITION_PS = 40.0

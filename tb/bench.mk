@@ -55,3 +55,28 @@ bench: $(BENCH_BINARY) $(BENCH_CASES)
 	exit $$failed
 
 .PHONY: bench
+
+# Workload at the other legal path counts
+# The bench never overrides the design's parameters, so the top is copied with another default.
+BENCH_OTHER_PATHS ?= 3 4
+
+bench-paths: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_CASES)
+	@failed=0; \
+	for paths in $(BENCH_OTHER_PATHS); do \
+	  folder=$(BENCH_DIR)/paths$$paths; \
+	  mkdir -p $$folder; \
+	  sed 's/parameter int TRANSFORM_PATHS = 2/parameter int TRANSFORM_PATHS = '$$paths'/' rtl/matapedia_frc.sv > $$folder/matapedia_frc.sv; \
+	  grep -q "TRANSFORM_PATHS = $$paths" $$folder/matapedia_frc.sv || { echo "FAIL paths=$$paths: default not replaced"; exit 1; }; \
+	  $(VERILATOR) --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module matapedia_frc_tb -Mdir $$folder/obj -o matapedia_frc_tb \
+	    $(filter-out rtl/matapedia_frc.sv,$(BENCH_RTL)) $$folder/matapedia_frc.sv $(BENCH_SOURCES) \
+	    $(addprefix -v ,$(BENCH_CELLS)) > $$folder/build.log 2>&1 \
+	    || { grep -m 20 -e '%Error' $$folder/build.log; exit 1; }; \
+	  $$folder/obj/matapedia_frc_tb +test=workload +period_ns=$(BENCH_PERIOD) > $$folder/workload.log 2>&1; \
+	  status=$$?; \
+	  grep '^FIGURE' $$folder/workload.log | sed "s/^/paths=$$paths /"; \
+	  $(call bench_verdict,$$folder/workload.log,$$status); \
+	done; \
+	exit $$failed
+
+.PHONY: bench-paths
