@@ -380,6 +380,46 @@ if {[catch {
                                 && [llength $bad_supply] == 0 && $supply_pin_layers eq "M9"}] \
     "signals $bottom_signal to $top_signal, [llength $high] signal pins or wires above M7, [llength $bad_supply] supply straps off M8 and M9, supply pins on [expr {[llength $supply_pin_layers] ? $supply_pin_layers : {nothing}}]"
 
+  # Macro legality
+  # Every macro is placed, lies on the manufacturing grid and overlaps no other macro; the
+  # outline items above hold it inside the L.
+  set grid [$tech getManufacturingGrid]
+  set illegal {}
+  foreach entry $macros {
+    set inst [lindex $entry 0]
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}
+        || ($grid > 0 && ($x % $grid || $y % $grid))} {
+      lappend illegal [$inst getName]
+    }
+    foreach other $macros {
+      if {[lindex $other 0] ne $inst && [overlap [lindex $other 1] [lindex $entry 1]]} {
+        lappend illegal [$inst getName]
+      }
+    }
+  }
+  set illegal [lsort -unique $illegal]
+  check "macros legal" [expr {[llength $illegal] == 0}] "[llength $macros] macros, [llength $illegal] unplaced, off grid or overlapping [lrange $illegal 0 2]"
+
+  # Supply connections
+  # Every supply pin of every instance sits on a supply net.
+  set supply_pins 0
+  set open_supply {}
+  foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+      if {[[$term getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      incr supply_pins
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+        lappend open_supply "[$inst getName]/[[$term getMTerm] getName]"
+      }
+    }
+  }
+  check "supply pins" [expr {$supply_pins > 0 && [llength $open_supply] == 0}] \
+    "[llength $open_supply] of $supply_pins supply pins on no supply net [lrange $open_supply 0 2]"
+
   # Scan chains
   # The stitch writes the chains it made. There must be eight, each inside one clock root, that
   # hold every scan flop of the DEF once, and none may end on a synchronizer stage.

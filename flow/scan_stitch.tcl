@@ -453,3 +453,7 @@ namespace eval scan_stitch {
 }
 
 scan_stitch::run
+
+# Supplies of the new buffers
+# The stitch adds the enable tree and the chain-end buffers after the grid was connected.
+global_connect
