@@ -72,10 +72,65 @@ Test
 ``test_se`` shifts the eight scan chains from ``test_si`` to ``test_so``; each chain lies in one
 clock domain. ``test_mode`` may change only while every reset is asserted.
 
-Views
------
+Hand-off views
+--------------
 
-The hand-off views (GDS, LEF, Liberty for the slow, typical and fast corners, netlist, SPEF and
-SDC) are built by the project's Makefile. The PLL's own LEF and Liberty are written by the
-project from the PLL's figures in the specification, and stand in for the analog team's views
-until those arrive.
+``make views`` writes the hand-off views into ``build/flow/views``, and runs the layout flow to
+its final database first where that is out of date. Every view except the GDS and the SPEF is
+written from the final database by the router, in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Made from
+   * - GDS
+     - ``matapedia_frc.gds``
+     - the flow's final GDS, copied
+   * - LEF abstract
+     - ``matapedia_frc.lef``
+     - ``write_abstract_lef``, with its obstructions cut back to the L-shaped outline
+   * - Liberty
+     - ``matapedia_frc_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``write_timing_model``, one session for each corner
+   * - Netlist
+     - ``matapedia_frc.v``
+     - the final database, without taps, fill and decaps
+   * - SPEF
+     - ``matapedia_frc_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - the flow's extraction of the routed block
+   * - SDC
+     - ``matapedia_frc.sdc``
+     - the functional constraints, written out by the timer in the slow session
+
+The abstract's size is the block's bounding box. Every layer is blocked over the L-shaped
+outline, the PLL and its keep-out included, and nothing is blocked in the notch, so the ``vec``
+pins on the notch wall (M6) are reached from the notch. The kit's technology LEF has no overlap
+layer, so the abstract can't describe the L itself. A top-level check that compares bounding
+boxes will report the interpolator in the notch, and should be judged by the obstructions
+instead.
+
+Each Liberty model is written with only its corner's libraries loaded: SS at 0.63 V and
+100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. With several corners in one session,
+every model would take the slow corner's clock-to-output and hide hold misses at the top. The
+models are written from the functional constraints without their ``set_driving_cell`` line,
+because the model writer would otherwise add the port driver's delay to every arc. The SDC in
+the hand-off is written after those constraints are read. It needs no helper script, and its
+port delays count from the reference registers that the routed clock trees give.
+
+The views have these limits:
+
+* The SRAMs and register files have a typical Liberty view only, which every corner uses with
+  the constraints' 10% derate. Figures for paths through them are estimates.
+* Only the functional mode is modelled. The model writer also drops exceptions given with
+  ``-to``, so the models time ``test_so`` like a functional output, which the top can ignore.
+* The models map ``VDD_PLL`` to the corner's core voltage, although the PLL supply is 0.7 V at
+  every corner.
+* The kit has one set of extraction rules, so the three SPEF files hold the same parasitics,
+  and the corners differ in their libraries only.
+* The GDS has no layout for the memories and the PLL. The kit's memories come with LEF and
+  Liberty views only, and the PLL's layout comes from the analog team.
+
+The PLL's own LEF and Liberty are written by the project from the PLL's figures in the
+specification, and stand in for the analog team's views until those arrive.

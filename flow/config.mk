@@ -23,7 +23,7 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MEMORY_MACROS),$(PLATFORM_DIR)/lef/$(
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(PROJECT_DIR)/macros/frc_pll_ss.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/macros/frc_pll_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/macros/frc_pll_ff.lib
-export GDS_ALLOW_EMPTY = fake.* frc_pll
+export GDS_ALLOW_EMPTY = fake.*|frc_pll
 
 # Floorplan
 # The outline hook sizes the L-shaped die from the netlist at this utilization.
@@ -62,3 +62,25 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Clock trees
+# Trees grow from the three root muxes. The memories' clock pins are taken off before the
+# trees are built and joined to them after, and test_clk gets its own balanced way to the
+# muxes. Timing is repaired once the constraints have been read again with port budgets
+# taken from the trees. CTS_TOOL_ARGS holds the router's own options, from the tool include.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_roots.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export TEST_MODE_SDC = $(PROJECT_DIR)/constraints/bypass.sdc $(PROJECT_DIR)/constraints/shift.sdc
+export CLOCK_SLEW_LIMIT = 75
+export CTS_ARGS = -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 -repair_clock_nets $(CTS_TOOL_ARGS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
