@@ -52,18 +52,47 @@ ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
-	-o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc
+	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-$(ORFS_NETLIST): $(SYNTH_NETLIST) constraints/func.sdc $(wildcard flow/*)
-	rm -rf $(ORFS_WORK)
-	mkdir -p $(ORFS_RESULTS)
-	cp $(SYNTH_NETLIST) $@
-	cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+# laypnr's own clock tree options: a bound on skew, without which its tree builder spends
+# skew on timing, and no copies of the PLL clock gate and the root muxes.
+CTS_TOOL_ARGS = -max_skew 30 -no_gate_clones
 
-floorplan: $(ORFS_NETLIST)
+# Inputs of each stage. A stage is redone, with every later one, when the content of its
+# inputs changes; the sums of the inputs that made the present results are kept in stamps.
+FLOW_STAGES = floorplan place cts route finish
+STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/outline.tcl flow/l_shape.tcl \
+	flow/pins.tcl flow/macros.tcl flow/ref_clk.tcl flow/taps.tcl flow/pdn.tcl flow/supply_pins.tcl flow/set_rc.tcl \
+	flow/scan_swap.tcl macros/frc_pll.lef macros/frc_pll_ss.lib macros/frc_pll_ff.lib
+STAGE_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl
+STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl flow/clock_net.tcl flow/test_clock.tcl flow/test_modes.tcl \
+	constraints/bypass.sdc constraints/shift.sdc
+STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl
+STAGE_INPUTS_finish = $(wildcard flow/final_*.tcl)
+STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS)
+STAGE_STAMPS = $(FLOW_BUILD)/stamps
+STAGED_SCRIPTS = $(foreach stage,$(FLOW_STAGES),$(filter flow/%.tcl,$(STAGE_INPUTS_$(stage))))
+REPORT_SCRIPTS = flow/bumps.py flow/picture.py flow/placement_figures.tcl flow/write_views.tcl
+
+flow-inputs: $(SYNTH_NETLIST)
+	@unlisted="$(filter-out $(STAGED_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/*.py))"; \
+	  [ -z "$$unlisted" ] || { echo "flow scripts in no stage: $$unlisted"; exit 1; }
+	@mkdir -p $(STAGE_STAMPS) $(ORFS_RESULTS)
+	@stale=0; inputs=""; \
+	$(foreach stage,$(FLOW_STAGES),\
+	  inputs="$$inputs $(STAGE_INPUTS_$(stage))"; \
+	  sum=$$( { cat $$inputs; echo "$(STAGE_SETTINGS)"; } | md5sum | cut -d' ' -f1); \
+	  if [ $$stale = 1 ] || [ "$$sum" != "$$(cat $(STAGE_STAMPS)/$(stage) 2>/dev/null)" ]; then \
+	    stale=1; echo "flow: $(stage) and later stages redone"; \
+	    $(ORFS) clean_$(stage) > /dev/null; echo $$sum > $(STAGE_STAMPS)/$(stage); \
+	  fi;) \
+	cmp -s $(SYNTH_NETLIST) $(ORFS_NETLIST) || cp $(SYNTH_NETLIST) $(ORFS_NETLIST); \
+	cmp -s constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc || cp constraints/func.sdc $(ORFS_RESULTS)/1_2_yosys.sdc
+
+floorplan: flow-inputs
 	$(ORFS) floorplan
 
-place: $(ORFS_NETLIST)
+place: flow-inputs
 	$(ORFS) place
 
 # Placed DEF and netlist, for the early sign-off check, the floorplan check and equivalence
@@ -78,7 +107,37 @@ placed-def: place
 # The floorplan check reads the placed DEF in OpenROAD.
 LAYOUT_SHELL = FLOORPLAN_DEF=$(PLACED_DEF) SCAN_CHAIN_FILE=$(ORFS_RESULTS)/scan_chains.txt FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit
 
-.PHONY: synth floorplan place placed-def
+# Clock trees, routing, and the final database, netlist and GDS
+cts: flow-inputs
+	$(ORFS) cts
+
+grt: flow-inputs
+	$(ORFS) grt
+
+route: flow-inputs
+	$(ORFS) route
+
+final: flow-inputs
+	$(ORFS) finish
+
+gds: flow-inputs
+	$(ORFS) gds
+
+# Final DEF, netlist, GDS and extracted parasitics for sign-off and the project's checks
+FINAL_DIR = $(FLOW_BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN_NAME).def
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN_NAME).v
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+FINAL_SPEF = $(FINAL_DIR)/$(DESIGN_NAME).spef
+
+final-views: final
+	mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_SPEF)
+
+.PHONY: synth flow-inputs floorplan place placed-def cts grt route final gds final-views
 
 # Every tool of this folder must be on the PATH before a run starts.
 tool-check:
