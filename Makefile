@@ -12,6 +12,8 @@ include tb/bench.mk
 include tools/bench_poppy.mk
 include tools/equivalence.mk
 include flow/report.mk
+include checks/checks.mk
+-include tools/views.mk
 -include tests/unit/fft/unit.mk
 -include tests/unit/engine/unit.mk
 -include tests/unit/peaks/unit.mk

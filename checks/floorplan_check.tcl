@@ -328,17 +328,33 @@ if {[catch {
       }
     }
   }
+  # A routed net's wire is walked path by path. Each path and each of its shapes carries the
+  # layer it is on, or for a via the layer it lands on, so a via up to M8 counts as well.
+  set routed 0
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $signal_layers} {
-          lappend high [$net getName]
-          break
-        }
+    if {$wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    set layers {}
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      lappend layers [[$path cget -layer] getName]
+      while {[$path_itr getNextShape $path_shape]} {
+        lappend layers [[$path_shape cget -layer] getName]
+      }
+    }
+    foreach layer [lsort -unique $layers] {
+      if {$layer ni $signal_layers} {
+        lappend high "[$net getName] ($layer)"
+        break
       }
     }
   }
@@ -378,7 +394,7 @@ if {[catch {
   set supply_pin_layers [lsort -unique $supply_pins]
   check "routing layers" [expr {$top_signal eq "M7" && $bottom_signal in $signal_layers && [llength $high] == 0
                                 && [llength $bad_supply] == 0 && $supply_pin_layers eq "M9"}] \
-    "signals $bottom_signal to $top_signal, [llength $high] signal pins or wires above M7, [llength $bad_supply] supply straps off M8 and M9, supply pins on [expr {[llength $supply_pin_layers] ? $supply_pin_layers : {nothing}}]"
+    "signals $bottom_signal to $top_signal, $routed routed nets, [llength $high] signal pins or wires above M7[expr {[llength $high] ? " ([join [lrange $high 0 2] {, }])" : ""}], [llength $bad_supply] supply straps off M8 and M9, supply pins on [expr {[llength $supply_pin_layers] ? $supply_pin_layers : {nothing}}]"
 
   # Macro legality
   # Every macro is placed, lies on the manufacturing grid and overlaps no other macro; the

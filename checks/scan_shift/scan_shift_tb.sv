@@ -80,10 +80,10 @@ module scan_shift_tb;
     return hashed_bit(pass, chain, cycle);
   endfunction
 
-  // A write that its own process overwrites later is lost in Verilator, even across waits,
-  // so the shift sequence sets shifting once and never clears it.
   int errors;
   int compared;
+  int enable_samples;
+  int enable_high;
   logic shifting = 1'b0;
 
   // Reports the first few errors of each kind
@@ -106,9 +106,13 @@ module scan_shift_tb;
   end
 
   always @(test_clk) begin
-    if (shifting && dut.u_pll.enable !== 1'b0) begin
-      report(PLL_ENABLE,
-             $sformatf("u_pll/enable is %b at %0.1f ns", dut.u_pll.enable, $realtime));
+    if (shifting) begin
+      enable_samples++;
+      if (dut.u_pll.enable !== 1'b0) begin
+        enable_high++;
+        report(PLL_ENABLE,
+               $sformatf("u_pll/enable is %b at %0.1f ns", dut.u_pll.enable, $realtime));
+      end
     end
   end
 
@@ -149,6 +153,8 @@ module scan_shift_tb;
   initial begin
     errors = 0;
     compared = 0;
+    enable_samples = 0;
+    enable_high = 0;
     test_si = '0;
     #1;
     $display("SCAN shifting %0d chains, longest %0d, %0d passes of %0d cycles", CHAIN_COUNT,
@@ -169,7 +175,9 @@ module scan_shift_tb;
       check_registers(pass);
     end
 
-    if (errors == 0 && compared > 0) begin
+    $display("SCAN u_pll/enable sampled on %0d test_clk edges during the shift, %0d times not low",
+             enable_samples, enable_high);
+    if (errors == 0 && compared > 0 && enable_samples > 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d bits compared", CHAIN_COUNT, compared);
       $finish;
     end else begin

@@ -1,0 +1,221 @@
+// Four-state power-up of matapedia_frc: no control output may be unknown after reset
+`timescale 1ns/1ps
+module reset_four_state_tb;
+
+  localparam logic [15:0] PLL_CTRL_WRITE = 16'h3801;
+  localparam logic [15:0] STATUS_READ    = 16'h3002;
+  localparam logic [15:0] PLL_ON         = 16'h2C01;
+  localparam int          OUTPUTS        = 7;
+  localparam real         GRACE          = 40.0;
+  localparam real         WATCH          = 2000.0;
+  localparam real         LOCK_TIMEOUT   = 20000.0;
+
+  logic         fab_clk = 1'b0;
+  logic         ring_clk = 1'b0;
+  logic         test_clk = 1'b0;
+  logic         ref_clk = 1'b0;
+  logic         fab_rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic         core_rst_n = 1'b0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_in_valid = 1'b0;
+
+  wire          lsi_tready;
+  wire [63:0]   spo_tdata;
+  wire          spo_tvalid;
+  wire          spo_tlast;
+  wire          cand_ready;
+  wire [39:0]   vec_data;
+  wire          vec_valid;
+  wire [15:0]   ring_out_data;
+  wire          ring_out_valid;
+  wire [7:0]    test_so;
+
+  matapedia_frc u_dut (
+    .fab_clk        (fab_clk),
+    .fab_rst_n      (fab_rst_n),
+    .lsi_tdata      (128'd0),
+    .lsi_tvalid     (1'b0),
+    .lsi_tready     (lsi_tready),
+    .lsi_tlast      (1'b0),
+    .lsi_tuser      (4'd0),
+    .spo_tdata      (spo_tdata),
+    .spo_tvalid     (spo_tvalid),
+    .spo_tready     (1'b1),
+    .spo_tlast      (spo_tlast),
+    .cand_data      (28'd0),
+    .cand_valid     (1'b0),
+    .cand_ready     (cand_ready),
+    .vec_data       (vec_data),
+    .vec_valid      (vec_valid),
+    .vec_ready      (1'b1),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .core_rst_n     (core_rst_n),
+    .ref_clk        (ref_clk),
+    .test_clk       (test_clk),
+    .test_mode      (1'b0),
+    .test_se        (1'b0),
+    .test_si        (8'd0),
+    .test_so        (test_so)
+  );
+
+  // clocks, each in its own phase
+  initial begin
+    #0.25;
+    forever #0.5 fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  initial begin
+    #1.7;
+    forever #5.0 test_clk = ~test_clk;
+  end
+
+  initial begin
+    #0.9;
+    forever #18.52 ref_clk = ~ref_clk;
+  end
+
+  // control outputs
+  function automatic logic [OUTPUTS-1:0] unknown();
+    return {$isunknown(lsi_tready), $isunknown(spo_tvalid), $isunknown(spo_tlast), $isunknown(cand_ready),
+            $isunknown(vec_valid), $isunknown(ring_out_valid), $isunknown(test_so)};
+  endfunction
+
+  localparam string NAMES [OUTPUTS] = '{"lsi_tready", "spo_tvalid", "spo_tlast", "cand_ready", "vec_valid",
+                                        "ring_out_valid", "test_so"};
+
+  // Each output is watched on both fabric and ring edges from a grace time after the last
+  // reset release to the end of the run.
+  bit       watching = 1'b0;
+  int       unknown_samples [OUTPUTS];
+  realtime  first_unknown [OUTPUTS];
+  int       samples = 0;
+
+  task automatic sample();
+    logic [OUTPUTS-1:0] now;
+    if (!watching) begin
+      return;
+    end
+    now = unknown();
+    samples++;
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if (now[OUTPUTS-1-i]) begin
+        if (unknown_samples[i] == 0) begin
+          first_unknown[i] = $realtime;
+        end
+        unknown_samples[i]++;
+      end
+    end
+  endtask
+
+  always @(posedge fab_clk) sample();
+  always @(posedge ring_clk) sample();
+
+  // ring words, driven between edges
+  task automatic ring_word(logic valid, logic [15:0] data);
+    @(negedge ring_clk);
+    ring_in_valid = valid;
+    ring_in_data = data;
+  endtask
+
+  task automatic ring_access(logic [15:0] header, logic [15:0] data);
+    ring_word(1'b1, header);
+    ring_word(1'b1, data);
+    ring_word(1'b0, 16'h0000);
+  endtask
+
+  logic [15:0] last_header = '0;
+  logic [15:0] status = '0;
+  bit          status_seen = 1'b0;
+
+  always @(posedge ring_clk) begin
+    if (ring_out_valid === 1'b1) begin
+      if (last_header === {STATUS_READ[15:11], 1'b1, STATUS_READ[9:0]}) begin
+        status <= ring_out_data;
+        status_seen <= 1'b1;
+        last_header <= '0;
+      end else begin
+        last_header <= ring_out_data;
+      end
+    end else begin
+      last_header <= '0;
+    end
+  end
+
+  bit running = 1'b0;
+
+  initial begin
+    int failed;
+    realtime start;
+    for (int i = 0; i < OUTPUTS; i++) begin
+      unknown_samples[i] = 0;
+    end
+
+    // With +no_reset the resets are never asserted, so the design starts from unknown state.
+    if ($test$plusargs("no_reset")) begin
+      fab_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      ring_rst_n = 1'b1;
+      #60.0;
+    end else begin
+      #60.0;
+      @(negedge fab_clk);
+      fab_rst_n = 1'b1;
+      #7.3;
+      core_rst_n = 1'b1;
+      @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+    end
+    #GRACE;
+    watching = 1'b1;
+
+    // PLL on through the ring, then wait for the core to run
+    repeat (3) @(posedge ring_clk);
+    ring_access(PLL_CTRL_WRITE, PLL_ON);
+    start = $realtime;
+    while (!running && $realtime - start < LOCK_TIMEOUT) begin
+      status_seen = 1'b0;
+      ring_access(STATUS_READ, 16'h0000);
+      repeat (4) @(posedge ring_clk);
+      running = status_seen && status[1:0] === 2'b11;
+      if (!running) begin
+        #200.0;
+      end
+    end
+    if (running) begin
+      $display("RESET core running at %0.1f ns, STATUS %04h", $realtime, status);
+    end else begin
+      $display("RESET core not running %0.1f ns after the PLL write (STATUS %04h, seen %0d)",
+               LOCK_TIMEOUT, status, status_seen);
+    end
+    #WATCH;
+
+    failed = !running;
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if (unknown_samples[i] > 0) begin
+        failed = 1;
+        $display("RESET %s unknown on %0d of %0d samples, first at %0.1f ns", NAMES[i], unknown_samples[i],
+                 samples, first_unknown[i]);
+      end else begin
+        $display("RESET %s known on all %0d samples", NAMES[i], samples);
+      end
+    end
+    if (failed) begin
+      $error("RESET CHECK FAIL");
+    end else begin
+      $display("RESET CHECK PASS");
+    end
+    $finish;
+  end
+
+endmodule
