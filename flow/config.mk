@@ -82,5 +82,9 @@ export HOLD_SLACK_MARGIN = 10
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 
+# Detailed routing
+# The last hold misses are mended on the routed design by a hook of the tool include.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl

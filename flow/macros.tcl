@@ -8,6 +8,10 @@
 source [file join [file dirname [info script]] l_shape.tcl]
 lassign [l_core] core_x0 core_y0 core_x1 core_y1 notch_x notch_y
 
+# Macros that stand side by side or stacked keep this gap. Where they abut, a pin near the
+# corner of one lies closer to the other's obstruction than the M4 spacing allows.
+set ::macro_gap 0.5
+
 # Finds the one instance of a master whose name fits one of the patterns. In the patterns ? stands
 # for the hierarchy separator, whatever the netlist uses, and names are matched without the
 # escapes that the netlist puts before brackets.
@@ -90,9 +94,9 @@ proc pair_row {insts x y channel {top_aligned 0}} {
     lassign [put $left $x $base MY "" $max_y] left_x0 left_y0 left_x1 left_y1
     lassign [put $right [expr {$left_x1 + $channel}] $left_y0 R0 "" $max_y] right_x0 right_y0 right_x1 right_y1
     keep_clear $left_x1 $left_y0 $right_x0 $left_y1
-    set x $right_x1
+    set x [expr {$right_x1 + $::macro_gap}]
   }
-  return $x
+  return [expr {$x - $::macro_gap}]
 }
 
 # PLL in the bottom-right corner, with its keep-out
@@ -115,7 +119,7 @@ set fifo_spo [find_macro fakeregfile_64x64 u_spo_fifo?*u_regfile?u_macro]
 lassign [macro_size $fifo_lo] fifo_width fifo_height
 set transform_channel 8.0
 lassign [macro_size [lindex $transform_rams 0]] ram_width ram_height
-set row_width [expr {6 * $ram_width + 3 * $transform_channel}]
+set row_width [expr {6 * $ram_width + 3 * $transform_channel + 2 * $::macro_gap}]
 set row_end [expr {$core_x1 - $pll_width - $keep_out - 15.0}]
 if {$row_end - $row_width < $core_x0 + $fifo_width + 14.0} {
   error "macro placement: the lower band is too narrow for the transform RAMs"
@@ -123,9 +127,9 @@ if {$row_end - $row_width < $core_x0 + $fifo_width + 14.0} {
 pair_row $transform_rams [expr {$row_end - $row_width}] $core_y0 $transform_channel
 
 # lsi and spo FIFOs, stacked against the left edge of the lower band, pins towards the core
-set y [expr {$core_y0 + 0.5 * ($notch_y - $core_y0 - 3 * $fifo_height)}]
+set y [expr {$core_y0 + 0.5 * ($notch_y - $core_y0 - 3 * $fifo_height - 2 * $::macro_gap)}]
 foreach fifo [list $fifo_lo $fifo_hi $fifo_spo] {
-  set y [lindex [put $fifo $core_x0 $y MY] 3]
+  set y [expr {[lindex [put $fifo $core_x0 $y MY] 3] + $::macro_gap}]
 }
 
 # Row-above peak table at the inside corner
@@ -134,7 +138,7 @@ foreach fifo [list $fifo_lo $fifo_hi $fifo_spo] {
 set peak_low [find_macro fakeram7_256x34 {*}[indexed u_peaks u_peak_ram 0]]
 set peak_high [find_macro fakeram7_256x34 {*}[indexed u_peaks u_peak_ram 1]]
 lassign [macro_size $peak_low] peak_width peak_height
-put $peak_low [expr {$notch_x - $peak_width}] [expr {$notch_y - $peak_height}] R0 $notch_x
+put $peak_low [expr {$notch_x - $peak_width}] [expr {$notch_y - $peak_height - $::macro_gap}] R0 $notch_x
 set vec_low [lindex [put $peak_high [expr {$notch_x - $peak_width}] $notch_y R0 $notch_x] 3]
 
 # Upper arm, under the top edge: luma RAM pairs from the left edge, then the cand FIFO back to
@@ -149,15 +153,16 @@ set cand_list1 [find_macro fakeram7_64x28 {*}[indexed u_rematch u_cand_ram 1]]
 lassign [macro_size $cand_fifo] cand_fifo_width cand_fifo_height
 lassign [macro_size $cand_list0] list_width list_height
 set cand_channel 6.0
-set spare [expr {$notch_x - $core_x0 - 6 * $ram_width - $cand_fifo_width - $cand_channel - $list_width}]
+set spare [expr {$notch_x - $core_x0 - 6 * $ram_width - $cand_fifo_width - $cand_channel - $list_width - 3 * $::macro_gap}]
 set luma_channel [expr {min(10.0, $spare / 3.0)}]
 if {$luma_channel < 4.0} {
   error "macro placement: the upper arm is too narrow for the luma RAMs ($spare um to spare)"
 }
-set x [pair_row $luma_rams $core_x0 $core_y1 $luma_channel 1]
+set x [expr {[pair_row $luma_rams $core_x0 $core_y1 $luma_channel 1] + $::macro_gap}]
 lassign [put $cand_fifo $x [expr {$core_y1 - $cand_fifo_height}] MY "" $core_y1] fifo_x0 fifo_y0 fifo_x1 fifo_y1
 lassign [put $cand_list0 [expr {$notch_x - $list_width}] [expr {$core_y1 - $list_height}] R0 $notch_x $core_y1] list_x0 list_y0
-lassign [put $cand_list1 $list_x0 [expr {$list_y0 - $list_height}] R0 $notch_x $list_y0] list_x0 list_y0
+lassign [put $cand_list1 $list_x0 [expr {$list_y0 - $list_height - $::macro_gap}] R0 $notch_x \
+  [expr {$list_y0 - $::macro_gap}]] list_x0 list_y0
 keep_clear $fifo_x1 $fifo_y0 $list_x0 $fifo_y1
 
 # vec FIFO against the notch wall, between the peak table and the candidate lists

@@ -169,7 +169,7 @@ namespace eval scan_stitch {
       if {[regexp {^BUF} [[$inst getMaster] getName]]} {
         set output [$inst findITerm Y]
         if {[$output getNet] eq "NULL"} {
-          $output connect [odb::dbNet_create $block "${port}_scan"]
+          $output connect [odb::dbNet_create $block "[regsub -all {\[(\d+)\]} $port {_\1}]_scan"]
         }
         return [$output getNet]
       }
@@ -244,15 +244,18 @@ namespace eval scan_stitch {
 
     $bterm disconnect
     drop_if_unread $port_net
+    # Names made from a bus port drop its brackets, which netlist and parasitics readers
+    # would otherwise take for a bit of a bus.
+    set plain [regsub -all {\[(\d+)\]} $port {_\1}]
     set own_net [$block findNet $port]
     if {$own_net ne "NULL"} {
-      set own_net [odb::dbNet_create $block "${port}_scan"]
+      set own_net [odb::dbNet_create $block "${plain}_scan"]
     } else {
       set own_net [odb::dbNet_create $block $port]
     }
     $bterm connect $own_net
     set master [[ord::get_db] findMaster $buffer_master]
-    set buffer [odb::dbInst_create $block $master "${port}_scan_buffer"]
+    set buffer [odb::dbInst_create $block $master "${plain}_scan_buffer"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $own_net
     set box [$bterm getBBox]
