@@ -67,7 +67,7 @@ STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk fl
 STAGE_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl
 STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl flow/clock_net.tcl flow/test_clock.tcl flow/test_modes.tcl \
 	constraints/bypass.sdc constraints/shift.sdc
-STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl
+STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl tools/route_repair.tcl
 STAGE_INPUTS_finish = $(wildcard flow/final_*.tcl)
 STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS)
 STAGE_STAMPS = $(FLOW_BUILD)/stamps
