@@ -27,7 +27,16 @@ help:
 	@echo "make place         floorplan, power grid and global placement"
 	@echo "make picture       layout picture of the placed design"
 	@echo "make placement-figures  utilization, threshold flavours and congestion of the placement"
+	@echo "make signoff       the layout to GDS, hand-off views, sign-off and the project's own checks"
+	@echo "make own-checks    the project's own target checks on the newest layout"
 	@echo "make ci            the checks that run on every landing"
+
+# PLL views, rebuilt so that sign-off can compare them with the committed ones
+PLL_VIEWS_DIR = build/pll_views
+
+pll-views:
+	mkdir -p $(PLL_VIEWS_DIR)
+	python3 macros/make_pll_views.py $(PLL_VIEWS_DIR)
 
 # Sign-off groups that need only the sources
 signoff-function:
@@ -40,6 +49,18 @@ signoff-early: placed-def
 # Floorplan and scan targets on the placed design
 floorplan-check: placed-def
 	$(LAYOUT_SHELL) checks/floorplan_check.tcl
+
+# Whole sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off
+# command on every check and the project's own checks. Their results, build/signoff/full/
+# report.json and build/checks/results.txt, are what the README's table of targets reads.
+# Both parts run even when one fails.
+SIGNOFF_FULL_THREADS ?= 6
+
+signoff: final-views views pll-views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # Landing checks: the function group beside the flow through global placement
 SIGNOFF_THREADS ?= 8
@@ -61,4 +82,4 @@ ci:
 	echo "== layout checks"; tail -n 40 $(CI_DIR)/layout.log; \
 	exit $$status
 
-.PHONY: help signoff-function signoff-early floorplan-check ci-function ci-layout ci
+.PHONY: help pll-views signoff signoff-function signoff-early floorplan-check ci-function ci-layout ci

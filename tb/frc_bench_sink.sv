@@ -12,6 +12,7 @@ module frc_bench_sink #(
   parameter int    SALT      = 1
 ) (
   input  logic             clk,
+  input  logic             enable,
   input  logic             valid,
   output logic             ready,
   input  logic [WIDTH-1:0] item
@@ -313,6 +314,14 @@ module frc_bench_sink #(
 
   // handshake, with the time each offer began
   always @(posedge clk) begin
+    if (!enable) begin
+      offer_pending = 1'b0;
+    end else begin
+      sample();
+    end
+  end
+
+  task automatic sample();
     if (valid && !offer_pending) begin
       offer_since = $realtime;
     end
@@ -323,11 +332,11 @@ module frc_bench_sink #(
       accept(item);
     end
     offer_pending = valid && !ready;
-  end
+  endtask
 
   // ready pacing
   always @(negedge clk) begin
-    if (hold) begin
+    if (hold || !enable) begin
       ready = 1'b0;
     end else if (gap_left > 0) begin
       gap_left--;

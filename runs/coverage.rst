@@ -1,0 +1,134 @@
+Coverage of the top-level bench
+===============================
+
+Sign-off's coverage check counts the lines and branches of the RTL reached by all twelve bench
+runs together, and the bar is 90% of each. Two additions to the bench and two exclusions bring
+the figures to 99.50% of lines and 99.37% of branches.
+
+Runs
+----
+
+The last two rows come from
+``signoff run signoff/matapedia_frc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/coverage``,
+before and after the exclusions were added. The first three come from
+``signoff run signoff/matapedia_frc.toml --only design,bench,coverage -j 4`` on a copy of the
+checkout that held the bench named in the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - exclusions
+     - lines
+     - branches
+   * - as committed
+     - none
+     - 1,772 of 1,789 (99.05%)
+     - 779 of 789 (98.73%)
+   * - longer ``vec`` stall only
+     - none
+     - 1,777 of 1,789 (99.33%)
+     - 781 of 789 (98.99%)
+   * - fabric reset pairs only
+     - none
+     - 1,772 of 1,789 (99.05%)
+     - 780 of 789 (98.86%)
+   * - both additions
+     - none
+     - 1,777 of 1,789 (99.33%)
+     - 782 of 789 (99.11%)
+   * - both additions
+     - two, below
+     - 1,777 of 1,786 (99.50%)
+     - 782 of 787 (99.37%)
+
+In the last run all twelve bench runs passed, and the mutant check caught 28 of 30 mutants over
+all modules and 20 of 20 in control logic. Its two survivors, ``frc_input.sv`` line 198 and
+``frc_reset_sync.sv`` line 12, are the two that "Mutant runs of the top-level bench" explains.
+
+Bench additions
+---------------
+
+In the ``stalls`` run ``vec_ready`` now stays low for 8,000 fabric cycles instead of 3,000.
+The vec FIFO fills, and blend then holds a second record behind the one it cannot push, which
+reaches the tail of its two-entry queue (``frc_blend.sv`` lines 129 and 136).
+
+The ``slow_core`` run now sends its case twice. Between the two passes come 19 pairs of short
+fabric resets, the second reset of each pair 4 to 40 fabric cycles after the first. One of
+them finds the FIFO flush sequence parked after a reset while the core side still holds its
+acknowledge (``frc_fifo_2clk.sv`` line 112). The second pass must come through whole, and the
+event counters must read twice the case's counts.
+
+Both runs stay within the interface specification. A port partner may hold ready low for any
+time, and ``fab_rst_n`` may be asserted at any time. Every record and ``spo`` beat is still
+compared word for word with the reference model's.
+
+Exclusions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - text
+     - points
+     - reason
+   * - ``frc_fifo_2clk``
+     - ``default: begin``
+     - 1
+     - No input leads ``flush_state`` to the unused codes 3, 6 and 7. The arm only returns a
+       code left by power-up to ``FLUSH_START``.
+   * - ``frc_input``
+     - ``default:   cand_head_take``
+     - 1
+     - ``cand_mode`` never takes ``MODE_HALT``, because only the tile stream halts on a
+       malformed tile.
+
+Unreachable logic
+-----------------
+
+No legal port sequence reaches the following code. The first three are logic that can never
+act, and the others are arms for state codes or addresses that never occur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines
+     - why it is never reached
+   * - ``frc_fifo_2clk.sv``
+     - 277, 295 to 297
+     - A fetch is only made while head, skid and in-flight word hold at most one word, so the
+       skid register and a word in flight are never valid together. The skid load under
+       ``inflight`` never happens, and ``skid_valid <= inflight`` always clears.
+   * - ``frc_input.sv``
+     - 198, 335, 359
+     - The luma writer's ready falls only with the pipeline reset, which also clears
+       ``luma_valid``, so ``rematch_free`` is 1 in every cycle. The hold of the luma registers
+       and the ``rematch_free`` term of ``route`` do nothing.
+   * - ``frc_spectrum_out.sv``
+     - 230, 251 to 254, 262
+     - Between a read and its result the parity flag turns eight times, at the two stages
+       before the normalizer and at its six stages, so ``direct`` is never set. Every
+       write-back goes through the write register, and the direct path and its term of
+       ``columns_done`` are dead.
+   * - ``frc_fifo_2clk.sv``
+     - 140 to 142
+     - Default arm of the flush sequence, for codes that only power-up can leave.
+   * - ``frc_input.sv``
+     - 216
+     - Default arm of the candidate take, for ``MODE_HALT``, which ``cand_mode`` never takes.
+   * - ``frc_registers.sv``
+     - 114, 115
+     - A write is only accepted at one of the four writable addresses, each of which has its
+       own arm.
+   * - ``frc_transform_control.sv``
+     - 252 to 254
+     - Default arm of the phase sequence, for the unused codes 5 to 7.
+
+Five of these points stay in the count as uncovered. An exclusion matches the source text of a
+line, and each of them shares its text with live code. Lines 295 of ``frc_fifo_2clk.sv``, 114
+of ``frc_registers.sv`` and 252 of ``frc_transform_control.sv`` read the same as live lines 298,
+78 and 439 of the same modules. Lines 359 of ``frc_input.sv`` and 251 of
+``frc_spectrum_out.sv`` hold both arms of their branch, and the taken arm covers the live
+loads below it.
