@@ -459,6 +459,13 @@ Resets
      - as a core reset
      - as a core reset; RESTART_COUNT counts it
 
+The fabric side counts the core as held for as long as the core reset itself lasts, which is
+until 8 core cycles after the core clock has started, and not only while ``core_rst_n``, the
+enable or ``lock`` is low. After power-up the core clock may stay stopped for a long time, and
+until it runs, the core side of each FIFO holds whatever values its flops came up with. Every
+port therefore stays closed after power-up until each FIFO has been flushed with the core clock
+running.
+
 A core reset alone never withdraws a valid on an output port. No port takes a transfer while
 the logic behind it is in reset. After any reset, the first transfer that a port takes is
 handled normally, including one in the first cycle after the reset ends.

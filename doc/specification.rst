@@ -224,7 +224,10 @@ Resets
 
 Three active-low resets are asserted asynchronously and released through a synchronizer in
 their own domain. Registers behind the synchronizers use synchronous resets, because the kit's
-scan flops have no asynchronous reset.
+scan flops have no asynchronous reset. For the same reason the fabric side treats the core as
+held until the core reset has been released by its synchronizer, 8 core cycles after the core
+clock starts. Only then do the core-side FIFO registers hold reset values that the fabric side
+can rely on.
 
 Inside the core one pipeline reset covers four causes: a core reset, a fabric reset seen from
 the core, a lock loss (the core is then held in reset) and a malformed tile. It drops every tile

@@ -144,11 +144,14 @@ module frc_clock_reset (
     .q   (fab_reset_request)
   );
 
+  // The catch follows core_rst rather than the pin, so the fabric side sees the core held until
+  // the core reset has been clocked in. Before the core clock first runs, the core-side FIFO
+  // flags still hold power-up values, which the fabric side would take for a finished flush.
   frc_reset_sync #(
     .STAGES (2)
   ) u_core_reset_catch (
     .clk    (fab_clk_root),
-    .arst_n (core_rst_n),
+    .arst_n (~core_rst),
     .rst    (core_reset_caught)
   );
 

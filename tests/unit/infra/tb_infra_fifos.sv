@@ -16,6 +16,7 @@ module tb_infra_fifos;
 
   // run settings
   string   reset_kind;
+  string   power_kind;
   int      seed;
   int      errors;
   int      reset_events;
@@ -26,9 +27,10 @@ module tb_infra_fifos;
   logic ring_clk = 1'b0;
   logic test_clk = 1'b0;
   logic pll_running = 1'b1;
+  realtime pll_half = PLL_HALF;
 
   always begin
-    #(PLL_HALF);
+    #(pll_half);
     pll_clk = pll_running ? ~pll_clk : 1'b0;
   end
 
@@ -44,9 +46,9 @@ module tb_infra_fifos;
   always #(RING_HALF) test_clk = ~test_clk;
 
   // pins and core-side stimulus
-  logic core_rst_n  = 1'b0;
-  logic fab_rst_n   = 1'b0;
-  logic ring_rst_n  = 1'b0;
+  logic core_rst_n  = 1'b1;
+  logic fab_rst_n   = 1'b1;
+  logic ring_rst_n  = 1'b1;
   logic pll_lock    = 1'b1;
   logic pll_enable  = 1'b1;
   logic test_mode   = 1'b0;
@@ -174,7 +176,7 @@ module tb_infra_fifos;
   logic        vec_valid;
   logic        vec_ready = 1'b0;
   logic [39:0] vec_word = '0;
-  logic        vec_push = 1'b0;
+  logic        vec_push;
   logic        vec_full;
 
   frc_vec_fifo u_vec (
@@ -250,8 +252,9 @@ module tb_infra_fifos;
     end
   end
 
+  // a restart reaches the fabric side a core cycle later than a raw reset does
   always @(posedge restart_req) begin
-    raw_event(5);
+    raw_event(4 + int'($ceil(pll_half / FAB_HALF)));
   end
 
   task automatic port_handshake(input int p, input string name);
@@ -276,7 +279,8 @@ module tb_infra_fifos;
   int  lsi_firsts [int];
   int  lsi_admits [int];
   bit  lsi_first_beat = 1'b1;
-  bit  sources_on = 1'b1;
+  bit  sources_on = 1'b0;
+  bit  judging = 1'b0;
   bit  hold_valid = 1'b0;
 
   function automatic logic [127:0] lsi_pack(input logic [127:0] data, input logic last, input logic [3:0] user);
@@ -393,10 +397,10 @@ module tb_infra_fifos;
     end
 
     // valid is never withdrawn except by a fabric reset
-    if (spo_wait && !fab_rst && !fab_reset_request && !(spo_tvalid && {spo_tlast, spo_tdata[62:0]} == spo_held)) begin
+    if (judging && spo_wait && !fab_rst && !fab_reset_request && !(spo_tvalid && {spo_tlast, spo_tdata[62:0]} == spo_held)) begin
       fail($sformatf("spo: offered beat withdrawn or changed"));
     end
-    if (vec_wait && !fab_rst && !fab_reset_request && (!vec_valid || vec_data != vec_held)) begin
+    if (judging && vec_wait && !fab_rst && !fab_reset_request && (!vec_valid || vec_data != vec_held)) begin
       fail($sformatf("vec: offered record withdrawn or changed"));
     end
     spo_wait = spo_tvalid && !spo_tready;
@@ -455,7 +459,7 @@ module tb_infra_fifos;
       spo_beat = 0;
       spo_padding = 1'b0;
     end
-    spo_tready <= hold_valid ? ($urandom % 4 == 0) : ($urandom % 5 != 0);
+    spo_tready <= judging && (hold_valid ? ($urandom % 4 == 0) : ($urandom % 5 != 0));
 
     // vec sink
     if (vec_valid && vec_ready) begin
@@ -472,11 +476,17 @@ module tb_infra_fifos;
         void'(vec_queue.pop_front());
       end
     end
-    vec_ready <= hold_valid ? ($urandom % 4 == 0) : ($urandom % 3 != 0);
+    vec_ready <= judging && (hold_valid ? ($urandom % 4 == 0) : ($urandom % 3 != 0));
 
-    // nothing is offered while the logic behind a port is in reset
-    if (fab_rst && (spo_tvalid || vec_valid || lsi_tready || cand_ready)) begin
+    // nothing is offered while the logic behind a port is in reset, and no write finds its FIFO full
+    if (judging && fab_rst && (spo_tvalid || vec_valid || lsi_tready || cand_ready)) begin
       fail("a port offers a transfer during the fabric reset");
+    end
+    if (judging && u_lsi.u_fifo.write_enable && u_lsi.u_fifo.write_free == 0) begin
+      fail("lsi: write into a full FIFO");
+    end
+    if (judging && u_cand.u_fifo.write_enable && u_cand.u_fifo.write_free == 0) begin
+      fail("cand: write into a full FIFO");
     end
 
     // end of each stop window: both sides running again after a flush
@@ -508,6 +518,12 @@ module tb_infra_fifos;
   int   vec_pushed = 0;
   int   first_push_checks = 0;
   logic pipe_rst_last = 1'b1;
+  logic vec_offer = 1'b0;
+  bit   core_clocked = 1'b0;
+
+  // The blend stage pushes its record in the same cycle in which it sees vec_full low. While the
+  // sinks are slow it offers a record every cycle, so that the FIFO fills.
+  assign vec_push = vec_offer & ~vec_full;
 
   // the restart request comes from a core flop, as the input unit's does
   bit restart_wanted = 1'b0;
@@ -520,9 +536,8 @@ module tb_infra_fifos;
   always @(posedge core_clk) begin
     lsi_admit <= 1'b0;
     spo_push <= 1'b0;
-    vec_push <= 1'b0;
 
-    // pushes of the previous cycle are kept only if the core side was running
+    // pushes are kept only if the core side was running, and never find the FIFO full
     if (spo_push && core_run_now[SPO]) begin
       spo_queue.push_back('{spo_word, core_epoch[SPO]});
       spo_pushed++;
@@ -530,6 +545,12 @@ module tb_infra_fifos;
     if (vec_push && core_run_now[VEC]) begin
       vec_queue.push_back('{vec_word, core_epoch[VEC]});
       vec_pushed++;
+    end
+    if (u_spo.u_fifo.write_enable && u_spo.u_fifo.write_free == 0) begin
+      fail("spo: push into a full FIFO");
+    end
+    if (u_vec.u_fifo.write_enable && u_vec.u_fifo.write_free == 0) begin
+      fail("vec: push into a full FIFO");
     end
 
     if (lsi_word_valid && lsi_word_pop) begin
@@ -559,11 +580,13 @@ module tb_infra_fifos;
       cand_popped++;
     end
 
-    if (pipe_rst) begin
+    // before the first core edge every core flop may hold its power-up value
+    if (pipe_rst || !core_clocked) begin
       lsi_tiles_done = 0;
       lsi_admits_issued = 0;
       spo_index = 0;
       spo_packet_id++;
+      vec_offer <= 1'b0;
     end else begin
       // the first cycle after a pipeline reset finds room in spo and vec
       if (pipe_rst_last) begin
@@ -588,17 +611,23 @@ module tb_infra_fifos;
         end
       end
 
-      if (!vec_full && ($urandom % 6 == 0 || pipe_rst_last)) begin
-        vec_push <= 1'b1;
+      if (vec_push) begin
+        vec_offer <= 1'b0;
+      end
+      if ((!vec_offer || vec_push) && (hold_valid || $urandom % 6 == 0 || pipe_rst_last)) begin
+        vec_offer <= 1'b1;
         vec_word <= 40'(vec_next);
         vec_next++;
       end
     end
-    pipe_rst_last = pipe_rst;
+    pipe_rst_last = pipe_rst || !core_clocked;
+    core_clocked = 1'b1;
 
+    // A clear answers the flush that the fabric side raised on its last entry into HALT, so the
+    // core side takes the fabric's epoch. After power-up the two counts of flushes can differ.
     for (int p = 0; p < 4; p++) begin
       if (core_clear_now[p] && !core_clear_last[p]) begin
-        core_epoch[p] = core_epoch[p] + 1;
+        core_epoch[p] = fab_epoch[p];
       end
     end
     core_clear_last = core_clear_now;
@@ -661,6 +690,9 @@ module tb_infra_fifos;
     if (!$value$plusargs("reset=%s", reset_kind)) begin
       reset_kind = "none";
     end
+    if (!$value$plusargs("power=%s", power_kind)) begin
+      power_kind = "prompt";
+    end
     $timeformat(-12, 1, " ps", 0);
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -677,12 +709,37 @@ module tb_infra_fifos;
       released_transfers[p] = 0;
     end
 
-    // power-up
-    #(3000.0);
+    // Power-up. The reset pins fall at time 0 instead of starting low, because the simulator
+    // sets an asynchronous flop only on an edge. Every other flop may start at any value, so the
+    // ports are driven and judged only once fab_rst has acted.
+    fab_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+
+    // A late start keeps the PLL off and its clock stopped until long after the resets, as when
+    // software enables it late, and then runs the core at a fifth of its rate.
+    if (power_kind == "late") begin
+      pll_half = 5.0 * PLL_HALF;
+      pll_enable = 1'b0;
+      pll_lock = 1'b0;
+      pll_running = 1'b0;
+    end
+
+    wait_fab(6);
+    judging = 1'b1;
+    sources_on = 1'b1;
     fab_rst_n = 1'b1;
     ring_rst_n = 1'b1;
     #(2000.0);
     core_rst_n = 1'b1;
+    if (power_kind == "late") begin
+      #(1500000.0);
+      pll_enable = 1'b1;
+      #(2000.0);
+      pll_running = 1'b1;
+      #(200000.0);
+      pll_lock = 1'b1;
+    end
     #(2000000.0);
 
     // resets in mid-traffic, half of them with the sources holding valid
@@ -721,8 +778,8 @@ module tb_infra_fifos;
       end
     end
 
-    $display("reset %s: resets %0d, lsi %0d/%0d, cand %0d/%0d, spo %0d beats %0d packets %0d padded, vec %0d/%0d, first-cycle transfers %0d/%0d, first-cycle pushes %0d",
-             reset_kind, reset_events, lsi_taken, lsi_popped, cand_taken, cand_popped,
+    $display("reset %s, power-up %s: resets %0d, lsi %0d/%0d, cand %0d/%0d, spo %0d beats %0d packets %0d padded, vec %0d/%0d, first-cycle transfers %0d/%0d, first-cycle pushes %0d",
+             reset_kind, power_kind, reset_events, lsi_taken, lsi_popped, cand_taken, cand_popped,
              spo_received, spo_packets, spo_padded_packets, vec_pushed, vec_received,
              released_transfers[LSI], released_transfers[CAND], first_push_checks);
     if (errors == 0) begin

@@ -23,6 +23,10 @@ INFRA_VERILATOR  := verilator --binary --timing -j 2 --threads 2 --timescale 1ps
 INFRA_FIFO_RUNS  := none core fab restart lock
 INFRA_SEEDS      := 1 2
 
+# the same from random flop values, with the PLL enabled long after power-up (+power=late)
+INFRA_POWER_RUNS  := core fab
+INFRA_POWER_SEEDS := 1 2 3 4 5 6 7 8 9 10 11 12
+
 .PHONY: unit-infra unit-infra-build
 
 unit-infra: unit-infra-build
@@ -31,6 +35,13 @@ unit-infra: unit-infra-build
 	  for seed in $(INFRA_SEEDS); do \
 	    $(INFRA_UNIT_DIR)/check_run.sh $(INFRA_BUILD)/fifos_$${reset}_$${seed}.log \
 	      $(INFRA_BUILD)/obj_fifos/Vtb_infra_fifos +reset=$$reset +seed=$$seed; \
+	  done; \
+	done; \
+	for reset in $(INFRA_POWER_RUNS); do \
+	  for seed in $(INFRA_POWER_SEEDS); do \
+	    $(INFRA_UNIT_DIR)/check_run.sh $(INFRA_BUILD)/fifos_late_$${reset}_$${seed}.log \
+	      $(INFRA_BUILD)/obj_fifos/Vtb_infra_fifos +reset=$$reset +seed=$$seed +power=late \
+	      +verilator+rand+reset+2 +verilator+seed+$$seed; \
 	  done; \
 	done; \
 	$(INFRA_UNIT_DIR)/check_run.sh $(INFRA_BUILD)/ring.log $(INFRA_BUILD)/obj_ring/Vtb_infra_ring +seed=1; \
