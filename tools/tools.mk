@@ -60,6 +60,8 @@ CTS_TOOL_ARGS = -max_skew 30 -no_gate_clones
 
 # Inputs of each stage. A stage is redone, with every later one, when the content of its
 # inputs changes; the sums of the inputs that made the present results are kept in stamps.
+# The flow's own database of the netlist, 1_synth.odb, goes with the floorplan: the flow takes
+# the copied netlist as made and would otherwise keep the database of an earlier netlist.
 FLOW_STAGES = floorplan place cts route finish
 STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/outline.tcl flow/l_shape.tcl \
 	flow/pins.tcl flow/macros.tcl flow/ref_clk.tcl flow/taps.tcl flow/pdn.tcl flow/supply_pins.tcl flow/set_rc.tcl \
@@ -72,7 +74,7 @@ STAGE_INPUTS_finish = $(wildcard flow/final_*.tcl)
 STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS)
 STAGE_STAMPS = $(FLOW_BUILD)/stamps
 STAGED_SCRIPTS = $(foreach stage,$(FLOW_STAGES),$(filter flow/%.tcl,$(STAGE_INPUTS_$(stage))))
-REPORT_SCRIPTS = flow/bumps.py flow/picture.py flow/placement_figures.tcl flow/write_views.tcl
+REPORT_SCRIPTS = flow/picture.py flow/placement_figures.tcl flow/write_views.tcl
 
 flow-inputs: $(SYNTH_NETLIST)
 	@unlisted="$(filter-out $(STAGED_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/*.py))"; \
@@ -84,6 +86,7 @@ flow-inputs: $(SYNTH_NETLIST)
 	  sum=$$( { cat $$inputs; echo "$(STAGE_SETTINGS)"; } | md5sum | cut -d' ' -f1); \
 	  if [ $$stale = 1 ] || [ "$$sum" != "$$(cat $(STAGE_STAMPS)/$(stage) 2>/dev/null)" ]; then \
 	    stale=1; echo "flow: $(stage) and later stages redone"; \
+	    $(if $(filter floorplan,$(stage)),rm -f $(ORFS_RESULTS)/1_synth.*;) \
 	    $(ORFS) clean_$(stage) > /dev/null; echo $$sum > $(STAGE_STAMPS)/$(stage); \
 	  fi;) \
 	cmp -s $(SYNTH_NETLIST) $(ORFS_NETLIST) || cp $(SYNTH_NETLIST) $(ORFS_NETLIST); \
