@@ -40,7 +40,7 @@ pll-views:
 
 # Sign-off groups that need only the sources
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_THREADS) --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function
 
 # Constraints and taps on the placed design
 signoff-early: placed-def

@@ -16,11 +16,13 @@ set strap_width 1.0
 set strap_pitch 5.4
 set strap_offset 2.3
 
-# M8 straps run along the rows, so each lies halfway between two rails. There the via stacks
-# from the rails pass beside it; over a rail it would cut that rail off from the M9 straps.
+# M8 straps run along the rows, one halfway between each two rails, VDD and VSS in turn. There
+# the via stacks from the rails pass beside them; over a rail a strap would cut that rail off
+# from the M9 straps. Together they carry current sideways between the M9 straps, which the
+# bumps feed only under their pads.
 set mesh_width 0.1
-set mesh_pitch 10.8
-set mesh_offset 4.455
+set mesh_pitch 0.54
+set mesh_offset 0.135
 
 # Core grid
 # Every rail joins each M9 strap of its net that crosses it through a single-cut via stack. A

@@ -1,4 +1,4 @@
-# Picture and figures of the placed design
+# Pictures of the placed and routed design, and figures of the placement
 
 PYTHON_EXE ?= python3
 OPENROAD ?= openroad
@@ -11,10 +11,18 @@ picture:
 	  > $(REPORT_DIR)/picture.log 2>&1 || { tail -5 $(REPORT_DIR)/picture.log; exit 1; }
 	tail -1 $(REPORT_DIR)/picture.log
 
+ROUTED_PICTURE ?= $(REPORT_DIR)/$(DESIGN_NAME)_routed.png
+
+routed-picture: final-views
+	mkdir -p $(REPORT_DIR)
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/picture.py --routed $(FINAL_DEF) $(ROUTED_PICTURE) \
+	  > $(REPORT_DIR)/routed_picture.log 2>&1 || { tail -5 $(REPORT_DIR)/routed_picture.log; exit 1; }
+	tail -1 $(REPORT_DIR)/routed_picture.log
+
 placement-figures:
 	mkdir -p $(REPORT_DIR)
 	PLACED_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/placement_figures.tcl \
 	  > $(REPORT_DIR)/placement_figures.log 2>&1 || { tail -5 $(REPORT_DIR)/placement_figures.log; exit 1; }
 	sed -n '/^Die /,$$p' $(REPORT_DIR)/placement_figures.log | tee $(REPORT_DIR)/placement_figures.txt
 
-.PHONY: picture placement-figures
+.PHONY: picture routed-picture placement-figures

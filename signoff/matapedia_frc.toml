@@ -1,5 +1,5 @@
 # Sign-off configuration of the flat block
-include = ["signoff/matapedia_frc.limits.toml", "signoff/power_sources.toml"]
+include = "signoff/matapedia_frc.limits.toml"
 design = "design.json"
 
 [files]
