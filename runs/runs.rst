@@ -3,7 +3,9 @@ Runs
 
 Each row is one run of the flow on the full design, at SS with 5% derates, 25 ps of setup
 uncertainty on the 841.75 ps core clock and ideal clocks before the tree. Slack figures rest on
-the SRAMs' typical-only views.
+the SRAMs' typical-only views. Rows from the clock tree on give the sign-off slack check's
+worst setup and hold over every mode and corner, on extracted parasitics, and its DRC count
+over the windows that the deck drew (rules that stock blocks also break are not counted).
 
 .. list-table::
    :header-rows: 1
@@ -44,3 +46,30 @@ the SRAMs' typical-only views.
      - not routed
      - 9,727
      - First placement
+   * - first routed block
+     - GDS, whole sign-off
+     - +22.0
+     - 0
+     - -4.8 (``bypass``, ``shift`` at FF)
+     - 0
+     - 255 (M7.W.2)
+     - 10,201
+     - First routed block
+   * - macro gaps, routed hold repair
+     - GDS
+     - +3.8
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 10,192
+     - First routed block
+   * - M8 between every two rails
+     - GDS
+     - +17.8
+     - 0
+     - +12.5
+     - 0
+     - 251 (M7.W.2, M8.S.5)
+     - 10,159
+     - First routed block
