@@ -244,6 +244,7 @@ module frc_fifo_2clk #(
   assign held_after = 2'(keep_head) + 2'(skid_valid) + 2'(inflight);
 
   // At most two words are held or in flight after this cycle's pop, so head and skid suffice.
+  // The same bound keeps a word from being in flight while the skid is full.
   assign fetch = read_run & ~read_drain & available & (held_after <= 2'd1);
 
   always_ff @(posedge read_clk) begin
@@ -274,7 +275,7 @@ module frc_fifo_2clk #(
         end
       end else if (skid_valid) begin
         head_valid <= 1'b1;
-        skid_valid <= inflight;
+        skid_valid <= 1'b0;
       end else begin
         head_valid <= inflight;
       end
@@ -292,9 +293,6 @@ module frc_fifo_2clk #(
       end
     end else if (skid_valid) begin
       head_data <= skid_data;
-      if (inflight) begin
-        skid_data <= ram_rdata;
-      end
     end else if (inflight) begin
       head_data <= ram_rdata;
     end

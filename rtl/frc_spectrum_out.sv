@@ -35,7 +35,7 @@ module frc_spectrum_out
   output logic                   columns_done
 );
 
-  localparam int TAG_W = 11;
+  localparam int TAG_W = 10;
 
   logic [4:0]  position;
   logic [3:0]  round;
@@ -52,11 +52,8 @@ module frc_spectrum_out
   logic        stage1_ram;
   logic [7:0]  stage1_address;
 
-  logic        parity;
-
   logic        stage2_valid;
   logic [1:0]  stage2_read;
-  logic        stage2_parity;
   logic        stage2_last;
   logic [23:0] stage2_a0;
   logic [23:0] stage2_a1;
@@ -74,7 +71,6 @@ module frc_spectrum_out
   logic [23:0]      power1;
   logic [TAG_W-1:0] power_tag;
 
-  logic             direct;
   logic             write_valid;
   logic [47:0]      write_power;
   logic             write_last;
@@ -163,11 +159,9 @@ module frc_spectrum_out
   // stage 2: previous-frame read in flight, held through stalls
   always_ff @(posedge clk) begin
     if (rst) begin
-      parity       <= 1'b0;
       stage2_valid <= 1'b0;
       stage2_read  <= '0;
     end else if (advance) begin
-      parity       <= ~parity;
       stage2_valid <= stage1_valid;
       stage2_read  <= stage1_read;
     end
@@ -175,7 +169,6 @@ module frc_spectrum_out
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      stage2_parity  <= parity;
       stage2_last    <= stage1_last;
       stage2_a0      <= stage1_a0;
       stage2_a1      <= stage1_a1;
@@ -201,7 +194,7 @@ module frc_spectrum_out
       stage3_a0  <= stage2_a0;
       stage3_a1  <= stage2_a1;
       stage3_b   <= read_data[stage2_ram][47:0];
-      stage3_tag <= {stage2_last, stage2_parity, stage2_ram, stage2_address};
+      stage3_tag <= {stage2_last, stage2_ram, stage2_address};
     end
   end
 
@@ -224,43 +217,32 @@ module frc_spectrum_out
   );
 
   // write-back
-  // A result is written straight from the normalizer when an odd number of cycles has passed
-  // since its read, and one cycle later from the write register otherwise. The normalizer's
-  // latency is fixed, so all results of a pass take the same way, whatever that latency is.
-  assign direct = power_valid & (parity != power_tag[9]);
-
+  // Every result is written from the write register, nine enabled cycles after its read. That
+  // count must stay odd, so an odd change of the normalizer's latency (six) needs a stage here.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;
     end else if (advance) begin
-      write_valid <= power_valid & ~direct;
+      write_valid <= power_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
       write_power        <= {power1, power0};
-      write_last         <= power_tag[10];
+      write_last         <= power_tag[9];
       write_ram          <= power_tag[8];
       write_address_held <= power_tag[7:0];
     end
   end
 
   always_comb begin
-    write_enable = '0;
-    if (direct) begin
-      write_enable[power_tag[8]] = advance;
-      write_address              = power_tag[7:0];
-      write_data                 = {16'd0, power1, power0};
-    end else begin
-      write_enable[write_ram]    = advance & write_valid;
-      write_address              = write_address_held;
-      write_data                 = {16'd0, write_power};
-    end
+    write_enable            = '0;
+    write_enable[write_ram] = advance & write_valid;
+    write_address           = write_address_held;
+    write_data              = {16'd0, write_power};
   end
 
-  assign columns_done = advance & ((direct & power_tag[10]) | (write_valid & write_last));
-
-  assert property (@(posedge clk) disable iff (rst) !(direct && write_valid));
+  assign columns_done = advance & write_valid & write_last;
 
 endmodule

@@ -2,17 +2,20 @@ Coverage of the top-level bench
 ===============================
 
 Sign-off's coverage check counts the lines and branches of the RTL reached by all twelve bench
-runs together, and the bar is 90% of each. Two additions to the bench and two exclusions bring
-the figures to 99.50% of lines and 99.37% of branches.
+runs together, and the bar is 90% of each. Two additions to the bench, two exclusions and the
+removal of two pieces of dead logic bring the figures to 99.83% of lines and 99.62% of branches.
 
 Runs
 ----
 
-The last two rows come from
+The fourth and fifth rows come from
 ``signoff run signoff/matapedia_frc.toml --only lock,design,bench,mutants,coverage -j 4 --out build/signoff/coverage``,
 before and after the exclusions were added. The first three come from
 ``signoff run signoff/matapedia_frc.toml --only design,bench,coverage -j 4`` on a copy of the
-checkout that held the bench named in the row.
+checkout that held the bench named in the row. The last row comes from
+``signoff run signoff/matapedia_frc.toml --only lock,design,bench,mutants,coverage -j 4`` on the
+RTL with the dead logic of the skid register and of the direct write-back removed (see
+Removed logic).
 
 .. list-table::
    :header-rows: 1
@@ -41,10 +44,15 @@ checkout that held the bench named in the row.
      - two, below
      - 1,777 of 1,786 (99.50%)
      - 782 of 787 (99.37%)
+   * - both additions, dead logic removed
+     - two, below
+     - 1,773 of 1,776 (99.83%)
+     - 780 of 783 (99.62%)
 
 In the last run all twelve bench runs passed, and the mutant check caught 28 of 30 mutants over
 all modules and 20 of 20 in control logic. Its two survivors, ``frc_input.sv`` line 198 and
 ``frc_reset_sync.sv`` line 12, are the two that "Mutant runs of the top-level bench" explains.
+The run before the removal gave the same counts and the same two survivors.
 
 Bench additions
 ---------------
@@ -87,8 +95,8 @@ Exclusions
 Unreachable logic
 -----------------
 
-No legal port sequence reaches the following code. The first three are logic that can never
-act, and the others are arms for state codes or addresses that never occur.
+No legal port sequence reaches the following code. The first is logic that can never act at
+the top, and the others are arms for state codes or addresses that never occur.
 
 .. list-table::
    :header-rows: 1
@@ -96,22 +104,11 @@ act, and the others are arms for state codes or addresses that never occur.
    * - file
      - lines
      - why it is never reached
-   * - ``frc_fifo_2clk.sv``
-     - 277, 295 to 297
-     - A fetch is only made while head, skid and in-flight word hold at most one word, so the
-       skid register and a word in flight are never valid together. The skid load under
-       ``inflight`` never happens, and ``skid_valid <= inflight`` always clears.
    * - ``frc_input.sv``
      - 198, 335, 359
      - The luma writer's ready falls only with the pipeline reset, which also clears
        ``luma_valid``, so ``rematch_free`` is 1 in every cycle. The hold of the luma registers
-       and the ``rematch_free`` term of ``route`` do nothing.
-   * - ``frc_spectrum_out.sv``
-     - 230, 251 to 254, 262
-     - Between a read and its result the parity flag turns eight times, at the two stages
-       before the normalizer and at its six stages, so ``direct`` is never set. Every
-       write-back goes through the write register, and the direct path and its term of
-       ``columns_done`` are dead.
+       and the ``rematch_free`` term of ``route`` do nothing in the block.
    * - ``frc_fifo_2clk.sv``
      - 140 to 142
      - Default arm of the flush sequence, for codes that only power-up can leave.
@@ -126,9 +123,42 @@ act, and the others are arms for state codes or addresses that never occur.
      - 252 to 254
      - Default arm of the phase sequence, for the unused codes 5 to 7.
 
-Five of these points stay in the count as uncovered. An exclusion matches the source text of a
-line, and each of them shares its text with live code. Lines 295 of ``frc_fifo_2clk.sv``, 114
-of ``frc_registers.sv`` and 252 of ``frc_transform_control.sv`` read the same as live lines 298,
-78 and 439 of the same modules. Lines 359 of ``frc_input.sv`` and 251 of
-``frc_spectrum_out.sv`` hold both arms of their branch, and the taken arm covers the live
-loads below it.
+The hold in ``frc_input.sv`` stays, because the unit's luma port is a ready/valid port and
+its own testbench stalls it. The engine's unit bench holds ``luma_ready`` low in 30% of cycles
+in its ``stalls``, ``restart_stalls`` and ``four_paths_restart`` runs, and checks every luma
+beat against the reference model. With the hold and the ``rematch_free`` term of ``route``
+taken out, ``make unit-engine`` failed those three runs on the luma beats and passed the
+other four::
+
+  ERROR 13608000 ns: luma tile 0 beat 3: 82e0a7e202751414cd16 0 0, expected 08de318a6147e97b5554f (413 beats wrong)
+
+Three lines and three branches stay in the count as uncovered. An exclusion matches the source
+text of a line, and each of these shares its text with live code. Line 114 of
+``frc_registers.sv`` and line 252 of ``frc_transform_control.sv`` read the same as live lines 78
+and 439 of the same modules, and line 253 belongs to the arm of line 252. Line 359 of
+``frc_input.sv`` holds both arms of its branch, and the taken arm covers the live loads below
+it.
+
+Removed logic
+-------------
+
+Two pieces of logic that no input reaches were removed from the RTL, with this record as the
+reason. Until then both stood in the table of unreachable logic. The row "both additions, dead
+logic removed" in Runs was made on the changed RTL.
+
+In ``frc_fifo_2clk.sv`` a fetch is only made while head, skid and in-flight word hold at most
+one word, so the skid register and a word in flight are never valid together. When the head is
+taken from a full skid, the skid now simply empties. The load of the skid from the macro in that
+branch, and ``skid_valid <= inflight``, which always cleared, are gone.
+
+In ``frc_spectrum_out.sv`` the parity flag turned eight times between a read and its result,
+at the two stages before the normalizer and at its six stages, so ``direct`` was never set and
+every write-back went through the write register. The direct path, its term of
+``columns_done`` and the assertion on ``direct`` are gone. So are the parity flag, its copy in
+stage 2 and its bit of the normalizer's tag, since only ``direct`` read them and synthesis
+keeps every register. A write-back now always leaves nine enabled cycles after its read, so a
+change of the normalizer's latency must keep that count odd.
+
+After the removal the unit benches of both modules passed (``make unit-infra``,
+``make unit-infra-4state`` and ``make unit-engine``), and so did the twelve runs of
+``make bench``.
