@@ -9,7 +9,7 @@ SIGNOFF_CONFIG = signoff/matapedia_frc.toml
 include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
-include tools/bench_poppy.mk
+include tools/bench_sim.mk
 include tools/equivalence.mk
 include flow/report.mk
 include checks/checks.mk
@@ -23,6 +23,7 @@ include checks/checks.mk
 help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         every top-level bench run in the simulator"
+	@echo "make bench-random  every bench run again from three random register states"
 	@echo "make synth         synthesized netlist at the slow corner"
 	@echo "make place         floorplan, power grid and global placement"
 	@echo "make picture       layout picture of the placed design"

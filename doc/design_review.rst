@@ -57,8 +57,9 @@ cases (S1 to S6). Every finding below changed the plan, and the specification ca
      - Ready withdrawn from a fabric flop after a synchronized request (see S2); the PLL clock
        passes a gate only after lock is synchronized, and the core reset is held 8 core cycles
        after that.
-     - ``reset_core``, ``reset_fab``, ``reset_ring``: no handshake after the allowance, an
-       access in the first cycle after release
+     - ``reset_core``, ``reset_fab``, ``reset_ring``, one reset alone in mid-traffic each: no
+       handshake after the allowance, an access in the first cycle after the reset ends (see
+       Reset runs)
    * - E2
      - ``cand`` and ``vec`` carried no frame position, so a dropped tile shifted every later
        candidate and record.
@@ -157,3 +158,47 @@ cases (S1 to S6). Every finding below changed the plan, and the specification ca
 The reviewers found no fault in the 12-cycle handoff across the inside corner, the pin counts
 on each edge, the port budgets against the mean clock arrival or the ``ref_clk`` transition. IR
 drop and the SLVT share could not be judged before a layout and stay open until the first one.
+
+Reset runs
+----------
+
+The requirements ask for each reset alone, in mid-traffic, and with an access in the first
+cycle after the reset ends. Each run below asserts one reset and no other. The bench's sources
+flag any transfer taken more than three fabric edges after a core or fabric reset is asserted,
+which is the allowance of the interface specification. For a ring reset the three edges count
+from the next ring clock edge, when the PLL enable falls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 29 29 30
+
+   * - reset
+     - alone
+     - in mid-traffic
+     - access in the first cycle after the reset ends
+   * - ``core_rst_n``
+     - ``reset_core``, three core resets and no other reset
+     - ``reset_core``: the first reset falls while ``lsi`` beats are taken, the second at a
+       frame boundary with an ``spo`` beat waiting, the third with the last tiles of frame 4
+       still in the core
+     - ``reset_core``, third reset: the first ``lsi`` beat and ``cand`` word of frame 5 wait on
+       offer through the reset, each is taken in the first cycle its ready is high again, and
+       the block resumes with frame 5
+   * - ``fab_rst_n``
+     - ``reset_fab``
+     - ``reset_fab``: in frame 0 while ``lsi`` beats are taken; ``slow_core`` adds short pulses
+       after its first pass, with the ``vec`` FIFO pointers away from zero
+     - ``reset_fab``: the first beat and word of frame 1 are on offer when the reset ends and
+       are taken in the first cycle ready is high, and the first ``spo`` and ``vec`` items must
+       be those of frame 1
+   * - ``ring_rst_n``
+     - ``reset_ring``
+     - ``reset_ring``: in frame 0 while ``lsi`` beats are taken, and between the header and the
+       data word of a STATUS read's response
+     - ``reset_ring``: a PLL_CTRL write in the third ring cycle after the release, the first
+       in which the node takes words, must be answered without error
+
+After a ring reset the data ports open again only once the PLL has been enabled and has locked,
+and the beat then on offer lies inside frame 0, so the block discards it. A lost first beat at
+that point would not show in ``reset_ring``; the core reset case above covers the same path
+through the FIFOs.

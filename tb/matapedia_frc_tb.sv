@@ -94,6 +94,7 @@ module matapedia_frc_tb;
   realtime time_limit;
   realtime quiet_limit;
   int      resumed_frames [$];
+  int      first_transfers_open;
 
   // case information
   logic [31:0] info [256];
@@ -312,6 +313,9 @@ module matapedia_frc_tb;
       @(stop_forever);
     end
     finished = 1'b1;
+    if (first_transfers_open > 0) begin
+      fail_soft($sformatf("%0d ports never took a transfer after their reset", first_transfers_open));
+    end
     total = total_errors();
     $display("BENCH SUMMARY test=%s case=%s lsi=%0d/%0d cand=%0d/%0d spo=%0d/%0d (padded %0d) vec=%0d/%0d cuts=%0d resumed=%0d ring_words=%0d errors=%0d time=%0.1f ns",
              test_name, case_name, u_lsi.taken, u_lsi.count, u_cand.taken, u_cand.count,
@@ -531,6 +535,38 @@ module matapedia_frc_tb;
   task automatic unblock_inputs();
     u_lsi.blocked = 1'b0;
     u_cand.blocked = 1'b0;
+  endtask
+
+  // The run holds a frame start on offer at a closed port. It must be taken in the first cycle
+  // that ready is high again, and since the block then resumes with that frame, a beat lost or
+  // taken twice there costs a whole frame of records.
+  task automatic expect_first_transfer(bit candidates, string reset_name, int item);
+    string   port;
+    realtime opened;
+    realtime taken;
+    port = candidates ? "cand" : "lsi";
+    first_transfers_open++;
+    if ((candidates ? cand_ready : lsi_tready) !== 1'b0) begin
+      fail_soft($sformatf("%s ready not low during the %s reset at %0.3f ns", port, reset_name, $realtime));
+    end
+    do begin
+      @(posedge fabric_clk);
+    end while ((candidates ? cand_ready : lsi_tready) !== 1'b1);
+    opened = $realtime;
+    if ((candidates ? cand_valid : lsi_tvalid) !== 1'b1) begin
+      fail_soft($sformatf("%s: nothing on offer when ready rose after the %s reset at %0.3f ns", port, reset_name,
+                          opened));
+    end
+    @(negedge fabric_clk);
+    taken = candidates ? u_cand.taken_at[item] : u_lsi.taken_at[item];
+    if (taken != opened) begin
+      fail_soft($sformatf("%s: item %0d was not taken in the first cycle after the %s reset (%0.3f ns)", port, item,
+                          reset_name, opened));
+    end else begin
+      $display("BENCH %s: item %0d taken in the first cycle after the %s reset, at %0.1f ns", port, item,
+               reset_name, opened);
+    end
+    first_transfers_open--;
   endtask
 
   function automatic int resume_frame(int lsi_index, int cand_index);
@@ -759,10 +795,12 @@ module matapedia_frc_tb;
     info_frames = 2 * shift;
   endtask
 
-  // Two core resets. The first falls in mid-frame while lsi beats are being taken. The second
+  // Three core resets. The first falls in mid-frame while lsi beats are being taken. The second
   // falls at a frame boundary: the last tile of frame 2 is in the engine with its spo packet half
   // sent and waiting, cand has already given the start of frame 3 and lsi has not. After the
-  // reset lsi shows frame 3 and cand frame 4, so the block must skip to frame 4.
+  // reset lsi shows frame 3 and cand frame 4, so the block must skip to frame 4. The third comes
+  // once both streams have given all of frame 4, with its last tiles still in the core. Frame 5's
+  // first beat and word wait on offer through the reset and must be taken as the ports open.
   task automatic run_reset_core();
     power_up(1'b0);
     start_traffic(frame_lsi[3], -1);
@@ -805,9 +843,30 @@ module matapedia_frc_tb;
     unblock_inputs();
     resolve_resume();
 
-    if (resumed_frames[0] != 1 || resumed_frames[1] != 4) begin
-      fail_soft($sformatf("expected the block to resume with frames 1 and 4, the streams show %0d and %0d",
-                          resumed_frames[0], resumed_frames[1]));
+    u_lsi.stop_at = frame_lsi[5];
+    u_cand.stop_at = frame_cand[5];
+    wait_lsi(frame_lsi[5] - 1);
+    wait_cand(frame_cand[5] - 1);
+    #0.37;
+    core_rst_n = 1'b0;
+    u_spo.cut(RESET_GRACE);
+    u_vec.cut(RESET_GRACE);
+    block_inputs();
+    u_lsi.stop_at = u_lsi.count;
+    u_cand.stop_at = u_cand.count;
+    fork
+      expect_first_transfer(1'b0, "core", frame_lsi[5]);
+      expect_first_transfer(1'b1, "core", frame_cand[5]);
+    join_none
+    repeat (200) @(posedge fabric_clk);
+    #(fab_period / 2.0 - 0.1);
+    core_rst_n = 1'b1;
+    unblock_inputs();
+    resolve_resume();
+
+    if (resumed_frames[0] != 1 || resumed_frames[1] != 4 || resumed_frames[2] != 5) begin
+      fail_soft($sformatf("expected the block to resume with frames 1, 4 and 5, the streams show %0d, %0d and %0d",
+                          resumed_frames[0], resumed_frames[1], resumed_frames[2]));
     end
     wait_outputs();
     check_restarts_only();
@@ -819,7 +878,8 @@ module matapedia_frc_tb;
     expect_read(ADDR_RING_ERRORS, u_ring.ring_errors[15:0], "RING_ERRORS");
   endtask
 
-  // Fabric reset in mid-frame: the bench's own fabric side restarts at the next frame.
+  // Fabric reset in mid-frame: the bench's own fabric side restarts at the next frame, whose
+  // first beat and word are on offer when the reset ends.
   task automatic run_reset_fab();
     power_up(1'b0);
     start_traffic();
@@ -840,6 +900,10 @@ module matapedia_frc_tb;
     repeat (250) @(posedge fabric_clk);
     u_lsi.jump(frame_lsi[1]);
     u_cand.jump(frame_cand[1]);
+    fork
+      expect_first_transfer(1'b0, "fabric", frame_lsi[1]);
+      expect_first_transfer(1'b1, "fabric", frame_cand[1]);
+    join_none
     #(fab_period / 2.0 - 0.1);
     fab_rst_n = 1'b1;
     u_lsi.blocked = 1'b0;
@@ -850,9 +914,10 @@ module matapedia_frc_tb;
     check_restarts_only();
   endtask
 
-  // Ring reset in mid-frame: the registers and the PLL enable go back to their defaults. The
-  // ring takes words again from the third ring cycle after the release, and the first request
-  // in that cycle enables the PLL again.
+  // Ring reset in mid-frame, between the header and the data word of a STATUS read's response:
+  // the registers and the PLL enable go back to their defaults, and the rest of that response is
+  // not judged. The ring takes words again from the third ring cycle after the release, and the
+  // first request in that cycle enables the PLL again.
   task automatic run_reset_ring();
     logic [15:0] value;
     int responses;
@@ -860,7 +925,16 @@ module matapedia_frc_tb;
     start_traffic();
     wait_lsi(frame_lsi[0] + TILE_BEATS + 300);
     u_ring.wait_idle();
+    u_ring.push(1'b1, u_ring.header(1'b0, ADDR_STATUS));
+    u_ring.push(1'b1, 16'h0000);
+    u_ring.idle(1);
+    while (u_ring.queue.size() > 0) begin
+      @(posedge ring_side_clk);
+    end
     #0.53;
+    if (!u_ring.answer_pending) begin
+      fail_soft("the ring reset did not fall inside the STATUS read");
+    end
     ring_rst_n = 1'b0;
     u_spo.cut(ring_period + RESET_GRACE);
     u_vec.cut(ring_period + RESET_GRACE);
@@ -1176,6 +1250,7 @@ module matapedia_frc_tb;
     // the partners initialise themselves at time 0 first
     #1.0;
     errors = 0;
+    first_transfers_open = 0;
     finished = 1'b0;
     traffic = 1'b0;
     seed = 1;

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Result line of the four-state power-up run from the simulator's log and exit status
+# Result line of the four-state reset run from the simulator's log and exit status
 set -u
 log=${1:-}
 status=${2:-}
@@ -13,11 +13,13 @@ fi
 
 grep '^RESET ' "$log"
 unknown=$(grep -c '^RESET .* unknown on ' "$log")
-running=$(grep -c '^RESET core running at ' "$log")
+running=$(grep -c -e '^RESET func: core running at ' -e '^RESET func again: core running at ' "$log")
+bypass=$(grep -c '^RESET bypass: core out of reset at ' "$log")
 
-# A pass needs the bench's own verdict, a running core, a clean exit and no failed assertion.
-if [ "$status" = 0 ] && grep -q '^RESET CHECK PASS$' "$log" && [ "$running" = 1 ] && [ "$unknown" = 0 ] \
-   && ! grep -q -i -e 'RESET CHECK FAIL' -e 'assertion failed' -e '^error' "$log"; then
+# A pass needs the bench's own verdict, the core running before and after bypass, the core out
+# of reset in bypass, a clean exit and no failed assertion.
+if [ "$status" = 0 ] && grep -q '^RESET CHECK PASS$' "$log" && [ "$running" = 2 ] && [ "$bypass" = 1 ] \
+   && [ "$unknown" = 0 ] && ! grep -q -i -e 'RESET CHECK FAIL' -e 'assertion failed' -e '^error' "$log"; then
   echo "CHECK reset_four_state PASS $unknown $limit"
   exit 0
 fi
