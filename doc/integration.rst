@@ -1,136 +1,440 @@
 Matapedia-FRC integration notes
 ===============================
 
-These notes are for the team that places Matapedia-FRC in the frame-rate converter. The block
-is one flat hard macro with its own PLL. It sits beside the interpolator, which takes the
-notch of its L-shaped outline, and it talks to the video fabric, the motion estimator and the
-register ring.
+Matapedia-FRC is one flat hard macro with its own PLL. It sits beside the interpolator, which
+takes the notch of the block's L-shaped outline, and it talks to the video fabric, the motion
+estimator and the register ring. These notes give what the chip needs to place, supply, clock,
+reset and test the block. Ports, registers and stream formats are in the Matapedia-FRC interface
+specification. All coordinates are in um from the block's lower-left corner.
 
-Bring-up
---------
+Outline
+-------
 
-After power-up every register holds its reset value and the PLL is off, so the core does not
-run. Software brings the block up over the register ring:
+The die is a 267.138 x 178.2 um box less its upper-right corner. The lower band spans the full
+width up to y = 98.01, and the upper arm spans x = 0 to 160.272 above it. That leaves a notch of
+106.866 x 80.19 um for the interpolator. The L covers 39,034 um2, and the core lies 1.08 um
+inside the die edge.
 
-#. Release ``ring_rst_n``, ``fab_rst_n`` and ``core_rst_n`` (in any order).
+The PLL (35 x 35 um) is placed in the bottom-right corner at (231.024, 1.104). Its 5 um keep-out
+is the box from (226.024, 1.08) to (266.058, 41.104). The block routes signals on M1 to M7 and
+its power grid on M8 and M9. Every layer is blocked over the whole L, so the chip routes nothing
+over the block, and every layer is open in the notch.
+
+The abstract is a rectangle the size of the bounding box, because the kit's technology LEF has
+no overlap layer to describe an L. Its obstructions are cut back to the L. Place the block
+unrotated (the abstract gives no symmetry) with its origin on a multiple of 0.432 um in x and
+8.64 um in y. That keeps its M5 and M6 pins on the kit's routing tracks and its edges on the site
+and row grid.
+
+Placers take the whole bounding box as blocked. In the integration try the legalizer moved a flop
+out of the notch to the top of the box, and the placement check then reported the flop, fixed
+back in the notch by hand, as an overlap with the block (Integration try of the hand-off views,
+section Placement and routing). Cells and macros in the notch must be placed and fixed by hand.
+An overlap report against the block should be judged by the obstructions.
+
+Pins
+----
+
+Signal pins are 0.2 um deep and sit on every sixth M6 track (0.384 um) or every tenth M5 track
+(0.48 um). Bus bits run upwards or rightwards from bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins, in order
+     - span
+   * - left
+     - M6
+     - ``lsi_tdata[127:0]``, ``lsi_tvalid``, ``lsi_tlast``, ``lsi_tuser[3:0]``, ``lsi_tready``
+     - y = 4.048 to 55.504
+   * - left
+     - M6
+     - ``fab_clk``, ``fab_rst_n``
+     - y = 56.912 and 57.912
+   * - left
+     - M6
+     - ``spo_tdata[63:0]``, ``spo_tvalid``, ``spo_tlast``, ``spo_tready``
+     - y = 59.920 to 85.264
+   * - top of the upper arm
+     - M5
+     - ``cand_data[27:0]``, ``cand_valid``, ``cand_ready``
+     - x = 139.884 to 153.804
+   * - notch wall (x = 160.272)
+     - M6
+     - ``vec_data[39:0]``, ``vec_valid``, ``vec_ready``
+     - y = 130.064 to 145.808
+   * - bottom
+     - M5
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_data[15:0]``, ``ring_in_valid``,
+       ``ring_out_data[15:0]``, ``ring_out_valid``
+     - x = 14.028 to 30.828
+   * - bottom
+     - M5
+     - ``core_rst_n``, ``test_clk``, ``test_mode``, ``test_se``, ``test_si[7:0]``,
+       ``test_so[7:0]``
+     - x = 33.324 to 42.444
+   * - bottom, right end
+     - M5
+     - ``ref_clk``, 2 um left of the PLL keep-out
+     - x = 224.076
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - voltage
+     - feeds
+   * - ``VDD``
+     - 0.7 V (0.63 to 0.77 V over the corners)
+     - the core, the SRAMs and the register files
+   * - ``VSS``
+     - ground
+     - everything, the PLL's ground included, which joins it in metal inside the block
+   * - ``VDD_PLL``
+     - 0.7 V at every corner
+     - the PLL only
+
+``VDD`` and ``VSS`` are fed from bumps on a 40 um square array for each net. The two arrays are
+offset from each other by half a pitch, and no bump lies over the notch or the PLL keep-out.
+``VDD_PLL`` has its own bump over the middle of the PLL. In the abstract each bump is a 16 um
+pad on M9, made of the pieces of the net's M9 straps under the pad, and the chip's bumps land on
+these pads.
+
+.. list-table:: Supply bumps
+   :header-rows: 1
+
+   * - net
+     - bump centres (um)
+   * - ``VDD``
+     - pending the power grid
+   * - ``VSS``
+     - pending the power grid
+   * - ``VDD_PLL``
+     - pending the power grid
+
+The block's static drop budget is 3% on ``VDD`` and ``VSS`` and 2% on ``VDD_PLL`` at 2.5 mW.
+The block is flat and takes the whole 3% itself, so a chip grid above the bumps must fit its own
+drop within the chip's budget beside it.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``VDD``
+     - ``VDD_PLL``
+     - source
+   * - ``func``
+     - 173.7 mW at TT, the PLL's 2.5 mW included
+     - 2.5 mW, the PLL's assumed figure
+     - sign-off power check on the workload run (First routed block and first whole sign-off
+       run, section Recorded run)
+   * - ``bypass``, ``shift``
+     - not measured
+     - none, the PLL enable pin is held low
+     -
+
+The memories draw what their Liberty and the specification's assumptions give (3.0 mW for each
+256-word SRAM, 1.5 mW for each smaller one), so the figure is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - frequency
+     - source
+     - used by
+   * - ``fab_clk``
+     - left edge
+     - 1.0 GHz
+     - chip
+     - every data port
+   * - ``ring_clk``
+     - bottom edge
+     - 100 MHz
+     - chip
+     - register ring
+   * - ``test_clk``
+     - bottom edge
+     - 100 MHz
+     - tester
+     - every domain in ``bypass`` and ``shift``; held low in ``func``
+   * - ``ref_clk``
+     - bottom edge, right end
+     - 27 MHz
+     - chip
+     - PLL reference only
+   * - ``core_clk``
+     - none
+     - 1188 MHz
+     - PLL, 44 x ``ref_clk``
+     - the core
+
+The clocks are asynchronous to each other. Every crossing inside the block has its own
+synchronizer or FIFO, so the chip needs no timing relation between them.
+
+``ref_clk`` reaches only the PLL, through one buffer just inside the bottom edge. Its transition
+at the PLL pin must stay within 40 ps at every corner. The block's own check measured it with the
+port driven by a ``BUFx2_ASAP7_75t_R`` at the pin, so the chip should drive ``ref_clk`` at least
+that sharply at the pin.
+
+The Liberty models carry each clock's insertion delay into the block as clock tree path arcs.
+For a 20 ps edge at the pin the views of the recorded layout give these latencies to the
+earliest and the latest register (Integration try of the hand-off views, section Clock tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``fab_clk``
+     - 225 to 249
+     - 171 to 189
+     - 139 to 157
+   * - ``ring_clk``
+     - 177 to 188
+     - 133 to 141
+     - 108 to 115
+
+A chip tree should bring its registers at the ports to this latency, because the port budgets
+count from the block's port registers. OpenROAD's tree builder reads these arcs, and in the
+integration try it delayed a top flop on ``fab_clk`` to within 24 ps of the block's port
+registers at every corner.
+
+Port budgets
+------------
+
+Every data port is registered inside the block on its own clock. A port's budget is the external
+delay allowed on each side of the block's port register, counted from the mean clock arrival at
+the block's port registers. The hold budget is 0 on every port. Each port is modelled with a
+``BUFx2_ASAP7_75t_R`` driver and a 4 fF load, with 30 ps of setup and 8 ps of hold uncertainty on
+``fab_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay, each side
+   * - ``lsi_*``, ``spo_*``
+     - ``fab_clk``
+     - 500 ps
+   * - ``cand_*``
+     - ``fab_clk``
+     - 450 ps
+   * - ``vec_*``
+     - ``fab_clk``
+     - 400 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 5 ns
+   * - ``test_si[7:0]``, ``test_so[7:0]``
+     - ``test_clk``, test modes only
+     - 3 ns
+   * - ``core_rst_n``, ``fab_rst_n``, ``ring_rst_n``
+     - none
+     - asynchronous
+
+In ``bypass`` and ``shift`` every data port keeps its budget, counted against ``test_clk``.
+
+Resets
+------
+
+All three resets are active low, asserted asynchronously, and released through a synchronizer in
+their own domain. The registers behind the synchronizers reset synchronously, so each register
+takes its reset value only on a clock edge of its domain. Hold every reset low from power-up
+with ``fab_clk`` and ``ring_clk`` running. ``ring_clk`` matters most: the PLL_CTRL register, and
+with it the PLL's enable and mult, holds its power-up value until the first ``ring_clk`` edge
+under ``ring_rst_n``.
+
+The resets can be released in any order. The ring node takes words from the third ``ring_clk``
+cycle after ``ring_rst_n`` rises. The core runs only once the PLL is enabled and locked, and every
+port stays closed until each FIFO has been flushed with the core clock running. Software brings
+the block up over the register ring:
+
+#. Release ``ring_rst_n``, ``fab_rst_n`` and ``core_rst_n``.
 #. Write PEAK_RATIO, AGREE_TOL and BLEND_SHIFT if the defaults do not suit.
 #. Write PLL_CTRL = 0x2C01 (mult 44, enable).
 #. Poll STATUS until bit 1 (core running) is set, about 1.3 us after the write.
 #. Start the tile stream at a frame start on both ``lsi`` and ``cand``.
 
-To change mult, write PLL_CTRL with enable 0 first, then the new mult with enable 1. A write
-that changes mult while the PLL runs is refused with an error response.
-
-Fabric obligations
-------------------
-
-The fabric owns the spectrum store. It keeps each tile's ``spo`` packet and returns it, two
-``spo`` beats per ``lsi`` beat, as the previous-frame spectrum of the same tile in the next
-frame. A frame's first ``spo`` beat carries a start-of-frame bit and the frame number, so the
-store can restart its tile address there and stays in step after a core reset. When the store
-holds nothing for a tile (the first frame after start-up), the fabric sends zero bins; such a
-tile is never flagged.
-
-``lsi`` and ``cand`` must carry the same frame numbers (modulo 8) at their frame starts, and
-``cand`` must carry the 64 candidates of each tile in the order of the tiles on ``lsi``. The
-block realigns the two streams by these numbers after any reset or malformed tile, and drops
-the tiles in between.
-
-The block holds ``lsi_tready`` low on the first beat of each tile until it can take the tile,
-so the fabric should not rely on a fixed tile period. At the plan's rate the block takes a
-tile about every 1,840 core cycles (1.55 us) against a budget of 2,048.
-
-Timing at the boundary
-----------------------
-
-Every data port is registered inside the block, on ``fab_clk``, and its budget is the external
-delay on each side, counted from the mean clock arrival at the port registers: 500 ps for
-``lsi`` and ``spo``, 450 ps for ``cand``, 400 ps for ``vec`` and 5 ns for the ring. Each port is
-modelled with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load. The clocks are asynchronous to
-each other, and every crossing inside the block has its own synchronizer or FIFO, so the chip
-needs no timing relation between ``fab_clk``, ``ring_clk``, ``test_clk`` and ``ref_clk``.
-
-``ref_clk`` reaches only the PLL, through one buffer just inside the bottom edge. Its
-transition at the PLL pin must stay within 40 ps, so the chip should deliver a sharp edge at
-the pin on the bottom edge, at its right end.
-
-Power
------
-
-``VDD`` and ``VSS`` come from bumps on a 40 um pitch for each net, the two arrays offset by half a
-pitch. ``VDD_PLL`` is a separate 0.7 V supply with its own bump over the PLL, and the PLL's
-ground joins ``VSS`` inside the block. Nothing of the block lies in the notch, and no signal is
-routed over the PLL.
-
-The block's static drop budget is 3% on ``VDD`` and ``VSS`` and 2% on ``VDD_PLL``. A chip grid
-above the bumps adds its own drop, so the chip's budget must leave room for the block's.
-
-Test
-----
-
-``test_mode`` selects ``test_clk`` at every clock root and holds the PLL enable pin low.
-``test_se`` shifts the eight scan chains from ``test_si`` to ``test_so``; each chain lies in one
-clock domain. ``test_mode`` may change only while every reset is asserted.
-
-Hand-off views
---------------
-
-``make views`` writes the hand-off views into ``build/flow/views``, and runs the layout flow to
-its final database first where that is out of date. Every view except the GDS and the SPEF is
-written from the final database by the router, in a session of its own.
+Each reset can also be asserted alone while the others stay high:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File
-     - Made from
+   * - reset
+     - resets
+     - seen at the ports
+   * - ``core_rst_n``
+     - the core pipeline and the core side of every FIFO. Tiles in flight are dropped and the
+       registers keep their values.
+     - ``lsi`` and ``cand`` readies fall within 3 ``fab_clk`` edges. The ``spo`` packet in
+       progress is completed with zero beats. The ``vec`` record on offer is held until taken.
+   * - ``fab_rst_n``
+     - the fabric side of every port
+     - readies fall within 3 ``fab_clk`` edges, valids are withdrawn at the third, and the core
+       drops its partial tile
+   * - ``ring_rst_n``
+     - every register and counter, and the PLL enable
+     - as a core reset, since the PLL stops. Software must enable the PLL again.
+
+After any reset the core realigns ``lsi`` and ``cand`` at the next frame start. The behaviour of
+each port is specified in the Matapedia-FRC interface specification, section Resets.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``test_se``
+     - registers clocked by
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``fab_clk``, ``ring_clk``
+   * - ``bypass``
+     - 1
+     - 0
+     - ``test_clk`` at every root (scan capture, slow functional test)
+   * - ``shift``
+     - 1
+     - 1
+     - ``test_clk``, scan chains shifting
+
+The clock roots are plain multiplexers with no glitch guard, so ``test_mode`` may change only
+while every reset is asserted. To enter a test mode, assert the three resets, raise
+``test_mode`` with ``test_clk`` low, then start ``test_clk``. Leave the same way. In the test
+modes the PLL enable pin is held low, and the core is held only by ``core_rst_n``. ``test_clk``
+must stay low in ``func``, as the functional constraints assume.
+
+Eight scan chains run from ``test_si[k]`` to ``test_so[k]``, each inside one clock domain, with
+``test_se`` as scan enable. They hold 11,601 registers (The project's own target checks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - domain
+     - registers in each
+   * - 0 to 4
+     - ``core_clk``
+     - 1,833
+   * - 5
+     - ``core_clk``
+     - 1,834
+   * - 6
+     - ``fab_clk``
+     - 465
+   * - 7
+     - ``ring_clk``
+     - 137
+
+In ``func`` each ``test_so`` shows the last register of its chain, and nothing should read it.
+
+PLL configuration
+-----------------
+
+The PLL's ``enable`` and ``mult`` must stay static while it is enabled. PLL_CTRL therefore
+refuses, with an error response, a write that changes mult while the enable bit is 1, and also
+one that clears enable and changes mult at once. To change mult, write PLL_CTRL with enable 0
+first, then the new mult with enable 1. The PLL raises ``lock`` 32 reference cycles after it is
+enabled. Clearing the enable stops it and holds the core as a core reset does. In the test modes
+the enable pin is held low, so scan shifting, which rewrites PLL_CTRL, never reconfigures a
+running PLL.
+
+Hand-off figures
+----------------
+
+This table holds the figures of the last recorded layout and is replaced with each sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - cells and signal wires in or over the PLL keep-out
+     - none
+     - none
+     - First routed block and first whole sign-off run, section Recorded run
+   * - ``VDD_PLL`` static drop at 2.5 mW
+     - at most 2%
+     - 0.11%
+     - First routed block and first whole sign-off run, section Recorded run
+   * - ``ref_clk`` transition at the PLL pin, at every corner
+     - at most 40 ps
+     - 17.7 ps
+     - First routed block and first whole sign-off run, section Recorded run
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - notes
    * - GDS
      - ``matapedia_frc.gds``
-     - the flow's final GDS, copied
+     - no layout for the memories and the PLL
    * - LEF abstract
      - ``matapedia_frc.lef``
-     - ``write_abstract_lef``, with its obstructions cut back to the L-shaped outline
+     - bounding box with obstructions cut to the L
    * - Liberty
      - ``matapedia_frc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - ``write_timing_model``, one session for each corner
-   * - Netlist
+     - SS 0.63 V 100 C, TT 0.70 V 25 C, FF 0.77 V 0 C, functional mode
+   * - netlist
      - ``matapedia_frc.v``
-     - the final database, without taps, fill and decaps
+     - without taps, fill and decaps
    * - SPEF
      - ``matapedia_frc_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - the flow's extraction of the routed block
+     - one extraction, the same in all three
    * - SDC
      - ``matapedia_frc.sdc``
-     - the functional constraints, written out by the timer in the slow session
-
-The abstract's size is the block's bounding box. Every layer is blocked over the L-shaped
-outline, the PLL and its keep-out included, and nothing is blocked in the notch, so the ``vec``
-pins on the notch wall (M6) are reached from the notch. The kit's technology LEF has no overlap
-layer, so the abstract can't describe the L itself. A top-level check that compares bounding
-boxes will report the interpolator in the notch, and should be judged by the obstructions
-instead.
-
-Each Liberty model is written with only its corner's libraries loaded: SS at 0.63 V and
-100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. With several corners in one session,
-every model would take the slow corner's clock-to-output and hide hold misses at the top. The
-models are written from the functional constraints without their ``set_driving_cell`` line,
-because the model writer would otherwise add the port driver's delay to every arc. The SDC in
-the hand-off is written after those constraints are read. It needs no helper script, and its
-port delays count from the reference registers that the routed clock trees give.
+     - functional constraints, for the netlist
 
 The views have these limits:
 
-* The SRAMs and register files have a typical Liberty view only, which every corner uses with
-  the constraints' 10% derate. Figures for paths through them are estimates.
-* Only the functional mode is modelled. The model writer also drops exceptions given with
-  ``-to``, so the models time ``test_so`` like a functional output, which the top can ignore.
+* The SRAMs and register files have a typical Liberty view only, which every corner uses with a
+  10% derate. Timing and power through them are estimates.
+* Only the functional mode is modelled. The model writer drops exceptions given with ``-to``, so
+  the models time ``test_so`` like a functional output, which the chip can ignore.
 * The models map ``VDD_PLL`` to the corner's core voltage, although the PLL supply is 0.7 V at
   every corner.
-* The kit has one set of extraction rules, so the three SPEF files hold the same parasitics,
-  and the corners differ in their libraries only.
-* The GDS has no layout for the memories and the PLL. The kit's memories come with LEF and
-  Liberty views only, and the PLL's layout comes from the analog team.
-
-The PLL's own LEF and Liberty are written by the project from the PLL's figures in the
-specification, and stand in for the analog team's views until those arrive.
+* At the ports the models are more optimistic than flat timing of the netlist. In the
+  integration try they gave up to 25 ps more setup margin and up to 47 ps more hold margin, the
+  most on input hold. Time the hold of port paths on the netlist and SPEF, or keep 50 ps of
+  margin there.
+* The hand-off SDC counts its port delays from the clock pin of one register inside the block,
+  so it works with the netlist only, not with the models. It has no port drivers, which makes
+  flat timing with it a little optimistic (21.3 ps of worst setup slack at SS, where sign-off
+  reported 17.8 ps).
+* The netlist instantiates the PLL, whose LEF and Liberty are not in the views folder. The
+  project writes them from the PLL's figures in the specification, and they stand in for the
+  analog team's views until those arrive. The memories' views come from the kit.
+* ``fab_rst_n`` lies off the M6 track grid (y = 57.912, between tracks at 57.872 and 57.936), and
+  OpenROAD's detailed router found no access point to it in the integration try. The chip
+  cannot connect it until the pin moves onto a track.
+* The recorded layout misses the 3% static drop on ``VDD`` and ``VSS`` (22%) and two DRC rules
+  at the power grid, so the bump arrays and the grid will change.
