@@ -94,3 +94,8 @@ max = 2048
 [[goal]]
 figure = "bench_latency_cycles"
 max = 3400
+
+# Outline at RTL freeze: the 3:2 box of the L at 53% starting utilization (267.138 x 178.200 um)
+[[goal]]
+figure = "die_area_um2"
+max = 47700
