@@ -48,7 +48,7 @@ export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/supply_pins.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/rail_lines.tcl
 
 # Scan
 # Flops become scan flops after the floorplan and chains are stitched by location after global

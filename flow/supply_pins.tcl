@@ -23,7 +23,7 @@ proc straps {net layer} {
 
 # Ground join
 # Each VSS strap over the PLL is carried up across the keep-out to the core VSS strap that
-# starts above it in the same column.
+# starts above it, centred in the same column.
 set joins 0
 set vss_straps [straps VSS $m9]
 foreach low $vss_straps {
@@ -31,8 +31,8 @@ foreach low $vss_straps {
     continue
   }
   foreach high $vss_straps {
-    if {[$high xMin] == [$low xMin] && [$high xMax] == [$low xMax] && [$high yMin] >= [$pll_box yMax] + $keep_out} {
-      odb::dbSBox_create [$low getSWire] $m9 [$low xMin] [$low yMax] [$low xMax] [$high yMin] STRIPE
+    if {[$high xMin] >= [$low xMin] && [$high xMax] <= [$low xMax] && [$high yMin] >= [$pll_box yMax] + $keep_out} {
+      odb::dbSBox_create [$low getSWire] $m9 [$high xMin] [$low yMax] [$high xMax] [$high yMin] STRIPE
       incr joins
       break
     }
@@ -44,8 +44,8 @@ if {$joins == 0} {
 puts "PLL ground joined to the core grid by $joins M9 straps"
 
 # Supply pins
-# VDD and VSS bumps stand on 40 um arrays, offset from each other by half a pitch, and none
-# over the notch or the PLL keep-out. A bump's pin is its 16 um pad on the M9 straps of its net.
+# VDD and VSS bumps stand on 40 um arrays, offset from each other by half a pitch in both
+# directions, and none over the notch or the PLL keep-out. A bump's pin is its 16 um pad on the M9 straps of its net.
 set bump_pitch 40.0
 set pad [expr {round(16.0 * $dbu)}]
 
@@ -94,10 +94,20 @@ proc add_pin {net name x y} {
 set keep_x0 [expr {double([$pll_box xMin] - $keep_out) / $dbu}]
 set keep_y1 [expr {double([$pll_box yMax] + $keep_out) / $dbu}]
 set half_pad 8.0
-foreach {net first} [list VDD [expr {$bump_pitch / 2}] VSS $bump_pitch] {
+
+# Array origin
+# The hottest macros are the register files and candidate RAMs against the notch wall at the
+# top of the upper arm, and the FIFO register files on the left edge. A VSS column stands as
+# close to the notch wall as the core allows, with the VDD columns half a pitch to its left,
+# and the lowest VDD row stands on the bottom edge of the core, which puts a VDD row at the top
+# of the upper arm and a VSS row through the middle of the register file by the wall.
+set vss_x [expr {$notch_x - $half_pad - 0.01}]
+set vdd_x [expr {fmod($vss_x - $bump_pitch / 2 - $core_x0 - $half_pad, $bump_pitch) + $core_x0 + $half_pad}]
+set vdd_y [expr {$core_y0 + $half_pad + 0.01}]
+foreach {net first_x first_y} [list VDD $vdd_x $vdd_y VSS [expr {$vdd_x + $bump_pitch / 2}] [expr {$vdd_y + $bump_pitch / 2}]] {
   set count 0
-  for {set x $first} {$x < $core_x1} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $first} {$y < $core_y1} {set y [expr {$y + $bump_pitch}]} {
+  for {set x $first_x} {$x < $core_x1} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $first_y} {$y < $core_y1} {set y [expr {$y + $bump_pitch}]} {
       set pad_x0 [expr {$x - $half_pad}]
       set pad_y0 [expr {$y - $half_pad}]
       set pad_x1 [expr {$x + $half_pad}]
