@@ -64,7 +64,7 @@ CTS_TOOL_ARGS = -max_skew 30 -no_gate_clones
 # the copied netlist as made and would otherwise keep the database of an earlier netlist.
 FLOW_STAGES = floorplan place cts route finish
 STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk flow/outline.tcl flow/l_shape.tcl \
-	flow/pins.tcl flow/macros.tcl flow/ref_clk.tcl flow/taps.tcl flow/pdn.tcl flow/supply_pins.tcl flow/set_rc.tcl \
+	flow/pins.tcl flow/macros.tcl flow/ref_clk.tcl flow/taps.tcl flow/pdn.tcl flow/rail_lines.tcl flow/supply_pins.tcl flow/set_rc.tcl \
 	flow/scan_swap.tcl macros/frc_pll.lef macros/frc_pll_ss.lib macros/frc_pll_ff.lib
 STAGE_INPUTS_place = flow/scan_stitch.tcl flow/place_repair.tcl
 STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl flow/clock_net.tcl flow/test_clock.tcl flow/test_modes.tcl \
