@@ -470,11 +470,14 @@ its read of the table, after any write still owed by an older tile.
 Size
 ----
 
-About 50,000 cells at two paths: the transform engine about 22,000, the normalizer 6,000,
-rematch 8,000, peak search and table 3,000, luma buffer, write buffer and input 3,500, the five
-FIFOs' control 1,500, ring, registers and PLL control 1,500, blend 1,500, tile control 1,200
-and the rest 1,800. The first synthesis counts them, and ``TRANSFORM_PATHS`` is then set within
-2 to 4 to come nearest 50,000.
+About 60,000 cells at two paths, the smallest legal value of ``TRANSFORM_PATHS``, which comes
+nearest to the first estimate of 50,000. The first synthesis counted 59,550 (record First
+synthesis). Per unit, synthesized alone, the two transform paths take about 25,000, the
+normalizer 9,500, rematch with the luma buffer, candidate lists and blend 11,600, the engine
+control, corner turn and spectrum output 4,600, the peak unit 3,900, clocks, resets, FIFOs and
+the ring 4,100, and the input unit 1,900. The estimate fell short mainly in the transform
+paths, whose two general complex multipliers take about 2,500 cells each, and in the
+normalizer, whose eight 12x12 and four 26x11 products are more than half of its area.
 
 Floorplan
 ---------
