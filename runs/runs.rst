@@ -73,3 +73,12 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 251 (M7.W.2, M8.S.5)
      - 10,159
      - First routed block
+   * - solid M9, M8 lines over every rail (flow's final report, not a sign-off run)
+     - GDS
+     - +4.7
+     - 0
+     - +10.2
+     - 0
+     - 14,417 router markers on the grid
+     - not counted
+     - Power grid closure
