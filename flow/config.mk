@@ -58,9 +58,13 @@ export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_DIR)/scan_swap.tcl)
 export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 
 # Placement
+# The tool include's hook keeps every port buffer through the repairs of this and later stages,
+# and the test inputs get theirs once the chains are stitched.
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/tools/repair_options.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/test_port_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # Clock trees

@@ -23,6 +23,8 @@ proc bus {name width} {
 # Places the ports in order along one edge, each pin inside the die and touching the edge: left
 # and wall pins run upwards at a fixed x, bottom and top pins rightwards at a fixed y. The notch
 # wall faces right, so its pins lie left of it.
+# The pitch is rounded to a whole number of tracks, so every pin lands on a track and not only
+# the first. A pin between tracks has no access point for the parent's router.
 proc pin_row {ports layer edge fixed start pitch} {
   upvar pin_depth depth
   set tech_layer [[ord::get_db_tech] findLayer $layer]
@@ -30,20 +32,22 @@ proc pin_row {ports layer edge fixed start pitch} {
   set width [expr {double([$tech_layer getWidth]) / $dbu}]
   set grid [[ord::get_db_block] findTrackGrid $tech_layer]
   set tracks [expr {$edge in {left wall} ? [$grid getGridY] : [$grid getGridX]}]
-  set offset [expr {double([lindex $tracks 0]) / $dbu}]
-  set track [expr {double([lindex $tracks 1] - [lindex $tracks 0]) / $dbu}]
-  set position [expr {$offset + ceil(($start - $offset) / $track) * $track}]
+  set offset [lindex $tracks 0]
+  set track [expr {[lindex $tracks 1] - $offset}]
+  set step [expr {max(1, round($pitch * $dbu / $track)) * $track}]
+  set position [expr {$offset + int(ceil(($start * $dbu - $offset) / double($track))) * $track}]
   set inward [dict get {left 1 wall -1 bottom 1 top -1} $edge]
   set depth_center [expr {$fixed + $inward * $depth / 2}]
   foreach port $ports {
+    set along [expr {double($position) / $dbu}]
     if {$edge in {left wall}} {
-      place_pin -pin_name $port -layer $layer -location [list $depth_center $position] -pin_size [list $depth $width]
+      place_pin -pin_name $port -layer $layer -location [list $depth_center $along] -pin_size [list $depth $width]
     } else {
-      place_pin -pin_name $port -layer $layer -location [list $position $depth_center] -pin_size [list $width $depth]
+      place_pin -pin_name $port -layer $layer -location [list $along $depth_center] -pin_size [list $width $depth]
     }
-    set position [expr {$position + $pitch}]
+    incr position $step
   }
-  return $position
+  return [expr {double($position) / $dbu}]
 }
 
 # lsi and spo, left edge of the lower band
