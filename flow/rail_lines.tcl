@@ -73,10 +73,11 @@ foreach {net_name first} [list VDD $::strap_offset VSS [expr {$::strap_offset + 
 puts "Rail stacks thinned: $removed vias and pads removed"
 
 # M8 lines
-# Each M4 rail of a macro gets an M8 line of its own net on top, which runs on for a few microns
-# beside the macro. Each rail of the rows gets one too, up to the macros. Where the two kinds meet
-# beside a macro, the M9 straps join them, so current flows sideways on M8 across the whole
-# block. A line is cut where a stack or a line of the other net passes.
+# Each M4 rail of a macro gets an M8 line of its own net on top, which starts a few microns left
+# of the macro and runs right to the edge of the core. Each rail of the rows gets one too, up to
+# the macros. Lines of one net merge where they overlap, and the M9 straps join them, so current
+# flows sideways on M8 across the whole block. A line is cut where a stack or a line of the other
+# net passes.
 set m2 [$tech findLayer M2]
 set m8 [$tech findLayer M8]
 set row_line 200
@@ -117,12 +118,14 @@ proc core_span {y height} {
   list $x0 $x1
 }
 
-# Pieces of [x0, x1] left between the gaps
+# Pieces left between the gaps, from x0 to the core's edge at x1
 proc pieces {x0 x1 gaps} {
   set result {}
   set start $x0
   foreach gap [lsort -integer -index 0 $gaps] {
     lassign $gap g0 g1
+    if {$g1 <= $x0} continue
+    if {$g0 >= $x1} break
     if {$g0 > $start} { lappend result [list $start $g0] }
     set start [expr {max($start, $g1)}]
   }
@@ -222,8 +225,7 @@ foreach inst [$block getInsts] {
         set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
         lassign [core_span $y $height] cx0 cx1
         set x0 [expr {max($cx0, [$bbox xMin] - $reach)}]
-        set x1 [expr {min($cx1, [$bbox xMax] + $reach)}]
-        foreach piece [pieces $x0 $x1 [gaps_for $net_name [expr {$y - $height / 2}] [expr {$y + $height / 2}] 100]] {
+        foreach piece [pieces $x0 $cx1 [gaps_for $net_name [expr {$y - $height / 2}] [expr {$y + $height / 2}] 100]] {
           draw_line $net_name {*}$piece $y $height
         }
       }

@@ -23,7 +23,8 @@ proc straps {net layer} {
 
 # Ground join
 # Each VSS strap over the PLL is carried up across the keep-out to the core VSS strap that
-# starts above it, centred in the same column.
+# starts above it, centred in the same column. The join keeps the width of the PLL's strap up to
+# 0.5 um short of the core strap, which carries the PLL's ground current with half the drop.
 set joins 0
 set vss_straps [straps VSS $m9]
 foreach low $vss_straps {
@@ -32,7 +33,9 @@ foreach low $vss_straps {
   }
   foreach high $vss_straps {
     if {[$high xMin] >= [$low xMin] && [$high xMax] <= [$low xMax] && [$high yMin] >= [$pll_box yMax] + $keep_out} {
-      odb::dbSBox_create [$low getSWire] $m9 [$high xMin] [$low yMax] [$high xMax] [$high yMin] STRIPE
+      set neck [expr {[$high yMin] - round(0.5 * $dbu)}]
+      odb::dbSBox_create [$low getSWire] $m9 [$low xMin] [$low yMax] [$low xMax] $neck STRIPE
+      odb::dbSBox_create [$low getSWire] $m9 [$high xMin] $neck [$high xMax] [$high yMin] STRIPE
       incr joins
       break
     }
