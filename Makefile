@@ -55,11 +55,13 @@ floorplan-check: placed-def
 # command on every check and the project's own checks. Their results, build/signoff/full/
 # report.json and build/checks/results.txt, are what the README's table of targets reads.
 # Both parts run even when one fails.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FULL_THREADS ?= 6
+SIGNOFF_FLAGS ?=
 
 signoff: final-views views pll-views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) --out build/signoff/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -52,11 +52,11 @@ Signal pins are 0.2 um deep and sit on every sixth M6 track (0.384 um) or every 
    * - left
      - M6
      - ``fab_clk``, ``fab_rst_n``
-     - y = 56.912 and 57.912
+     - y = 56.912 and 57.936
    * - left
      - M6
      - ``spo_tdata[63:0]``, ``spo_tvalid``, ``spo_tlast``, ``spo_tready``
-     - y = 59.920 to 85.264
+     - y = 59.984 to 85.328
    * - top of the upper arm
      - M5
      - ``cand_data[27:0]``, ``cand_valid``, ``cand_ready``
@@ -100,7 +100,10 @@ Supplies and bumps
      - the PLL only
 
 ``VDD`` and ``VSS`` are fed from bumps on a 40 um square array for each net. The two arrays are
-offset from each other by half a pitch, and no bump lies over the notch or the PLL keep-out.
+offset from each other by half a pitch in both directions, and no bump lies over the notch or
+the PLL keep-out. A VSS column stands as close to the notch wall as the core allows and the
+lowest VDD row on the bottom edge of the core, which brings bumps of both nets to the hottest
+macros (record Power grid closure).
 ``VDD_PLL`` has its own bump over the middle of the PLL. In the abstract each bump is a 16 um
 pad on M9, made of the pieces of the net's M9 straps under the pad, and the chip's bumps land on
 these pads.
@@ -110,12 +113,14 @@ these pads.
 
    * - net
      - bump centres (um)
-   * - ``VDD``
-     - pending the power grid
-   * - ``VSS``
-     - pending the power grid
-   * - ``VDD_PLL``
-     - pending the power grid
+   * - ``VDD`` (24)
+     - x = 11.344 + 40i, y = 9.090 + 40j: five rows from y = 9.09 in the upper arm (x up to
+       131.344), two rows (y = 9.09 and 49.09) out to x = 211.344 in the lower band
+   * - ``VSS`` (19)
+     - x = 31.344 + 40i, y = 29.090 + 40j: four rows in the upper arm (x up to 151.344), two rows
+       (y = 29.09 and 69.09) out to x = 191.344, and one at (231.344, 69.09) above the PLL
+   * - ``VDD_PLL`` (1)
+     - (248.524, 18.604), the middle of the PLL
 
 The block's static drop budget is 3% on ``VDD`` and ``VSS`` and 2% on ``VDD_PLL`` at 2.5 mW.
 The block is flat and takes the whole 3% itself, so a chip grid above the bumps must fit its own
@@ -132,10 +137,9 @@ Power
      - ``VDD_PLL``
      - source
    * - ``func``
-     - 173.7 mW at TT, the PLL's 2.5 mW included
+     - 173.8 mW at TT, the PLL's 2.5 mW included
      - 2.5 mW, the PLL's assumed figure
-     - sign-off power check on the workload run (First routed block and first whole sign-off
-       run, section Recorded run)
+     - sign-off power check on the workload run (whole sign-off run at commit eef9870, record Power grid closure)
    * - ``bypass``, ``shift``
      - not measured
      - none, the PLL enable pin is held low
@@ -374,15 +378,15 @@ This table holds the figures of the last recorded layout and is replaced with ea
    * - cells and signal wires in or over the PLL keep-out
      - none
      - none
-     - First routed block and first whole sign-off run, section Recorded run
+     - own check ``keep_out`` in the whole sign-off run at commit eef9870 (record Power grid closure, section Last run)
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
-     - 0.11%
-     - First routed block and first whole sign-off run, section Recorded run
+     - 0.09% (own check); 0.11% in sign-off's analysis at 5 mW
+     - own check ``pll_rail_drop`` and sign-off ir check in the whole sign-off run at commit eef9870 (record Power grid closure, section Last run)
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
-     - 17.7 ps
-     - First routed block and first whole sign-off run, section Recorded run
+     - 17.5 ps at SS, 11.0 ps at TT, 8.0 ps at FF (extracted)
+     - own check ``ref_clk_transition`` in the whole sign-off run at commit eef9870 (record Power grid closure, section Last run)
 
 Hand-off views
 --------------
@@ -433,8 +437,6 @@ The views have these limits:
 * The netlist instantiates the PLL, whose LEF and Liberty are not in the views folder. The
   project writes them from the PLL's figures in the specification, and they stand in for the
   analog team's views until those arrive. The memories' views come from the kit.
-* ``fab_rst_n`` lies off the M6 track grid (y = 57.912, between tracks at 57.872 and 57.936), and
-  OpenROAD's detailed router found no access point to it in the integration try. The chip
-  cannot connect it until the pin moves onto a track.
-* The recorded layout misses the 3% static drop on ``VDD`` and ``VSS`` (22%) and two DRC rules
-  at the power grid, so the bump arrays and the grid will change.
+* The recorded layout misses the 3% static drop on ``VDD`` (3.28%) and DRC rules on the M8
+  lines of the power grid, so the grid's M8 and V8 will change. The bump arrays are not expected
+  to move.

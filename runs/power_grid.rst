@@ -249,28 +249,321 @@ The routed result is in the next section.
 Routed block
 ------------
 
-The adopted grid went through the whole flow on the new netlist (``make final`` at the commit
-that adds this record, 8 threads, 5 min 36 s from the floorplan). Timing stayed closed in the
-flow's final report: setup +8.9 ps on ``core_clk`` and +4.7 ps on ``fab_clk`` at the slow
-corner, hold +26.6 ps slow and +10.2 ps fast on ``core_clk``. The grid itself is not clean yet.
-The router's final check reports 14,417 markers, almost all on the new M8 lines and their V8
-joins:
+The adopted grid went through the whole flow on the new netlist and a whole sign-off run
+(``make signoff`` at commit 219bed2, 8 threads, 25 minutes for the sign-off command). Timing
+stayed closed, with setup +4.9 ps and hold +9.8 ps over every mode and corner. The drop check
+gave 2.87% on ``VDD``, within the limit, and 3.14% on ``VSS`` (22.0 mV at the PLL), where the
+PLL's ground current crossed the keep-out on six joins 0.49 um wide. The grid itself is not
+clean:
 
 .. code-block:: text
 
-   Viol/Layer          M6     M8     V8
-   Cut Short            0      0    854
-   Cut Spacing          0      0   8292
-   EOL                 42      0      0
-   Metal Spacing        0   2780      0
-   Min Step             0   2391      0
-   Short               42     15      0
+   FAIL  routing      shorts: VDD to VSS on M8 at 232.218 2.970 um
+   FAIL  lvs          shorts: VDD to VSS
+   FAIL  drc          M8.L.1 756, M8.S.1 174, M8.S.4 2, M8.S.5 13, V8.S.1-2 3,324,
+                      V8.W.1 236 (windows drawn); M7.W.2 no longer found
 
-The first markers stand beside the left-edge register files, where a macro line running past
-the macro overlaps a row line of its own net. The merged shape is wider than 0.5 um, which the
-technology's spacing table holds to 0.5 um from the other net, and the partial overlaps leave
-steps shorter than the minimum. The V8 joins of the two lines then fall within the cut spacing
-of each other. The next step is to let a macro line end where it meets a row line of its own
-net, keep its joins clear of the row line's, and rerun ``make signoff``; until then the
-recorded sign-off run remains that of the first routed block, and the ``ir`` and ``drc`` rows
-stay open.
+The router's final check agreed, with 14,417 markers, almost all on the new M8 lines and their
+V8 joins. Two causes were found. The helper that cuts a line into pieces kept the gaps past
+the line's end, so the macro lines ran on to the right across the rows, and one ran into the
+PLL's own M8 supply pins, which is the short. And lines of one net overlap where a macro line
+crosses the rails of the rows, so their union is wider than 0.5 um in places, which the
+spacing table holds to 0.5 um from the other net, and the partial overlaps leave short steps
+and V8 joins closer than the cut spacing.
+
+The grid analysis then tried legal variants, in which a line gives way to any line of its own
+net that it would only partly overlap, and joins keep the cut spacing of every V8 on the strap
+(figures on the layout of that run, with the check's powers; the DRC counts are the router's
+checker over four windows: the left edge, the top band, the middle and the PLL corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - VDD
+     - VSS
+     - router markers in the four windows
+   * - as routed (macro lines running right to the core's edge, overlaps merged)
+     - 2.87%
+     - 3.13%
+     - 6,716
+   * - macro lines 5 um past the sides, overlaps give way
+     - 5.7%
+     - 7.1%
+     - 2 (M9 spacing)
+   * - the same, 15 um past the sides
+     - 5.0%
+     - 7.6%
+     - 2
+   * - the same, 40 um
+     - 6.1%
+     - 7.7%
+     - 24
+   * - macro lines across the whole core, overlaps merged
+     - 3.4%
+     - 3.1%
+     - 6,678
+   * - lines of 0.49 um at a fixed pitch over the whole L, cut at every stack of the other net
+     - 6.8%
+     - 23.6%
+     - not checked
+
+The legal variants lose the places where lines of one net overlap and so join each other on
+M8 itself. That made M8 a mesh rather than a set of lines, and it carried about half of the
+improvement. A legal M8 mesh needs a pattern of its own: lines of one net tied together on
+M8 by short cross pieces clear of the other net, or macro lines and row lines on one common
+pitch. That is the next step.
+
+Last run
+--------
+
+The committed grid ends the macro lines at the core's edge and the keep-out, and keeps the PLL
+straps' width across the keep-out (commit eef9870). ``make signoff SIGNOFF_FLAGS=--record`` at
+that commit, 8 threads, gave SIGNOFF FAIL with 27 checks passing and two failing, ``ir`` and
+``drc``; the figures are in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  ir    drop/VDD 3.2837 % (at most 3), 23 mV at u_vec_fifo.u_fifo.g_regfile_32.u_regfile.u_macro
+   PASS        drop/VSS, drop/VDD_PLL
+   FAIL  drc   M8.L.1 739, M8.S.1 174, M8.S.4 2, M8.S.5 13, V8.S.1-2 3,298, V8.W.1 232
+   PASS  routing, lvs, electrical (19 of 19), slack (setup +5.3 ps, hold +9.8 ps)
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - recorded run of the first routed block
+     - this run
+   * - ``VDD``
+     - 22.0%
+     - 3.28% (23.0 mV)
+   * - ``VSS``
+     - 22.2%
+     - 2.41% (16.9 mV)
+   * - ``VDD_PLL`` (own check, 5 mW in the analysis)
+     - 0.11%
+     - 0.09%
+
+The M7.W.2 markers are gone, because no stack is wider than its 0.49 um strap. The DRC
+markers that remain all stand where M8 lines of one net overlap beside the macros, and the
+worst drop is the register file by the notch wall, 2 mV over the limit. Both wait for the M8
+mesh described above.
+
+The project's own checks on the same layout (``make own-checks``, run by ``make signoff``):
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 0 0
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK slvt_share PASS 11.8% 32%
+   CHECK pll_rail_drop PASS 0.09% 2%
+   CHECK ref_clk_transition PASS 17.5ps 40ps
+   CHECK keep_out PASS 0 0
+   CHECK utilization PASS 57.0% 48-58%
+   CHECK clock_tree FAIL 43.0ps 40ps
+
+The core clock's skew at SS rose from 27.5 ps to 43.0 ps (36.0 ps over the registers alone):
+the latest register is the first stage of the PLL lock hold chain, at 337.5 ps against a mean
+of 312.6 ps, and the write clock pin of the ``vec`` FIFO's register file stands 23.5 ps after
+the mean. The tree was built with the same settings on the new netlist and the new grid; this
+is a listed miss, not yet traced to its cause.
+
+Timing of the run, five worst paths of each mode and check over SS, TT and FF (generated by
+``runs/worst_paths.py build/signoff/full``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - start
+     - end
+     - corner
+     - slack (ps)
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[21]$_DFFE_PP_``
+     - SS
+     - +5.3
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[25]$_DFFE_PP_``
+     - SS
+     - +8.3
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[24]$_DFFE_PP_``
+     - SS
+     - +10.3
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[26]$_DFFE_PP_``
+     - SS
+     - +12.5
+   * - func
+     - setup
+     - ``lsi_tvalid``
+     - ``u_lsi_fifo.beat_word[68]$_DFFE_PP_``
+     - SS
+     - +12.6
+   * - func
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[478]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.s_bottom[61]$_DFF_P_``
+     - FF
+     - +9.8
+   * - func
+     - hold
+     - ``u_transform.g_path[0].u_path.g_twiddle[0].u_twiddle.operand_sum[16]$_DFFE_PP_``
+     - ``u_transform.g_path[0].u_path.g_twiddle[0].u_twiddle.operand_sum[13]$_DFFE_PP_``
+     - FF
+     - +9.9
+   * - func
+     - hold
+     - ``u_rematch.u_sad_pipe.a_diff[156]$_DFF_P_``
+     - ``u_rematch.u_sad_pipe.t1_sum[37]$_DFF_P_``
+     - FF
+     - +10.2
+   * - func
+     - hold
+     - ``u_rematch.u_luma_writer.odd_row[264]$_DFFE_PP_``
+     - ``u_rematch.u_luma_writer.odd_row[293]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - func
+     - hold
+     - ``u_rematch.u_luma_writer.odd_row[84]$_DFFE_PP_``
+     - ``u_rematch.u_luma_writer.odd_row[473]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_run$_SDFF_PP0_``
+     - SS
+     - +181.2
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +185.9
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_vec_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +186.2
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_spo_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +190.1
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_lsi_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +193.3
+   * - bypass
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[478]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.s_bottom[61]$_DFF_P_``
+     - FF
+     - +9.8
+   * - bypass
+     - hold
+     - ``u_transform.g_path[0].u_path.g_twiddle[0].u_twiddle.operand_sum[16]$_DFFE_PP_``
+     - ``u_transform.g_path[0].u_path.g_twiddle[0].u_twiddle.operand_sum[13]$_DFFE_PP_``
+     - FF
+     - +9.9
+   * - bypass
+     - hold
+     - ``u_rematch.u_sad_pipe.a_diff[156]$_DFF_P_``
+     - ``u_rematch.u_sad_pipe.t1_sum[37]$_DFF_P_``
+     - FF
+     - +10.2
+   * - bypass
+     - hold
+     - ``u_rematch.u_luma_writer.odd_row[264]$_DFFE_PP_``
+     - ``u_rematch.u_luma_writer.odd_row[293]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - bypass
+     - hold
+     - ``u_rematch.u_luma_writer.odd_row[84]$_DFFE_PP_``
+     - ``u_rematch.u_luma_writer.odd_row[473]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_run$_SDFF_PP0_``
+     - SS
+     - +181.2
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +185.9
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_vec_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +186.2
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_spo_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +190.1
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_lsi_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +193.3
+   * - shift
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[478]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.s_bottom[61]$_DFF_P_``
+     - FF
+     - +9.8
+   * - shift
+     - hold
+     - ``u_transform.g_path[0].u_path.g_twiddle[0].u_twiddle.operand_sum[16]$_DFFE_PP_``
+     - ``u_transform.g_path[0].u_path.g_twiddle[0].u_twiddle.operand_sum[13]$_DFFE_PP_``
+     - FF
+     - +9.9
+   * - shift
+     - hold
+     - ``u_rematch.u_sad_pipe.a_diff[156]$_DFF_P_``
+     - ``u_rematch.u_sad_pipe.t1_sum[37]$_DFF_P_``
+     - FF
+     - +10.2
+   * - shift
+     - hold
+     - ``u_rematch.u_luma_writer.odd_row[264]$_DFFE_PP_``
+     - ``u_rematch.u_luma_writer.odd_row[293]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - shift
+     - hold
+     - ``u_rematch.u_luma_writer.odd_row[84]$_DFFE_PP_``
+     - ``u_rematch.u_luma_writer.odd_row[473]$_DFFE_PP_``
+     - FF
+     - +10.3
+
+Setup is limited by the ``cand`` port: ``cand_valid`` enters with its budget and fans out to
+the candidate FIFO's word registers, 5 ps to spare. In the test modes the reset port to the FIFO
+control binds, with 181 ps. Hold is limited by short paths in the SAD pipeline and the twiddle
+units at FF, about 10 ps, which is the margin that the routed hold repair aims for.

@@ -82,3 +82,12 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 14,417 router markers on the grid
      - not counted
      - Power grid closure
+   * - M8 lines end at the core's edge, PLL joins at full width (whole sign-off run)
+     - GDS
+     - +5.3
+     - 0
+     - +9.8
+     - 0
+     - 4,458 (M8.L.1, M8.S.1, M8.S.4, M8.S.5, V8.S.1-2, V8.W.1)
+     - 10,158
+     - Power grid closure
