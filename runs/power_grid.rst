@@ -345,6 +345,15 @@ that commit, 8 threads, gave SIGNOFF FAIL with 27 checks passing and two failing
      - 0.11%
      - 0.09%
 
+.. image:: drop_map.png
+   :width: 640
+   :alt: Static drop maps of VDD (left) and VSS (right) with the macros outlined
+
+The drop maps (``runs/drop_map.py build/signoff/full build/flow/final/matapedia_frc.def
+runs/drop_map.png``; blue none, red at 21 mV, white above) show the one hot spot on ``VDD`` in
+the corner of the upper arm by the notch wall, and the PLL corner and left edge a little warmer
+on ``VSS``.
+
 The M7.W.2 markers are gone, because no stack is wider than its 0.49 um strap. The DRC
 markers that remain all stand where M8 lines of one net overlap beside the macros, and the
 worst drop is the register file by the notch wall, 2 mV over the limit. Both wait for the M8
