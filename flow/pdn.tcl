@@ -1,6 +1,6 @@
 # Power grid: cell rails, via stacks and M9 straps over the L; the PLL's own supply
-# The M8 lines, the strap ends over cell-free channels and the thinning of the rail stacks
-# follow in the post-grid step (rail_lines.tcl), because they depend on the built grid.
+# The M8 lines, the straps over cell-free channels and the thinning of the rail stacks follow
+# in the post-grid step (rail_lines.tcl), because they depend on the built grid.
 
 source [file join [file dirname [info script]] l_shape.tcl]
 lassign [l_core] core_x0 core_y0
@@ -32,8 +32,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 
 # SRAMs and register files
-# Their rails on M4 join every M9 strap of their net above them. The wide cut pitch keeps the
-# stacked cut arrays clear of the spacing rule of V6.
+# Their rails on M4 get a stack under every M9 strap of their net. The wide cut pitch keeps the
+# stacked cut arrays clear of the spacing rule of V6. The post-grid step moves each stack above
+# V4 onto the M8 line of its net.
 define_pdn_grid -name memories -macro -cells {fakeram.* fakeregfile.*} -voltage_domains CORE -halo 0.5
 add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch 0.114
 
