@@ -139,7 +139,7 @@ Power
    * - ``func``
      - 173.8 mW at TT, the PLL's 2.5 mW included
      - 2.5 mW, the PLL's assumed figure
-     - sign-off power check on the workload run (whole sign-off run at commit eef9870, record Power grid closure)
+     - sign-off power check on the workload run (whole sign-off run at commit ecd9e99, record Power grid closure)
    * - ``bypass``, ``shift``
      - not measured
      - none, the PLL enable pin is held low
@@ -378,15 +378,15 @@ This table holds the figures of the last recorded layout and is replaced with ea
    * - cells and signal wires in or over the PLL keep-out
      - none
      - none
-     - own check ``keep_out`` in the whole sign-off run at commit eef9870 (record Power grid closure, section Last run)
+     - own check ``keep_out`` in the whole sign-off run at commit ecd9e99 (record Power grid closure, section One M8 mesh)
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
      - 0.09% (own check); 0.11% in sign-off's analysis at 5 mW
-     - own check ``pll_rail_drop`` and sign-off ir check in the whole sign-off run at commit eef9870 (record Power grid closure, section Last run)
+     - own check ``pll_rail_drop`` and sign-off ir check in the whole sign-off run at commit ecd9e99 (record Power grid closure, section One M8 mesh)
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
-     - 17.5 ps at SS, 11.0 ps at TT, 8.0 ps at FF (extracted)
-     - own check ``ref_clk_transition`` in the whole sign-off run at commit eef9870 (record Power grid closure, section Last run)
+     - 17.5 ps at SS, 11.1 ps at TT, 8.1 ps at FF (extracted)
+     - own check ``ref_clk_transition`` in the whole sign-off run at commit ecd9e99 (record Power grid closure, section One M8 mesh)
 
 Hand-off views
 --------------
@@ -437,6 +437,6 @@ The views have these limits:
 * The netlist instantiates the PLL, whose LEF and Liberty are not in the views folder. The
   project writes them from the PLL's figures in the specification, and they stand in for the
   analog team's views until those arrive. The memories' views come from the kit.
-* The recorded layout misses the 3% static drop on ``VDD`` (3.28%) and DRC rules on the M8
-  lines of the power grid, so the grid's M8 and V8 will change. The bump arrays are not expected
-  to move.
+* The static drop of 1.87% on ``VDD`` and 2.08% on ``VSS`` is the block's own, with ideal
+  supplies at the bumps (record Power grid closure, section One M8 mesh). The chip's grid above
+  the bumps must fit within what is left of the chip's budget.

@@ -314,10 +314,10 @@ improvement. A legal M8 mesh needs a pattern of its own: lines of one net tied t
 M8 by short cross pieces clear of the other net, or macro lines and row lines on one common
 pitch. That is the next step.
 
-Last run
---------
+Run at commit eef9870
+---------------------
 
-The committed grid ends the macro lines at the core's edge and the keep-out, and keeps the PLL
+The committed grid ended the macro lines at the core's edge and the keep-out, and keeps the PLL
 straps' width across the keep-out (commit eef9870). ``make signoff SIGNOFF_FLAGS=--record`` at
 that commit, 8 threads, gave SIGNOFF FAIL with 27 checks passing and two failing, ``ir`` and
 ``drc``; the figures are in ``runs/signoff.csv``:
@@ -345,21 +345,18 @@ that commit, 8 threads, gave SIGNOFF FAIL with 27 checks passing and two failing
      - 0.11%
      - 0.09%
 
-.. image:: drop_map.png
-   :width: 640
-   :alt: Static drop maps of VDD (left) and VSS (right) with the macros outlined
-
-The drop maps (``runs/drop_map.py build/signoff/full build/flow/final/matapedia_frc.def
-runs/drop_map.png``; blue none, red at 21 mV, white above) show the one hot spot on ``VDD`` in
+The drop maps of that run (``runs/drop_map.py build/signoff/full build/flow/final/matapedia_frc.def
+runs/drop_map.png``; blue none, red at 21 mV, white above) showed the one hot spot on ``VDD`` in
 the corner of the upper arm by the notch wall, and the PLL corner and left edge a little warmer
-on ``VSS``.
+on ``VSS``. The committed picture is now that of the next section's run.
 
 The M7.W.2 markers are gone, because no stack is wider than its 0.49 um strap. The DRC
-markers that remain all stand where M8 lines of one net overlap beside the macros, and the
-worst drop is the register file by the notch wall, 2 mV over the limit. Both wait for the M8
-mesh described above.
+markers that remained all stood where M8 lines of one net overlap beside the macros, and the
+worst drop was the register file by the notch wall, 2 mV over the limit. Both waited for the
+M8 mesh of the next section.
 
-The project's own checks on the same layout (``make own-checks``, run by ``make signoff``):
+The project's own checks on the layout of commit eef9870 (``make own-checks``, run by
+``make signoff``):
 
 .. code-block:: text
 
@@ -576,3 +573,296 @@ Setup is limited by the ``cand`` port: ``cand_valid`` enters with its budget and
 the candidate FIFO's word registers, 5 ps to spare. In the test modes the reset port to the FIFO
 control binds, with 181 ps. Hold is limited by short paths in the SAD pipeline and the twiddle
 units at FF, about 10 ps, which is the margin that the routed hold repair aims for.
+
+One M8 mesh
+-----------
+
+The register file by the notch wall showed how little of M8 still carried current sideways.
+Its own rail line was missing altogether: lines from the macros further left ran on to the
+core's edge, and a line of the other net crossing its rail cut it into nothing. Every macro
+stack also had a single V5 cut (11.8 ohm) in a stack that was otherwise four cuts wide at
+every level, so V5 alone was over half of a stack's 20 ohm.
+
+The grid now draws M8 as one pattern. Every rail position of the row grid, continued over the
+macros and channels, carries a 0.2 um line of its net across the whole width of the L, and
+every crossing with an M9 strap of that net gets a V8 join of ten cuts. Lines of the two nets
+alternate every 0.27 um and never meet, so nothing cuts them, and no two lines of one net
+overlap. The macro stacks leave the M4 rails as before, but above V4 each moves onto the
+nearest M8 line of its net (at most 0.27 um away) through an M5 bar, with four V5 cuts in place
+of one, and the line's joins take the current to M9. Half of the old joins were duplicates
+(the grid builder's straps and the full-length ones lie on top of each other), so the script
+now keeps one join per strap column.
+
+Screening on the layout of commit eef9870, with the same analysis as the attempts above, gave
+1.94% on ``VDD`` and 2.08% on ``VSS`` (from 3.28% and 2.41%). The router's checker over the
+four windows found two markers, both the M9 strap against the notch obstruction that every
+earlier grid had too.
+
+The grid went through the whole flow (commit ecd9e99, ``make final-views LAYOUT_THREADS=8``,
+6.5 minutes) and a whole sign-off run (``make signoff SIGNOFF_FLAGS=--record
+SIGNOFF_FULL_THREADS=8``, 27 minutes). The router's final check fell from 14,417 markers to the
+84 that lie between the notch wall pins and the notch. The ``ir`` and ``drc`` checks passed
+every item and failed only on the rows of ``signoff/pending`` that no longer had anything
+under them:
+
+.. code-block:: text
+
+   FAIL  drc    3 of 9 items passed
+          fail pending/rule/M8.L.1: nothing fails under the pending row ... remove the row
+          (the same for M8.S.1, M8.S.4, M8.S.5, V8.S.1-2, V8.W.1)
+          note: 63966 markers lie in 19 rules that stock blocks break too, and are not judged
+   FAIL  ir     3 of 4 items passed
+          drop/VDD      1.8733 % (at most 3), 13.1 mV at u_rematch.u_cand_ram0.u_macro
+          drop/VSS      2.0781 % (at most 3), 14.5 mV at u_pll
+          drop/VDD_PLL  0.10786 % (at most 3), 0.755 mV at u_pll
+          fail pending/drop/VDD: nothing fails under the pending row ... remove the row
+   SIGNOFF FAIL matapedia_frc (not signed off): 27 passed; failed: ir, drc
+
+The deck's markers in the rules that stock blocks also break fell from 74,866 in 21 rules to
+63,966 in 19. The rows were removed after this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - first routed block
+     - commit eef9870
+     - commit ecd9e99
+   * - ``VDD``
+     - 22.0%
+     - 3.28% (23.0 mV)
+     - 1.87% (13.1 mV, candidate RAM by the notch wall)
+   * - ``VSS``
+     - 22.2%
+     - 2.41% (16.9 mV)
+     - 2.08% (14.5 mV, the PLL's ground)
+   * - ``VDD_PLL`` (own check, 2.5 mW)
+     - 0.11%
+     - 0.09%
+     - 0.09%
+
+.. image:: drop_map.png
+   :width: 640
+   :alt: Static drop maps of VDD (left) and VSS (right) with the macros outlined
+
+The drop maps of the ecd9e99 run (generated as above) show no hot spot left by the notch wall.
+The warmest places are the top of the upper arm beside the candidate RAMs on ``VDD`` and the
+left-edge FIFOs and the PLL corner on ``VSS``, all under 15 mV.
+
+Timing held: setup +4.2 ps (``cand_valid`` to the candidate FIFO at SS, the same path as
+before) and hold +10.3 ps. The project's own checks all passed on this layout. The core
+clock's skew is back to 28.9 ps at SS (24.8 ps at TT, 23.5 ps at FF), with the tree built
+by the same settings, so the 43.0 ps of the eef9870 run came with that layout's placement and
+routing and was not traced further.
+
+Setup is limited by the ``cand_valid`` input, whose port budget leaves about one gate and the
+fanout to the candidate FIFO's word register within the cycle. Hold is limited by neighbouring
+registers of the transform at FF, which the routed hold repair brings to its 10 ps margin and
+no further.
+
+The project's own checks on the same layout:
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 0 0
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK slvt_share PASS 11.5% 32%
+   CHECK pll_rail_drop PASS 0.09% 2%
+   CHECK ref_clk_transition PASS 17.5ps 40ps
+   CHECK keep_out PASS 0 0
+   CHECK utilization PASS 57.0% 48-58%
+   CHECK clock_tree PASS 28.9ps 40ps
+
+Timing of the run, five worst paths of each mode and check over SS, TT and FF (generated by
+``runs/worst_paths.py build/signoff/full``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - start
+     - end
+     - corner
+     - slack (ps)
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[2]$_DFFE_PP_``
+     - SS
+     - +4.2
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[15]$_DFFE_PP_``
+     - SS
+     - +6.0
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[16]$_DFFE_PP_``
+     - SS
+     - +6.4
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[12]$_DFFE_PP_``
+     - SS
+     - +8.3
+   * - func
+     - setup
+     - ``cand_valid``
+     - ``u_cand_fifo.word_data[24]$_DFFE_PP_``
+     - SS
+     - +9.6
+   * - func
+     - hold
+     - ``u_transform.u_control.stage2_tag[2]$_DFFE_PP_``
+     - ``u_transform.u_spectrum_out.u_normalizer.tag_pipe[5][9]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - func
+     - hold
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_difference[2]$_DFFE_PP_``
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_difference[3]$_DFFE_PP_``
+     - FF
+     - +10.7
+   * - func
+     - hold
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_sum[2]$_DFFE_PP_``
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.operand_im[0]$_DFFE_PP_``
+     - FF
+     - +10.7
+   * - func
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[98]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.current_pair[426]$_DFFE_PP_``
+     - FF
+     - +10.8
+   * - func
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[28]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.s_top[26]$_DFF_P_``
+     - FF
+     - +10.9
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +197.9
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_vec_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +197.9
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_lsi_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +198.0
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_spo_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +199.8
+   * - bypass
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_run$_SDFF_PP0_``
+     - SS
+     - +207.2
+   * - bypass
+     - hold
+     - ``u_transform.u_control.stage2_tag[2]$_DFFE_PP_``
+     - ``u_transform.u_spectrum_out.u_normalizer.tag_pipe[5][9]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - bypass
+     - hold
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_difference[2]$_DFFE_PP_``
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_difference[3]$_DFFE_PP_``
+     - FF
+     - +10.7
+   * - bypass
+     - hold
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_sum[2]$_DFFE_PP_``
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.operand_im[0]$_DFFE_PP_``
+     - FF
+     - +10.7
+   * - bypass
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[98]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.current_pair[426]$_DFFE_PP_``
+     - FF
+     - +10.8
+   * - bypass
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[28]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.s_top[26]$_DFF_P_``
+     - FF
+     - +10.9
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +197.9
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_vec_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +197.9
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_lsi_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +198.0
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_spo_fifo.u_fifo.core_request_flag$_SDFF_PP1_``
+     - SS
+     - +199.8
+   * - shift
+     - setup
+     - ``core_rst_n``
+     - ``u_cand_fifo.u_fifo.core_run$_SDFF_PP0_``
+     - SS
+     - +207.2
+   * - shift
+     - hold
+     - ``u_transform.u_control.stage2_tag[2]$_DFFE_PP_``
+     - ``u_transform.u_spectrum_out.u_normalizer.tag_pipe[5][9]$_DFFE_PP_``
+     - FF
+     - +10.3
+   * - shift
+     - hold
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_difference[2]$_DFFE_PP_``
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_difference[3]$_DFFE_PP_``
+     - FF
+     - +10.7
+   * - shift
+     - hold
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.coefficient_sum[2]$_DFFE_PP_``
+     - ``u_transform.g_path[1].u_path.g_twiddle[0].u_twiddle.operand_im[0]$_DFFE_PP_``
+     - FF
+     - +10.7
+   * - shift
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[98]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.current_pair[426]$_DFFE_PP_``
+     - FF
+     - +10.8
+   * - shift
+     - hold
+     - ``u_rematch.u_sad_pipe.current_pair[28]$_DFFE_PP_``
+     - ``u_rematch.u_sad_pipe.s_top[26]$_DFF_P_``
+     - FF
+     - +10.9

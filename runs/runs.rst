@@ -91,3 +91,12 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 4,458 (M8.L.1, M8.S.1, M8.S.4, M8.S.5, V8.S.1-2, V8.W.1)
      - 10,158
      - Power grid closure
+   * - one M8 mesh, macro stacks on its lines, four-cut V5 (whole sign-off run, commit ecd9e99)
+     - GDS
+     - +4.2
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 10,141
+     - Power grid closure
