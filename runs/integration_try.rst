@@ -285,3 +285,50 @@ Only four of the block's signal pins were connected and only two port paths time
 power grid, so the supply pins and bumps were not connected, and its timing rests on global
 routing estimates, not on extraction. The GDS was not merged into a top, and neither DRC nor LVS
 ran on the top. The test modes, the other clocks and the hand-off SDC at the top were not tried.
+
+Second try, on the views of commit ecd9e99
+------------------------------------------
+
+The same script ran once more on the views that ``make signoff`` wrote at commit ecd9e99 (the
+grid of one M8 mesh, record Power grid closure), with the same top, origin and two ports. It took
+7 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - ``lsi_tdata[0]``: the block needs the data by (budget 500 ps)
+     - 678.3 ps
+     - 781.0 ps
+     - 837.8 ps
+   * - ``lsi_tdata[0]``: held until, against a hold budget of 0
+     - -199.6 ps
+     - -128.1 ps
+     - -88.2 ps
+   * - ``vec_data[0]``: valid after the edge (budget 400 ps)
+     - 174.2 ps
+     - 115.4 ps
+     - 82.6 ps
+   * - ``vec_data[0]``: earliest change, against 0 plus 8 ps
+     - 174.1 ps
+     - 119.5 ps
+     - 88.0 ps
+   * - flat timing from the netlist and SPEF: input setup, input hold slack
+     - 163.9, 157.2 ps
+     - 266.7, 100.4 ps
+     - 322.4, 67.8 ps
+
+Every pin is on its track now (``TRY tracks: PASS``), and the SS session's detailed router
+reached every block pin and finished with no violation:
+
+.. code-block:: text
+
+   TRY pin_access PASS block pins that the router can't reach: none
+   TRY detailed_route PASS 0 violations, unrouted: none
+
+The one step that failed at each corner is the notch flop, which the legalizer still moves out
+of the notch (``TRY notch_placement FAIL``), because the placer takes the abstract as a box.
+Everything under Not checked above still holds for this try.
