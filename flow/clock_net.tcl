@@ -138,9 +138,8 @@ namespace eval clock_net {
     return $found
   }
 
-  # Latency of a clock at its registers' clock pins, macros left out: the late arrival at the
-  # slow corner (arrival_max_rise) or the early one at the fast corner (arrival_min_rise)
-  proc latencies {clock property} {
+  # Register clock pins of a clock, macros left out
+  proc register_pins {clock} {
     set macros {}
     foreach lib [[ord::get_db] getLibs] {
       foreach master [$lib getMasters] {
@@ -149,11 +148,20 @@ namespace eval clock_net {
         }
       }
     }
-    set values {}
+    set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      if {[[[$pin instance] cell] name] in $macros} {
-        continue
+      if {[[[$pin instance] cell] name] ni $macros} {
+        lappend pins $pin
       }
+    }
+    return $pins
+  }
+
+  # Latency of a clock at its registers' clock pins: the late arrival at the slow corner
+  # (arrival_max_rise) or the early one at the fast corner (arrival_min_rise)
+  proc latencies {clock property} {
+    set values {}
+    foreach pin [register_pins $clock] {
       set value [get_property $pin $property]
       if {$value ne "" && abs($value) < 1e6} {
         lappend values $value
@@ -165,6 +173,160 @@ namespace eval clock_net {
   proc mean_latency {clock property} {
     set values [latencies $clock $property]
     expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+  }
+
+  proc sta_pin {iterm} {
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+
+  # Middle of the early and late arrival of a clock's rising edge at a pin in one scene, which
+  # is how the clock tree check takes latency
+  proc middle_arrival {pin clock scene} {
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 $pin
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string first "($clock ^)" $line] >= 0 && [regexp {(-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+        return [expr {($early + $late) / 2.0}]
+      }
+    }
+    error "no arrival of $clock at [get_full_name $pin] in scene $scene"
+  }
+
+  proc mean_middle {pins clock scene} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [middle_arrival $pin $clock $scene]}]
+    }
+    expr {$sum / [llength $pins]}
+  }
+
+  # Arrival at a load pin less a mean, for balancing
+  proc offset {iterm clock scene mean} {
+    expr {[middle_arrival [sta_pin $iterm] $clock $scene] - $mean}
+  }
+
+  # Each buffer of a list of {buffer load clock} takes the master that brings its load pin
+  # nearest its clock's mean with the pin's slew within the limit. All buffers change at once,
+  # since a buffer's size hardly changes the load on its feed. Returns the buffers that no
+  # master keeps within the limit, which are left with the fastest edge.
+  proc best_sizes {buffers masters scene means limit} {
+    foreach entry $buffers {
+      set best($entry) ""
+      set sharpest($entry) ""
+    }
+    foreach master $masters {
+      foreach entry $buffers {
+        [lindex $entry 0] swapMaster $master
+      }
+      estimate_parasitics -placement
+      foreach entry $buffers {
+        lassign $entry buffer iterm clock
+        set value [offset $iterm $clock $scene [dict get $means $clock]]
+        set slew [get_property [sta_pin $iterm] slew_max_rise]
+        if {$slew <= $limit && ($best($entry) eq "" || abs($value) < abs([lindex $best($entry) 1]))} {
+          set best($entry) [list $master $value]
+        }
+        if {$sharpest($entry) eq "" || $slew < [lindex $sharpest($entry) 1]} {
+          set sharpest($entry) [list $master $slew]
+        }
+      }
+    }
+    set too_slow {}
+    foreach entry $buffers {
+      if {$best($entry) eq ""} {
+        [lindex $entry 0] swapMaster [lindex $sharpest($entry) 0]
+        lappend too_slow $entry
+      } else {
+        [lindex $entry 0] swapMaster [lindex $best($entry) 0]
+      }
+    }
+    estimate_parasitics -placement
+    return $too_slow
+  }
+
+  # The same for one buffer alone: the best master and its offset, or nothing, with the last
+  # master tried left in place
+  proc best_size {entry masters scene mean limit} {
+    lassign $entry buffer iterm clock
+    set best ""
+    foreach master $masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set value [offset $iterm $clock $scene $mean]
+      if {[get_property [sta_pin $iterm] slew_max_rise] <= $limit && ($best eq "" || abs($value) < abs([lindex $best 1]))} {
+        set best [list $master $value]
+      }
+    }
+    return $best
+  }
+
+  # Places a buffer just right of the cell that drives its input
+  proc place_by_driver {buffer} {
+    set box [[[driver [[$buffer findITerm A] getNet]] getInst] getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+  }
+
+  # Register clock pins on the leaf nets of a root
+  proc leaf_registers {root} {
+    set pins {}
+    foreach net [leaf_nets $root] {
+      foreach load [loads $net] {
+        if {[is_register [$load getInst]]} {
+          lappend pins [sta_pin $load]
+        }
+      }
+    }
+    return $pins
+  }
+
+  # Masters of the buffers below a root
+  proc tree_masters {root} {
+    set masters {}
+    set front [list $root]
+    while {[llength $front]} {
+      set next {}
+      foreach net $front {
+        foreach load [loads $net] {
+          set inst [$load getInst]
+          if {[is_repeater $inst] && ![is_inverter $inst]} {
+            dict set masters [[$inst getMaster] getName] [$inst getMaster]
+            lappend next [output_net $inst]
+          }
+        }
+      }
+      set front $next
+    }
+    dict values $masters
+  }
+
+  # Line of single buffers from a root to the first branch: the buffers whose output drives
+  # exactly one other buffer, and the last buffer of the line, which drives the branch
+  proc line_stages {root} {
+    set stages {}
+    set last ""
+    set net $root
+    while {$net ne "NULL"} {
+      set next {}
+      foreach load [loads $net] {
+        set inst [$load getInst]
+        if {[is_repeater $inst] && ![is_inverter $inst]} {
+          lappend next $inst
+        }
+      }
+      if {[llength $next] != 1} {
+        break
+      }
+      set last [lindex $next 0]
+      set net [output_net $last]
+      set after [loads $net]
+      if {[llength $after] == 1 && [is_repeater [[lindex $after 0] getInst]] \
+        && ![is_inverter [[lindex $after 0] getInst]]} {
+        lappend stages $last
+      }
+    }
+    list $stages $last
   }
 
   proc report_trees {clocks} {

@@ -1,4 +1,4 @@
-# Memory clock pins and the test clock onto the built trees, then repair against them
+# Memory clock pins and the test clock onto the built trees, branches balanced, then repair
 
 source [file join [file dirname [info script]] clock_net.tcl]
 
@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # Memory clock pins
 # A macro clock pin loads as much as 40 register clock pins, so each gets a buffer of its
-# own beside it, like the leaf buffer nearest to it and fed from the same net, which gives
-# it about the latency of the registers there.
+# own, like the leaf buffer nearest to it and fed from the same net, which gives it about the
+# latency of the registers there. The buffer stands beside the driver of that net, so that the
+# wire to the macro hangs on the buffer and not on the tree: hung on one trunk, the wires of
+# six memory buffers made the registers below it 10 ps late.
 set dbu [$block getDbUnitsPerMicron]
 foreach name {core_clk fab_clk ring_clk} {
   set leaves($name) [clock_net::leaf_nets [clock_net::output_net $::clock_roots($name)]]
@@ -29,50 +31,202 @@ foreach entry $::memory_clock_pins {
   set leaf_buffer [[clock_net::driver $nearest] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
   set buffer [clock_net::add_buffer [$leaf_buffer getMaster] $feed $iterm clkbuf_memory_$index]
-  lassign [clock_net::beside_pin $iterm] buffer_x buffer_y
-  $buffer setLocation $buffer_x $buffer_y
-  $buffer setPlacementStatus PLACED
+  clock_net::place_by_driver $buffer
   lappend memory_buffers [list $buffer $iterm $name]
   incr index
 }
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# Where a pin faces a channel that is kept clear of cells, its buffer stands at the channel's
-# end and the wire along the channel makes the pin late. Such a buffer is fed from higher up
-# the tree as long as that brings the pin nearer the registers' mean arrival.
+# Parasitics for balancing
+# On the flow's layer values the core tree's long trunks come out slower than extraction later
+# gives (341 against 312 ps mean latency at the slow corner), while the line of buffers ahead
+# of the PLL clock gate has almost no wire and keeps its time. Balanced on them, the lock
+# registers were 25 ps after the core registers' mean once routed. The branches below are
+# balanced at the slow corner, the flow's first, on estimates from the extraction rules that
+# the tool include's script sets, and the flow's own values come back before the repairs.
+source [file join [file dirname [info script]] .. tools clock_parasitics.tcl]
+set slow_scene [lindex $::env(CORNERS) 0]
+
+# Buffer sizes of the trees
+set masters {}
 foreach name {core_clk fab_clk ring_clk} {
-  set mean($name) [clock_net::mean_latency $name arrival_max_rise]
+  foreach master [clock_net::tree_masters [clock_net::output_net $::clock_roots($name)]] {
+    if {$master ni $masters} {
+      lappend masters $master
+    }
+  }
+}
+
+# Registers ahead of the clock gate
+# The lock synchronizers run on the PLL clock while the gate is still closed, so the tree
+# builder gives them a line of buffers of their own to match the gated tree. Stages are taken
+# out of the line, or added before its last buffer, as long as that brings these registers
+# nearer the mean of the gated ones. The stages are then sized, from the end of the line,
+# until the registers are within 1 ps of it.
+set pll_net [[[$block findInst u_pll] findITerm clk_out] getNet]
+set early_pins [clock_net::leaf_registers $pll_net]
+set early_names [lmap pin $early_pins {get_full_name $pin}]
+set gated_pins {}
+foreach pin [clock_net::register_pins core_clk] {
+  if {[get_full_name $pin] ni $early_names} {
+    lappend gated_pins $pin
+  }
+}
+set mean(core_clk) [clock_net::mean_middle $gated_pins core_clk $slow_scene]
+set offset [expr {[clock_net::mean_middle $early_pins core_clk $slow_scene] - $mean(core_clk)}]
+set first_offset $offset
+set stage_count 0
+while {1} {
+  lassign [clock_net::line_stages $pll_net] stages last
+  if {$offset > 0 && [llength $stages]} {
+    set stage [lindex $stages end]
+    set output [clock_net::output_net $stage]
+    set load [lindex [clock_net::loads $output] 0]
+    $load disconnect
+    $load connect [[$stage findITerm A] getNet]
+    set step -1
+  } elseif {$offset < 0 && $last ne ""} {
+    set load [$last findITerm A]
+    set feed [$load getNet]
+    $load disconnect
+    set stage [clock_net::add_buffer [$last getMaster] $feed $load clkbuf_gate_line_$stage_count]
+    $stage setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
+    $stage setPlacementStatus PLACED
+    set step 1
+  } else {
+    break
+  }
+  estimate_parasitics -placement
+  set new_offset [expr {[clock_net::mean_middle $early_pins core_clk $slow_scene] - $mean(core_clk)}]
+  if {abs($new_offset) >= abs($offset)} {
+    if {$step < 0} {
+      $load disconnect
+      $load connect $output
+    } else {
+      set output [clock_net::output_net $stage]
+      $load disconnect
+      $load connect $feed
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+    }
+    estimate_parasitics -placement
+    break
+  }
+  if {$step < 0} {
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
+  incr stage_count $step
+  set offset $new_offset
+}
+foreach stage [lreverse [lindex [clock_net::line_stages $pll_net] 0]] {
+  if {abs($offset) < 1.0} {
+    break
+  }
+  set chosen [list [$stage getMaster] $offset]
+  foreach master $masters {
+    $stage swapMaster $master
+    estimate_parasitics -placement
+    set value [expr {[clock_net::mean_middle $early_pins core_clk $slow_scene] - $mean(core_clk)}]
+    if {abs($value) < abs([lindex $chosen 1])} {
+      set chosen [list $master $value]
+    }
+  }
+  $stage swapMaster [lindex $chosen 0]
+  set offset [lindex $chosen 1]
+}
+estimate_parasitics -placement
+puts [format "clock repair: %d registers ahead of the clock gate, %+d stages, %+.1f ps from the mean of core_clk (%+.1f ps before)" \
+  [llength $early_pins] $stage_count $offset $first_offset]
+
+# Memory buffers
+# Each buffer takes the size from the tree's buffers that brings its pin nearest the mean of
+# its clock's registers, with the edge at the pin within the clock slew limit. A buffer that
+# no size keeps within the limit stands beside its pin instead, or at the end of the channel
+# that the pin faces where the channel is kept clear of cells.
+# A pin still further from the mean than the tolerance is fed from higher up the tree, as long
+# as that brings it nearer. Its buffer either stays or moves beside the new feed's driver,
+# whichever brings the pin nearer with some size, since from there a far pin's edge is often
+# too slow. A level up is about 25 ps earlier at the slow corner, so nearer pins are not
+# tried. Feeds taken higher up move the pins already done, so the sizes are chosen again after
+# each pass over the pins, and the passes repeat while a pin moves, three at most.
+set memory_tolerance 10.0
+set slew_limit $::env(CLOCK_SLEW_LIMIT)
+foreach name {fab_clk ring_clk} {
+  set pins [clock_net::register_pins $name]
+  if {[llength $pins]} {
+    set mean($name) [clock_net::mean_middle $pins $name $slow_scene]
+  }
+}
+set beside_pins {}
+foreach entry [clock_net::best_sizes $memory_buffers $masters $slow_scene [array get mean] $slew_limit] {
+  lassign $entry buffer iterm
+  $buffer setLocation {*}[clock_net::beside_pin $iterm]
+  lappend beside_pins $buffer
+}
+if {[llength $beside_pins]} {
+  detailed_placement
+  clock_net::best_sizes $memory_buffers $masters $slow_scene [array get mean] $slew_limit
+}
+set moved 1
+for {set pass 0} {$pass < 3 && $moved} {incr pass} {
+  set moved 0
+  foreach entry $memory_buffers {
+    lassign $entry buffer iterm name
+    set input [$buffer findITerm A]
+    set offset [clock_net::offset $iterm $name $slow_scene $mean($name)]
+    while {abs($offset) > $memory_tolerance} {
+      set feed [$input getNet]
+      set master [$buffer getMaster]
+      set location [list [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]]
+      set source [clock_net::driver $feed]
+      if {$source eq "NULL" || ![clock_net::is_repeater [$source getInst]] || [clock_net::is_inverter [$source getInst]]} {
+        break
+      }
+      $input disconnect
+      $input connect [[[$source getInst] findITerm A] getNet]
+      set higher [clock_net::best_size $entry $masters $slow_scene $mean($name) $slew_limit]
+      if {$buffer ni $beside_pins} {
+        clock_net::place_by_driver $buffer
+        set moved_up [clock_net::best_size $entry $masters $slow_scene $mean($name) $slew_limit]
+        if {$moved_up ne "" && ($higher eq "" || abs([lindex $moved_up 1]) < abs([lindex $higher 1]))} {
+          set higher $moved_up
+        } else {
+          $buffer setLocation {*}$location
+        }
+      }
+      if {$higher eq "" || abs([lindex $higher 1]) >= abs($offset)} {
+        $input disconnect
+        $input connect $feed
+        $buffer setLocation {*}$location
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        break
+      }
+      $buffer swapMaster [lindex $higher 0]
+      estimate_parasitics -placement
+      set offset [lindex $higher 1]
+      set moved 1
+    }
+  }
+  clock_net::best_sizes $memory_buffers $masters $slow_scene [array get mean] $slew_limit
 }
 foreach entry $memory_buffers {
   lassign $entry buffer iterm name
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set input [$buffer findITerm A]
-  set offset [expr {[get_property $pin arrival_max_rise] - $mean($name)}]
-  while {1} {
-    set feed [$input getNet]
-    set source [clock_net::driver $feed]
-    if {$source eq "NULL" || ![clock_net::is_repeater [$source getInst]] || [clock_net::is_inverter [$source getInst]]} {
-      break
-    }
-    set higher [[[$source getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $higher
-    estimate_parasitics -placement
-    set new_offset [expr {[get_property $pin arrival_max_rise] - $mean($name)}]
-    if {abs($new_offset) >= abs($offset)} {
-      $input disconnect
-      $input connect $feed
-      estimate_parasitics -placement
-      break
-    }
-    set offset $new_offset
-  }
-  puts [format "clock repair: %s by %s from %s, %+.1f ps from the mean of %s" [get_full_name $pin] \
-    [$buffer getName] [[$input getNet] getName] $offset $name]
+  puts [format "clock repair: %s by %s %s from %s%s, %+.1f ps from the mean of %s, slew %.1f ps" \
+    [get_full_name [clock_net::sta_pin $iterm]] [$buffer getName] [[$buffer getMaster] getName] \
+    [[[$buffer findITerm A] getNet] getName] [expr {$buffer in $beside_pins ? " beside the pin" : ""}] \
+    [clock_net::offset $iterm $name $slow_scene $mean($name)] $name \
+    [get_property [clock_net::sta_pin $iterm] slew_max_rise]]
 }
+detailed_placement
+
+# The flow's own estimates again
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Test clock
 source [file join [file dirname [info script]] test_clock.tcl]
