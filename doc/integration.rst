@@ -137,9 +137,9 @@ Power
      - ``VDD_PLL``
      - source
    * - ``func``
-     - 173.8 mW at TT, the PLL's 2.5 mW included
+     - 173.9 mW at TT, the PLL's 2.5 mW included
      - 2.5 mW, the PLL's assumed figure
-     - sign-off power check on the workload run (whole sign-off run at commit ecd9e99, record Power grid closure)
+     - sign-off power check on the workload run (whole sign-off run at commit f8bc491, record Clock tree balance)
    * - ``bypass``, ``shift``
      - not measured
      - none, the PLL enable pin is held low
@@ -194,8 +194,8 @@ port driven by a ``BUFx2_ASAP7_75t_R`` at the pin, so the chip should drive ``re
 that sharply at the pin.
 
 The Liberty models carry each clock's insertion delay into the block as clock tree path arcs.
-For a 20 ps edge at the pin the views of the recorded layout give these latencies to the
-earliest and the latest register (Integration try of the hand-off views, section Clock tree):
+For a 20 ps edge at the pin the views of the release layout (``make views`` at commit f8bc491)
+give these latencies to the earliest and the latest register:
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +205,13 @@ earliest and the latest register (Integration try of the hand-off views, section
      - TT (ps)
      - FF (ps)
    * - ``fab_clk``
-     - 225 to 249
-     - 171 to 189
-     - 139 to 157
+     - 215 to 238
+     - 160 to 178
+     - 129 to 144
    * - ``ring_clk``
-     - 177 to 188
-     - 133 to 141
-     - 108 to 115
+     - 176 to 193
+     - 131 to 143
+     - 105 to 115
 
 A chip tree should bring its registers at the ports to this latency, because the port budgets
 count from the block's port registers. OpenROAD's tree builder reads these arcs, and in the
@@ -378,15 +378,15 @@ This table holds the figures of the last recorded layout and is replaced with ea
    * - cells and signal wires in or over the PLL keep-out
      - none
      - none
-     - own check ``keep_out`` in the whole sign-off run at commit ecd9e99 (record Power grid closure, section One M8 mesh)
+     - own check ``keep_out`` in the whole sign-off run at commit f8bc491 (record Clock tree balance, section Routed run)
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
      - 0.09% (own check); 0.11% in sign-off's analysis at 5 mW
-     - own check ``pll_rail_drop`` and sign-off ir check in the whole sign-off run at commit ecd9e99 (record Power grid closure, section One M8 mesh)
+     - own check ``pll_rail_drop`` and sign-off ir check in the whole sign-off run at commit f8bc491 (record Clock tree balance, section Routed run)
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
      - 17.5 ps at SS, 11.1 ps at TT, 8.1 ps at FF (extracted)
-     - own check ``ref_clk_transition`` in the whole sign-off run at commit ecd9e99 (record Power grid closure, section One M8 mesh)
+     - own check ``ref_clk_transition`` in the whole sign-off run at commit f8bc491 (record Clock tree balance, section Routed run)
 
 Hand-off views
 --------------

@@ -332,3 +332,42 @@ reached every block pin and finished with no violation:
 The one step that failed at each corner is the notch flop, which the legalizer still moves out
 of the notch (``TRY notch_placement FAIL``), because the placer takes the abstract as a box.
 Everything under Not checked above still holds for this try.
+
+Third try, on the views of the release layout
+---------------------------------------------
+
+The tree step's new balancing (record Clock tree balance) changed the layout once more, so the
+script ran again on the views that ``make signoff`` wrote from it (commit f8bc491):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - ``lsi_tdata[0]``: the block needs the data by (budget 500 ps)
+     - 584.5 ps
+     - 722.0 ps
+     - 797.3 ps
+   * - ``lsi_tdata[0]``: held until, against a hold budget of 0
+     - -268.9 ps
+     - -176.0 ps
+     - -121.1 ps
+   * - ``vec_data[0]``: valid after the edge (budget 400 ps)
+     - 182.6 ps
+     - 122.6 ps
+     - 88.5 ps
+   * - ``vec_data[0]``: earliest change, against 0 plus 8 ps
+     - 182.4 ps
+     - 125.0 ps
+     - 92.4 ps
+   * - flat timing from the netlist and SPEF: input setup, input hold slack
+     - 71.6, 226.5 ps
+     - 208.4, 149.1 ps
+     - 283.1, 101.4 ps
+
+Every budget held. The input at SS keeps 84.5 ps of its 500 ps budget, against 178.3 ps in the
+second try; the tree changed on this path, and the difference was not traced further. Pins on
+their tracks and the top's detailed route passed as in the second try, and the notch flop
+failed placement in the same way.

@@ -645,15 +645,16 @@ The deck's markers in the rules that stock blocks also break fell from 74,866 in
    :width: 640
    :alt: Static drop maps of VDD (left) and VSS (right) with the macros outlined
 
-The drop maps of the ecd9e99 run (generated as above) show no hot spot left by the notch wall.
+The drop maps (generated as above; the committed picture is of the f8bc491 run, whose tree
+change left the grid and the drop as they were) show no hot spot left by the notch wall.
 The warmest places are the top of the upper arm beside the candidate RAMs on ``VDD`` and the
 left-edge FIFOs and the PLL corner on ``VSS``, all under 15 mV.
 
 Timing held: setup +4.2 ps (``cand_valid`` to the candidate FIFO at SS, the same path as
 before) and hold +10.3 ps. The project's own checks all passed on this layout. The core
 clock's skew is back to 28.9 ps at SS (24.8 ps at TT, 23.5 ps at FF), with the tree built
-by the same settings, so the 43.0 ps of the eef9870 run came with that layout's placement and
-routing and was not traced further.
+by the same settings. The cause of the 43.0 ps of the eef9870 run was traced afterwards and
+mended in the tree step (record Clock tree balance).
 
 Setup is limited by the ``cand_valid`` input, whose port budget leaves about one gate and the
 fanout to the candidate FIFO's word register within the cycle. Hold is limited by neighbouring

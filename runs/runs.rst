@@ -100,3 +100,12 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 0
      - 10,141
      - Power grid closure
+   * - clock branches balanced on extraction-like estimates (whole sign-off run, commit f8bc491)
+     - GDS
+     - +7.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 10,191
+     - Clock tree balance
