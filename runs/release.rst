@@ -1,19 +1,21 @@
 Release 1.0
 ===========
 
-Release 1.0 is the layout of commit ecd9e99, the first with one M8 mesh in the power grid
-(record Power grid closure). It was signed off at commit 7878322, which has the same RTL,
-constraints, flow scripts and settings and differs only in documents, run records and an empty
-pending list. The tag ``v1.0`` stands on the commit that adds this record and the README's
-status, and changes nothing that the build or sign-off reads.
+Release 1.0 is the layout of commit f8bc491: the power grid of one M8 mesh (record Power grid
+closure) and the clock branches balanced on extraction-like estimates (record Clock tree
+balance). The tag ``v1.0`` stands on the commit after the release run, which adds this record
+and the README's status and changes nothing that the build or sign-off reads.
 
 The run
 -------
 
-``make signoff SIGNOFF_FLAGS=--release SIGNOFF_FULL_THREADS=8`` on the build of ecd9e99, whose
-layout had been made with ``LAYOUT_THREADS=8``. The stage stamps matched, so the flow redid no
-stage; the views were written again from the final database. The sign-off command took 23
-minutes and the whole target 27.5:
+The layout was made by ``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8
+SIGNOFF_FULL_THREADS=8`` at commit f8bc491, which wrote ``runs/signoff.csv`` and gave SIGNOFF
+PASS with 29 checks passing. The release run, ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FULL_THREADS=8`` at commit fa0dcd0, on the same build, then applied the release bars
+and compared the figures with that record. The stage stamps matched, so the flow redid no
+stage, and the views were written again from the final database. The sign-off command took 23
+minutes and the whole target 28:
 
 .. code-block:: text
 
@@ -25,9 +27,20 @@ minutes and the whole target 27.5:
    SIGNOFF PASS matapedia_frc: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The four checks that do not apply: nothing is frozen (no ECO), ASAP7 has no antenna rules,
-the block has no hardened sub-block, and the project lists no fault of its own. The ``record``
-check compared the run's figures with ``runs/signoff.csv`` of the ecd9e99 run, and all 17 lay
-within 2%.
+the block has no hardened sub-block, and the project lists no fault of its own. The project's
+own checks, run by the same target on the same layout:
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 0 0
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK slvt_share PASS 10.5% 32%
+   CHECK pll_rail_drop PASS 0.09% 2%
+   CHECK ref_clk_transition PASS 17.5ps 40ps
+   CHECK keep_out PASS 0 0
+   CHECK utilization PASS 57.1% 48-58%
+   CHECK clock_tree PASS 19.5ps 40ps
 
 .. list-table::
    :header-rows: 1
@@ -37,9 +50,11 @@ within 2%.
    * - static drop on ``VDD``, ``VSS``, ``VDD_PLL`` (sign-off ir, at 5 mW for the PLL)
      - 1.87% (13.1 mV), 2.08% (14.5 mV), 0.11% (0.76 mV)
    * - worst setup and hold slack, every mode and corner
-     - +4.2 ps, +10.3 ps
+     - +7.7 ps, +9.9 ps
+   * - core clock skew at SS, TT, FF (own check)
+     - 19.5, 15.2, 18.0 ps
    * - power on the workload, TT
-     - 173.8 mW
+     - 173.9 mW
    * - cells after synthesis (without buffers and ties)
      - 60,808 (60,668)
    * - die area
@@ -47,36 +62,33 @@ within 2%.
    * - mutants caught, coverage of lines and branches
      - 28 of 30 and 20 of 20; 99.83%
    * - DRC markers outside the rule classes that stock blocks break
-     - 0 in the 98 windows drawn, and 0 in 98 more drawn with ``--seed 7`` (``signoff run --only
-       drc``, same layout)
+     - 0 in the 98 windows drawn (57,690 stock-class markers in 19 rules)
 
-The project's own checks, run by the same target on the same layout:
+Reproduction
+------------
 
-.. code-block:: text
-
-   CHECK scan_shift PASS 0 0
-   CHECK reset_four_state PASS 0 0
-   CHECK handoff_cycles PASS 8 12
-   CHECK slvt_share PASS 11.5% 32%
-   CHECK pll_rail_drop PASS 0.09% 2%
-   CHECK ref_clk_transition PASS 17.5ps 40ps
-   CHECK keep_out PASS 0 0
-   CHECK utilization PASS 57.0% 48-58%
-   CHECK clock_tree PASS 28.9ps 40ps
+The layout repeats from a clean checkout at the same thread count. The commit before the tree
+change (3979016, the M8 mesh layout of ecd9e99) was cloned into an empty folder and built with
+``make signoff LAYOUT_THREADS=8 SIGNOFF_FULL_THREADS=8``: synthesis, the whole flow, the views
+and sign-off took 35 minutes, sign-off gave SIGNOFF PASS (``lock`` not applicable outside the
+project's own folder), its ``record`` check found all 17 figures within 2% of the committed
+record, and every own check printed the same figure as the run in the project's build. The
+same DRC layout was also clean in 98 more windows drawn with ``--seed 7``. The release layout
+itself was not rebuilt from a clean checkout.
 
 Hand-off views
 --------------
 
-``make views`` wrote them from the final database of this layout into ``build/flow/views``:
+``make views`` wrote them from the final database of the release layout into ``build/flow/views``:
 the GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF for each corner and the
-SDC. The integration notes give the figures that the chip needs, and the second integration
+SDC. The integration notes give the figures that the chip needs, and the third integration
 try (record Integration try of the hand-off views) read these views. The PLL's LEF and Liberty
 are the project's, in ``macros/``.
 
 What the release does not cover
 -------------------------------
 
-* The DRC deck judged 196 of the die's 486 windows over the two draws. LVS traced metal to the
+* The DRC deck judged 98 of the die's 486 windows of the release layout. LVS traced metal to the
   cells' pins, since the kit has no LVS deck, with the SRAMs and the PLL as black boxes.
 * Timing and power of paths through the SRAMs rest on their typical-only views, and power and
   drop on Liberty's and the specification's figures for the macros.
