@@ -67,14 +67,14 @@ own checks, run by the same target on the same layout:
 Reproduction
 ------------
 
-The layout repeats from a clean checkout at the same thread count. The commit before the tree
-change (3979016, the M8 mesh layout of ecd9e99) was cloned into an empty folder and built with
-``make signoff LAYOUT_THREADS=8 SIGNOFF_FULL_THREADS=8``: synthesis, the whole flow, the views
-and sign-off took 35 minutes, sign-off gave SIGNOFF PASS (``lock`` not applicable outside the
-project's own folder), its ``record`` check found all 17 figures within 2% of the committed
-record, and every own check printed the same figure as the run in the project's build. The
-same DRC layout was also clean in 98 more windows drawn with ``--seed 7``. The release layout
-itself was not rebuilt from a clean checkout.
+The release repeats from a clean checkout at the same thread count. The tag ``v1.0`` was cloned
+into an empty folder and built with ``make signoff LAYOUT_THREADS=8 SIGNOFF_FULL_THREADS=8``:
+synthesis, the whole flow, the views, sign-off and the own checks took 35 minutes. Sign-off gave
+SIGNOFF PASS with 29 checks passing (``lock`` is not applicable outside the project's own
+folder), its ``record`` check found all 17 figures within 2% of the committed record, and every
+own check printed the same figure as the release run. The M8 mesh layout before the tree change
+(commit 3979016) had repeated in the same way, and its DRC was also clean in 98 more windows
+drawn with ``--seed 7``.
 
 Hand-off views
 --------------
