@@ -202,3 +202,62 @@ After a ring reset the data ports open again only once the PLL has been enabled 
 and the beat then on offer lies inside frame 0, so the block discards it. A lost first beat at
 that point would not show in ``reset_ring``; the core reset case above covers the same path
 through the FIFOs.
+
+Release 1.1
+-----------
+
+The plan of release 1.1 was reviewed once more against the requirements and the released 1.0
+sources, by one reviewer who had no part in it. Its findings are R1 to R5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The 1.0 tests use 0x06 as an unknown address: the ring cases from the model's case
+       generator, the bench's ring agent, the top bench's list of unknown addresses and the
+       infrastructure unit bench. Under 1.1 their compare of the error bit fails, RING_ERRORS
+       reads come back one lower, and the bench's write of 0xA5A5 to 0x06 sets a floor of
+       9,637 that removes flags from the ``stalls`` run.
+     - high
+     - The 1.0 behaviour is claimed only for tile outputs and counters at PEAK_FLOOR = 0. The
+       ECO's test patch carries the model, the case generator, the regenerated ring cases, the
+       bench and the unit bench, with 0x0D as the unknown address and new runs on 0x06.
+     - ``ring`` on the patched bench, and ``peak_floor`` with a nonzero floor, a floor equal to
+       a flagged tile's v1 and one just above it, and FLAG_COUNT, both checked against the model
+   * - R2
+     - The 1.0 sign-off configuration cannot name the new register. A crossing entry that
+       matches nothing fails on the 1.0 netlist, and a configuration that includes another
+       cannot override its files.
+     - medium
+     - The ECO has a standalone sign-off configuration that includes the specification's
+       limits and repeats the 1.0 entries, with PEAK_FLOOR in the static crossing.
+     - both configurations passing in one ``make signoff``
+   * - R3
+     - The scan chain list stays at 1.0. The stitch refuses a database that is already
+       stitched, and the scan shift check reads the 1.0 chain list and netlist by default.
+     - medium
+     - The ECO splices the 15 new flops into the nearest ``ring_clk`` chain and writes its own
+       chain list, which the scan shift check and the integration notes read.
+     - scan shift check on the ECO netlist
+   * - R4
+     - "Either value" does not hold for a multi-bit static register. A write of PEAK_FLOOR
+       from 0x1000 to 0x0FFF during a tile can be sampled as 0x1FFF, and PEAK_RATIO has the
+       same flaw (8 to 7 can be sampled as 15).
+     - medium
+     - A tile in flight during a write of any static register may be flagged or not, whatever
+       its peaks, and its outputs are not specified (interface specification, Registers).
+     - the wording of the interface specification, and the bench's writes made only between
+       frames
+   * - R5
+     - A plain ``make signoff`` does not rebuild the released start, because make runs the
+       layout on four threads by default and the release was built with eight.
+     - medium
+     - The start is built at eight threads, and the ECO stage stops unless the start's
+       sign-off figures equal those of the 1.0 record exactly.
+     - the start check in the ECO stage

@@ -322,9 +322,10 @@ Valid runs are split into header and data pairs from the first word of each run.
 ``ring_rst_n`` rises, the node takes words again from the third ``ring_clk`` cycle, once its
 reset synchronizer has released; words in the first two cycles are dropped. The error bit
 is set for an unknown address, a write to a read-only register and a refused PLL_CTRL write;
-such a write changes nothing. RING_ERRORS counts every error response and every removed
-header. An error is counted before its response is formed, so a refused write of RING_ERRORS
-answers with the count that includes its own error.
+such a write changes nothing. An address is unknown when the register table does not list it,
+so 0x06, unknown in release 1.0, is known from release 1.1. RING_ERRORS counts every error
+response and every removed header. An error is counted before its response is formed, so a
+refused write of RING_ERRORS answers with the count that includes its own error.
 
 Registers
 ~~~~~~~~~
@@ -367,6 +368,11 @@ Registers
      - RW
      - 8
      - ``[3:0]``
+   * - 0x06
+     - PEAK_FLOOR (release 1.1)
+     - RW
+     - 0
+     - ``[14:0]``
    * - 0x08
      - TILE_COUNT
      - RO
@@ -394,9 +400,18 @@ static while it runs. Disabling the PLL and changing mult in one write is refuse
 enable bit must be cleared first. STATUS.lock is ``lock`` synchronized to ``ring_clk``, and
 STATUS bit 1 is set while the core clock runs and the core is out of reset.
 
-PEAK_RATIO, AGREE_TOL and BLEND_SHIFT are static for the core: software changes them only while
-no tile is in flight, for example with the PLL disabled. A tile in flight during a change may
-use either value for each test.
+PEAK_FLOOR (release 1.1) is the floor on the first correlation peak in the lattice test of the
+Matapedia-FRC specification, section Peaks and the lattice test. A tile whose first peak lies
+below it is not flagged, and FLAG_COUNT counts only the tiles flagged under this rule. Bit 15
+is unused, so a write of 0xA5A5 sets a floor of 0x25A5 (9,637). At the reset value of 0, every
+tile output and counter is as in release 1.0, and only accesses to 0x06 differ.
+
+PEAK_RATIO, AGREE_TOL, BLEND_SHIFT and PEAK_FLOOR are static for the core: software writes them
+only while no tile is in flight, for example with the PLL disabled. Their bits cross to the core
+one by one, so a tile in flight during a write may be flagged or not, whatever its peaks, and
+its agreeing peaks and fallback weights may follow any mix of old and new bits. A write that
+takes PEAK_FLOOR from 0x1000 to 0x0FFF, for example, can be sampled as 0x1FFF, which is neither
+value. The outputs of such a tile are not specified, and the testbench checks no such tile.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

@@ -117,8 +117,17 @@ is L = d2 - d1, wrapped to -16..15 per component. The tile is flagged as periodi
 
 * v1 > 0,
 * 16 v2 >= PEAK_RATIO v1 (PEAK_RATIO defaults to 10, so the second peak must reach 62.5% of
-  the first), and
-* L is not a neighbour of the origin, max(abs(Lx), abs(Ly)) >= 2.
+  the first),
+* L is not a neighbour of the origin, max(abs(Lx), abs(Ly)) >= 2, and
+* v1 >= PEAK_FLOOR (release 1.1, reset value 0).
+
+The peak floor came in with release 1.1. Dark and flat tiles give peaks near the noise, and some
+of them pass the three 1.0 conditions. Their blocks are then rescored for nothing, and their
+fallback weights follow the noise. A programmable floor on the first peak removes such tiles.
+Because v1 is positive in any tile that can be flagged, the compare is made on its low 15 bits,
+the width of PEAK_FLOOR. The RTL makes it in the third stage of the peak tests from the held
+first peak and ANDs it into the flag term, so the lattice and agreement tests still take 3
+cycles of the handoff budget.
 
 A peak agrees with the dominant peak when it lies within AGREE_TOL (default 1, Chebyshev
 distance, with wrap-around) of d1 - L, d1 or d1 + L, and its value is positive. The peaks of the
@@ -572,6 +581,10 @@ Every flop but the synchronizers is a scan flop. There are eight chains, each in
 domain, stitched by location after global placement, with ``test_se`` as scan enable. No chain
 ends on a synchronizer's first stage. Clock gates take ``test_se`` on their test enable.
 
+Release 1.1 does not stitch again, because its layout starts from the stitched 1.0 layout. The
+15 PEAK_FLOOR flops are spliced into the nearest ``ring_clk`` chain, and the release writes its
+own chain list.
+
 Targets
 -------
 
@@ -608,3 +621,12 @@ Targets
    * - cells or signal wires in the PLL keep-out
      - none
      - own script
+
+Releases
+--------
+
+Release 1.0 is the layout signed off in record Release 1.0. Release 1.1 adds the PEAK_FLOOR
+register and the floor on the first peak in the lattice test. It is made as a functional ECO on
+the 1.0 layout. No cell of that layout moves, and the outline, the pins and the pin order stay
+as they are. The register and the behaviour at its reset value are given in the Matapedia-FRC
+interface specification, section Registers.
