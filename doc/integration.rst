@@ -7,6 +7,21 @@ estimator and the register ring. These notes give what the chip needs to place, 
 reset and test the block. Ports, registers and stream formats are in the Matapedia-FRC interface
 specification. All coordinates are in um from the block's lower-left corner.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, PEAK_FLOOR at ring address 0x06 (RW, reset 0, field ``[14:0]``),
+and a fourth condition on the lattice test, so that tiles whose first peak lies below the floor
+are not flagged. At the reset value the block behaves as release 1.0, and only accesses to 0x06
+differ: 0x06 no longer answers with the error bit. Like the other configuration registers,
+PEAK_FLOOR may be written only while no tile is in flight.
+
+The change was made as a functional ECO on the routed 1.0 layout. The outline, the pins, their
+order and every 1.0 cell's place are unchanged, so a chip floorplan for 1.0 takes 1.1 as it is.
+The ring clock's scan chain is 15 registers longer, and the ring clock's latest register comes
+11 ps later at SS (Clocks). Everything else in these notes holds for both releases. Where a
+figure differs, it is given for 1.1, from the ECO's views.
+
 Outline
 -------
 
@@ -194,8 +209,8 @@ port driven by a ``BUFx2_ASAP7_75t_R`` at the pin, so the chip should drive ``re
 that sharply at the pin.
 
 The Liberty models carry each clock's insertion delay into the block as clock tree path arcs.
-For a 20 ps edge at the pin the views of the release layout (``make views`` at commit f8bc491)
-give these latencies to the earliest and the latest register:
+For a 20 ps edge at the pin the views of release 1.1 (``make eco-views``) give these latencies to
+the earliest and the latest register:
 
 .. list-table::
    :header-rows: 1
@@ -209,9 +224,13 @@ give these latencies to the earliest and the latest register:
      - 160 to 178
      - 129 to 144
    * - ``ring_clk``
-     - 176 to 193
-     - 131 to 143
-     - 105 to 115
+     - 177 to 204
+     - 131 to 152
+     - 105 to 124
+
+The ``fab_clk`` figures are those of release 1.0. On ``ring_clk`` the 1.0 views gave 176 to 193,
+131 to 143 and 105 to 115 ps; the ECO hung its 15 new registers on five ring clock leaves,
+which made those leaves later. The ring's 5 ns budgets leave room for that.
 
 A chip tree should bring its registers at the ports to this latency, because the port budgets
 count from the block's port registers. OpenROAD's tree builder reads these arcs, and in the
@@ -253,6 +272,61 @@ the block's port registers. The hold budget is 0 on every port. Each port is mod
      - asynchronous
 
 In ``bypass`` and ``shift`` every data port keeps its budget, counted against ``test_clk``.
+
+What sets the margin of the ``lsi_tdata`` inputs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the integration try the slow model left ``lsi_tdata[0]`` 84.5 ps of its 500 ps budget, where
+the views of an earlier layout had left it 178.3 ps (Integration try of the hand-off views,
+sections Second try and Third try). The margin is set by hold buffers, not by the clock. Each
+bit runs from its pin through a port buffer and the enable mux (an ``AO32x1``) into its port
+register ``u_lsi_fifo.beat_word[b]``. At SS these take 67 to 92 ps with their wires, and the hold
+repair has added six to nine buffers to every bit, another 177 to 278 ps. The 122 port registers
+are clocked within 3 ps of the mean ``fab_clk`` latency, so the clock side hardly differs
+between bits.
+
+The buffers answer the hold checks of ``bypass`` and ``shift``. There the port budgets count from
+the mean ``test_clk`` arrival over every register, which the core domain sets, while the fabric
+registers hang on the test clock's fabric root, 65.5 ps later at FF. With the repair's 10 ps
+margin the bits need 53 to 63 ps of added delay at FF in ``shift``, against 7 to 17 ps in
+``func``. The added buffers give 70 to 111 ps there, and their delay at SS is what the port
+loses. The bits therefore order by their count of added buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added buffers
+     - bits
+     - margin left by the slow model (ps)
+   * - 6
+     - 14
+     - 152.7 to 166.1
+   * - 7
+     - 44
+     - 76.6 to 154.6
+   * - 8 (bit 0)
+     - 37
+     - 74.4 to 122.1
+   * - 9
+     - 27
+     - 72.6 to 85.9
+
+Bit 0 is not the worst bit. Its pin-to-register delay is 343.3 ps at SS, 261.5 ps of it in its
+eight added buffers, and the model leaves it 83.4 ps at the try's edges (20 ps on the clock,
+42.3 ps on the data). The worst bit is ``lsi_tdata[104]`` with 72.6 ps, and the mean over the bus
+is 109.6 ps. Between the two layouts bit 0's register clock and the model's clock arrival did not
+move (tree arc 214.2 and 214.1 ps); its data path grew by 94.5 ps, from six added buffers to
+eight, and across the bus the worst margin rose from 67.9 to 72.6 ps while the mean fell from
+115.1 to 109.6 ps. The tree change of the release layout made the reference arrival in the test
+modes 11.3 ps earlier at FF, which raised every bit's hold need by 5 to 18 ps. Why the repair
+answered bit 0 with three buffers more was not traced.
+
+These figures come from the router's timing of the release 1.0 database at SS and FF (one session
+a corner, the three modes and the functional mode without port drivers) and from the slow models
+of both layouts. On the views of release 1.1 the slow model gives the same bus, to 0.1 ps, since
+the ECO touched no ``lsi`` path. A larger margin would have to come from the test modes' budgets
+or the test clock's balance, not from placement: with ``func`` alone one or two buffers a bit
+would do.
 
 Resets
 ------
@@ -329,7 +403,10 @@ modes the PLL enable pin is held low, and the core is held only by ``core_rst_n`
 must stay low in ``func``, as the functional constraints assume.
 
 Eight scan chains run from ``test_si[k]`` to ``test_so[k]``, each inside one clock domain, with
-``test_se`` as scan enable. They hold 11,601 registers (The project's own target checks):
+``test_se`` as scan enable. In release 1.1 they hold 11,607 registers, 11,592 in release 1.0.
+The 15 PEAK_FLOOR registers sit in chain 7, which had 137 in release 1.0. The ECO writes its
+own chain list, ``build/eco/final/scan_chains.txt``, which the scan shift check reads with the
+ECO's netlist. The lengths are those of that list:
 
 .. list-table::
    :header-rows: 1
@@ -337,18 +414,18 @@ Eight scan chains run from ``test_si[k]`` to ``test_so[k]``, each inside one clo
    * - chains
      - domain
      - registers in each
-   * - 0 to 4
+   * - 0 and 3
      - ``core_clk``
-     - 1,833
-   * - 5
+     - 1,831
+   * - 1, 2, 4 and 5
      - ``core_clk``
-     - 1,834
+     - 1,832
    * - 6
      - ``fab_clk``
      - 465
    * - 7
      - ``ring_clk``
-     - 137
+     - 152
 
 In ``func`` each ``test_so`` shows the last register of its chain, and nothing should read it.
 
@@ -366,7 +443,8 @@ running PLL.
 Hand-off figures
 ----------------
 
-This table holds the figures of the last recorded layout and is replaced with each sign-off run.
+This table holds the figures of the last recorded layout, release 1.1, and is replaced with each
+sign-off run. They are those of release 1.0 to the digits given.
 
 .. list-table::
    :header-rows: 1
@@ -378,20 +456,21 @@ This table holds the figures of the last recorded layout and is replaced with ea
    * - cells and signal wires in or over the PLL keep-out
      - none
      - none
-     - own check ``keep_out`` in the whole sign-off run at commit f8bc491 (record Clock tree balance, section Routed run)
+     - own check ``keep_out`` after ``make signoff-1.1`` at commit 8c62c0b (record Peak floor ECO)
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
      - 0.09% (own check); 0.11% in sign-off's analysis at 5 mW
-     - own check ``pll_rail_drop`` and sign-off ir check in the whole sign-off run at commit f8bc491 (record Clock tree balance, section Routed run)
+     - own check ``pll_rail_drop`` and sign-off ir check in the same run
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
      - 17.5 ps at SS, 11.1 ps at TT, 8.1 ps at FF (extracted)
-     - own check ``ref_clk_transition`` in the whole sign-off run at commit f8bc491 (record Clock tree balance, section Routed run)
+     - own check ``ref_clk_transition`` in the same run
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views`` from the final database.
+``make eco-views`` writes the views of release 1.1 into ``build/eco/views`` from the ECO's final
+database; ``make views`` still writes those of release 1.0 into ``build/flow/views``.
 
 .. list-table::
    :header-rows: 1

@@ -109,3 +109,13 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 0
      - 10,191
      - Clock tree balance
+   * - release 1.1: peak floor ECO on the 1.0 database, 126 cells added (sign-off of the ECO's
+       configuration, commit 8c62c0b)
+     - GDS
+     - +7.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 10,207
+     - Peak floor ECO

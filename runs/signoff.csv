@@ -14,3 +14,18 @@ matapedia_frc,setup_slack_ns,0.007736
 matapedia_frc,synth_cells,60808
 matapedia_frc,timed_endpoints,74387
 matapedia_frc,wire_length_um,401056
+matapedia_frc_peak_floor,bench_latency_cycles,2837
+matapedia_frc_peak_floor,bench_tile_cycles,1847
+matapedia_frc_peak_floor,cell_area_um2,10206.5
+matapedia_frc_peak_floor,core_area_um2,43176.2
+matapedia_frc_peak_floor,die_area_um2,47642.5
+matapedia_frc_peak_floor,excepted_endpoints,594
+matapedia_frc_peak_floor,exceptions,34
+matapedia_frc_peak_floor,hold_slack_ns,0.009881
+matapedia_frc_peak_floor,max_delays_ns,1.84175
+matapedia_frc_peak_floor,period_ns,1
+matapedia_frc_peak_floor,power_mw,173.935
+matapedia_frc_peak_floor,setup_slack_ns,0.007762
+matapedia_frc_peak_floor,synth_cells,60701
+matapedia_frc_peak_floor,timed_endpoints,74477
+matapedia_frc_peak_floor,wire_length_um,406310
