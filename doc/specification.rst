@@ -625,7 +625,7 @@ Targets
 Releases
 --------
 
-Release 1.0 is the layout signed off in record Release 1.0. Release 1.1 adds the PEAK_FLOOR
+Release 1.0 is the layout signed off in record Releases, section Release 1.0. Release 1.1 adds the PEAK_FLOOR
 register and the floor on the first peak in the lattice test. It is made as a functional ECO on
 the 1.0 layout. No cell of that layout moves, and the outline, the pins and the pin order stay
 as they are. The register and the behaviour at its reset value are given in the Matapedia-FRC

@@ -207,6 +207,35 @@ read-back), and bit 14 of the read data dropped (caught by the ring unit bench).
 the test patch but without the RTL patch fails ``ring`` (``PEAK_FLOOR: write of ffff to 06
 answered error 1``) and ``peak_floor`` (``vec: mismatch at item 130``).
 
+Sign-off's mutant draw placed no mutant on the new logic, so that logic is covered by the faults
+above. Two more draws were tried on the patched copy as a probe (``signoff run ... --only
+mutants --seed 1`` and ``--seed 2``). Neither placed a mutant on the new logic either. Seed 1
+passed the bars; seed 2 did not (6 survivors among the 30 drawn over all modules), and both left
+survivors in 1.0 logic that the bench does not reach. These are weaknesses of the 1.0 bench,
+listed here and not yet answered with tests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - survivors (source line and change)
+   * - seed 1, all modules
+     - ``frc_rematch.sv:110`` ``luma_ready`` inverted in the busy term; ``frc_regfile_32x46.sv:16``
+       the ``vec`` register file's write enable stuck at 1
+   * - seed 1, control
+     - ``frc_input.sv:158`` ``lsi_mode == MODE_WAIT`` stuck at 1 in ``align_ready``;
+       ``frc_fft_twiddle.sv:129`` multiplier enable stuck at 1; ``frc_ring_node.sv:48``
+       ``word_valid`` inverted in the header parity; ``frc_spectrum_out.sv:148`` the stage-one
+       advance stuck at 1
+   * - seed 2, all modules
+     - ``frc_transform_control.sv:475`` a stage-two address bit stuck at 0;
+       ``frc_peak_tests.sv:70`` one bit of the third lattice offset stuck at 1;
+       ``frc_spectrum_out.sv:115`` the result advance stuck at 1; ``frc_peak_table.sv:85`` a
+       beat column bit inverted; ``frc_vec_fifo.sv:72`` ``core_halt`` stuck at 0;
+       ``frc_cand_fifo.sv:70`` ``~cand_ready`` stuck at 1 in ``fab_drained``
+   * - seed 2, control
+     - ``frc_fft_path.sv:57`` an input count bit stuck at 0
+
 What failed on the way
 ----------------------
 
@@ -241,5 +270,7 @@ Not covered
 -----------
 
 The DRC deck draws 98 of the die's 486 windows. In this run the drawn windows held 67 of the 126
-new cells; the others were not checked by the deck in this run. The SRAM views are typical only,
-as at 1.0.
+new cells. Two more draws on the same layout (``signoff run ... --only drc --seed 7`` and
+``--seed 8``) held 47 and 56, and found no marker outside the rule classes that stock blocks
+break. Together the three draws held 125 of the 126 new cells; the wires between far cells were
+not all inside them. The SRAM views are typical only, as at 1.0.

@@ -1,5 +1,58 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is the peak floor ECO on the 1.0 database (record Peak floor ECO). The tag ``v1.1``
+stands on commit 8d69a26, whose README gives the figures of the recorded run.
+
+The release run cloned commit 8d69a26 into an empty folder beside the project and ran ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_FULL_THREADS=8``. It built release 1.0 from its
+unchanged sources (synthesis and the whole flow at the default eight layout threads), signed it
+off with the 1.0 configuration, ran the own checks, and then checked that the 1.0 database's
+figures equal the 1.0 record, ran the ECO stage, its final report and GDS and its views, signed
+off the ECO's configuration and ran the own checks inside the patched copy. It took 55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS matapedia_frc: 30 passed; not applicable: frozen, antenna, levels, faults
+   eco start: PASS, 15 figures equal the 1.0 record
+   PASS  frozen       5 of 5 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS matapedia_frc_peak_floor: 31 passed; not applicable: antenna, levels, faults
+
+Every own check passed on both layouts with the figures of the recorded runs (``clock_tree``
+19.5 ps, ``utilization`` 57.1% and 57.2%, ``scan_shift`` through eight chains, the ring chain
+of 152 in 1.1). The ECO's final DEF had the same SHA-256 sum as that of the recorded run, and
+the frozen figures were again 126 cells added, none moved, removed or resized, and 302 nets
+rerouted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - worst setup and hold slack, every mode and corner
+     - +7.7 ps, +9.9 ps
+     - +7.8 ps, +9.9 ps
+   * - static drop on ``VDD``, ``VSS``
+     - 1.87%, 2.08%
+     - 1.87%, 2.08%
+   * - power on the workload, TT
+     - 173.9 mW
+     - 173.9 mW
+   * - cells after synthesis
+     - 60,808
+     - 60,701 (patched copy); 126 added to the 1.0 layout
+   * - cell area
+     - 10,191 um2
+     - 10,207 um2
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the layout of commit f8bc491: the power grid of one M8 mesh (record Power grid
 closure) and the clock branches balanced on extraction-like estimates (record Clock tree
@@ -7,7 +60,7 @@ balance). The tag ``v1.0`` stands on the commit after the release run, which add
 and the README's status and changes nothing that the build or sign-off reads.
 
 The run
--------
+~~~~~~~
 
 The layout was made by ``make signoff SIGNOFF_FLAGS=--record LAYOUT_THREADS=8
 SIGNOFF_FULL_THREADS=8`` at commit f8bc491, which wrote ``runs/signoff.csv`` and gave SIGNOFF
@@ -65,7 +118,7 @@ own checks, run by the same target on the same layout:
      - 0 in the 98 windows drawn (57,690 stock-class markers in 19 rules)
 
 Reproduction
-------------
+~~~~~~~~~~~~
 
 The release repeats from a clean checkout at the same thread count. The tag ``v1.0`` was cloned
 into an empty folder and built with ``make signoff LAYOUT_THREADS=8 SIGNOFF_FULL_THREADS=8``:
@@ -77,7 +130,7 @@ own check printed the same figure as the release run. The M8 mesh layout before 
 drawn with ``--seed 7``.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` wrote them from the final database of the release layout into ``build/flow/views``:
 the GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist, SPEF for each corner and the
@@ -86,7 +139,7 @@ try (record Integration try of the hand-off views) read these views. The PLL's L
 are the project's, in ``macros/``.
 
 What the release does not cover
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The DRC deck judged 98 of the die's 486 windows of the release layout. LVS traced metal to the
   cells' pins, since the kit has no LVS deck, with the SRAMs and the PLL as black boxes.
