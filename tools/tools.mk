@@ -76,10 +76,9 @@ STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS)
 STAGE_STAMPS = $(FLOW_BUILD)/stamps
 STAGED_SCRIPTS = $(foreach stage,$(FLOW_STAGES),$(filter flow/%.tcl,$(STAGE_INPUTS_$(stage))))
 REPORT_SCRIPTS = flow/picture.py flow/placement_figures.tcl flow/write_views.tcl
-ECO_SCRIPTS = flow/eco_peak_floor.tcl
 
 flow-inputs: $(SYNTH_NETLIST)
-	@unlisted="$(filter-out $(STAGED_SCRIPTS) $(REPORT_SCRIPTS) $(ECO_SCRIPTS),$(wildcard flow/*.tcl flow/*.py))"; \
+	@unlisted="$(filter-out $(STAGED_SCRIPTS) $(REPORT_SCRIPTS),$(wildcard flow/*.tcl flow/*.py))"; \
 	  [ -z "$$unlisted" ] || { echo "flow scripts in no stage: $$unlisted"; exit 1; }
 	@mkdir -p $(STAGE_STAMPS) $(ORFS_RESULTS)
 	@stale=0; inputs=""; \
