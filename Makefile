@@ -14,8 +14,6 @@ include tools/equivalence.mk
 include flow/report.mk
 include checks/checks.mk
 -include tools/views.mk
-include tools/eco.mk
--include eco/eco.mk
 -include tests/unit/fft/unit.mk
 -include tests/unit/engine/unit.mk
 -include tests/unit/peaks/unit.mk
@@ -53,50 +51,25 @@ signoff-early: placed-def
 floorplan-check: placed-def
 	$(LAYOUT_SHELL) checks/floorplan_check.tcl
 
-# Whole sign-off from a clean checkout: release 1.0 and then release 1.1. Each gets its layout
-# to GDS, the hand-off views, the sign-off command on every check and the project's own checks.
-# The 1.0 results are build/signoff/full/report.json and build/checks/results.txt; the 1.1
-# results, from the ECO on the 1.0 database, are build/signoff/eco/report.json and
-# build/checks_eco/results.txt. Every part runs even when one fails, but the ECO starts only
-# from a 1.0 database whose sign-off figures equal the 1.0 record.
-# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Whole sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off
+# command on every check and the project's own checks. The results are
+# build/signoff/full/report.json and build/checks/results.txt, and both parts run even when one
+# fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_FULL_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.0 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	exit $$status
-
-signoff-1.0: final-views views pll-views
+signoff: final-views views pll-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Release 1.1: the project's own checks run in the patched copy, on the ECO's database, netlist
-# and chain list.
-ECO_CHECKS = CHECK_DEF=$(CURDIR)/$(ECO_FINAL_DEF) CHECK_SPEF=$(CURDIR)/$(ECO_FINAL_SPEF) \
-	SCAN_CHECK_NETLIST=$(CURDIR)/$(ECO_FINAL_NETLIST) SCAN_CHECK_CHAINS=$(CURDIR)/$(ECO_CHAINS) \
-	CHECKS_DIR=$(CURDIR)/build/checks_eco
-
-signoff-1.1: eco-views eco-synth pll-views $(ECO_DESIGN)
-	@status=0; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	exit $$status
-
-eco-own-checks: eco-source
-	$(MAKE) --no-print-directory -C $(ECO_SOURCE) own-checks $(ECO_CHECKS)
-
-# Landing checks: the function groups of 1.0 and of the patched copy, beside the flow through
-# global placement
+# Landing checks: the function groups beside the flow through global placement
 SIGNOFF_THREADS ?= 8
 EARLY_THREADS ?= 6
 CI_DIR = build/ci
 
-ci-function: cases-check signoff-function eco-cases-check eco-function
+ci-function: cases-check signoff-function
 
 ci-layout: place placed-def equivalence signoff-early floorplan-check
 
@@ -111,4 +84,4 @@ ci:
 	echo "== layout checks"; tail -n 40 $(CI_DIR)/layout.log; \
 	exit $$status
 
-.PHONY: help pll-views signoff signoff-1.0 signoff-1.1 eco-own-checks signoff-function signoff-early floorplan-check ci-function ci-layout ci
+.PHONY: help pll-views signoff signoff-function signoff-early floorplan-check ci-function ci-layout ci

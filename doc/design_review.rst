@@ -261,3 +261,12 @@ sources, by one reviewer who had no part in it. Its findings are R1 to R5.
      - The start is built at eight threads, and the ECO stage stops unless the start's
        sign-off figures equal those of the 1.0 record exactly.
      - the start check in the ECO stage
+
+Release 1.2
+-----------
+
+Release 1.2 moves the 1.1 function into the sources and changes no part of the architecture, so
+it had no review of its own. R1 and R4 carry over as written, and their tests are now ``ring``
+and ``peak_floor`` of the one bench. R2, R3 and R5 belonged to the ECO and lapse: the one
+sign-off configuration names PEAK_FLOOR in its static crossing, the flow's own stitch puts the
+PEAK_FLOOR flops on a ``ring_clk`` chain, and the layout starts from the netlist.

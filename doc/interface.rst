@@ -322,8 +322,8 @@ Valid runs are split into header and data pairs from the first word of each run.
 ``ring_rst_n`` rises, the node takes words again from the third ``ring_clk`` cycle, once its
 reset synchronizer has released; words in the first two cycles are dropped. The error bit
 is set for an unknown address, a write to a read-only register and a refused PLL_CTRL write;
-such a write changes nothing. An address is unknown when the register table does not list it,
-so 0x06, unknown in release 1.0, is known from release 1.1. RING_ERRORS counts every error
+such a write changes nothing. An address is unknown when the register table does not list it
+(0x07 and 0x0C, for example). RING_ERRORS counts every error
 response and every removed header. An error is counted before its response is formed, so a
 refused write of RING_ERRORS answers with the count that includes its own error.
 
@@ -369,7 +369,7 @@ Registers
      - 8
      - ``[3:0]``
    * - 0x06
-     - PEAK_FLOOR (release 1.1)
+     - PEAK_FLOOR
      - RW
      - 0
      - ``[14:0]``
@@ -400,11 +400,11 @@ static while it runs. Disabling the PLL and changing mult in one write is refuse
 enable bit must be cleared first. STATUS.lock is ``lock`` synchronized to ``ring_clk``, and
 STATUS bit 1 is set while the core clock runs and the core is out of reset.
 
-PEAK_FLOOR (release 1.1) is the floor on the first correlation peak in the lattice test of the
+PEAK_FLOOR is the floor on the first correlation peak in the lattice test of the
 Matapedia-FRC specification, section Peaks and the lattice test. A tile whose first peak lies
 below it is not flagged, and FLAG_COUNT counts only the tiles flagged under this rule. Bit 15
-is unused, so a write of 0xA5A5 sets a floor of 0x25A5 (9,637). At the reset value of 0, every
-tile output and counter is as in release 1.0, and only accesses to 0x06 differ.
+is unused, so a write of 0xA5A5 sets a floor of 0x25A5 (9,637). At the reset value of 0 the
+floor flags every tile that the other three conditions flag.
 
 PEAK_RATIO, AGREE_TOL, BLEND_SHIFT and PEAK_FLOOR are static for the core: software writes them
 only while no tile is in flight, for example with the PLL disabled. Their bits cross to the core

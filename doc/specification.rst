@@ -119,15 +119,14 @@ is L = d2 - d1, wrapped to -16..15 per component. The tile is flagged as periodi
 * 16 v2 >= PEAK_RATIO v1 (PEAK_RATIO defaults to 10, so the second peak must reach 62.5% of
   the first),
 * L is not a neighbour of the origin, max(abs(Lx), abs(Ly)) >= 2, and
-* v1 >= PEAK_FLOOR (release 1.1, reset value 0).
+* v1 >= PEAK_FLOOR (reset value 0, so every tile passes this term after reset).
 
-The peak floor came in with release 1.1. Dark and flat tiles give peaks near the noise, and some
-of them pass the three 1.0 conditions. Their blocks are then rescored for nothing, and their
-fallback weights follow the noise. A programmable floor on the first peak removes such tiles.
-Because v1 is positive in any tile that can be flagged, the compare is made on its low 15 bits,
-the width of PEAK_FLOOR. The RTL makes it in the third stage of the peak tests from the held
-first peak and ANDs it into the flag term, so the lattice and agreement tests still take 3
-cycles of the handoff budget.
+Dark and flat tiles give peaks near the noise, and some of them pass the first three
+conditions. Their blocks would then be rescored for nothing, with fallback weights that follow
+the noise, so the floor on the first peak lets software remove them. Because v1 is positive in
+any tile that can be flagged, the compare is made on its low 15 bits, the width of PEAK_FLOOR.
+The compare sits in the third stage of the peak tests, on the held first peak, and is ANDed into
+the flag term, so the lattice and agreement tests still take 3 cycles of the handoff budget.
 
 A peak agrees with the dominant peak when it lies within AGREE_TOL (default 1, Chebyshev
 distance, with wrap-around) of d1 - L, d1 or d1 + L, and its value is positive. The peaks of the
@@ -581,10 +580,6 @@ Every flop but the synchronizers is a scan flop. There are eight chains, each in
 domain, stitched by location after global placement, with ``test_se`` as scan enable. No chain
 ends on a synchronizer's first stage. Clock gates take ``test_se`` on their test enable.
 
-Release 1.1 does not stitch again, because its layout starts from the stitched 1.0 layout. The
-15 PEAK_FLOOR flops are spliced into the nearest ``ring_clk`` chain, and the release writes its
-own chain list.
-
 Targets
 -------
 
@@ -625,8 +620,8 @@ Targets
 Releases
 --------
 
-Release 1.0 is the layout signed off in record Releases, section Release 1.0. Release 1.1 adds the PEAK_FLOOR
-register and the floor on the first peak in the lattice test. It is made as a functional ECO on
-the 1.0 layout. No cell of that layout moves, and the outline, the pins and the pin order stay
-as they are. The register and the behaviour at its reset value are given in the Matapedia-FRC
-interface specification, section Registers.
+Release 1.0 is the first signed-off layout. Release 1.1 added the PEAK_FLOOR register and the
+floor on the first peak as a functional ECO on the 1.0 layout. Release 1.2 carries the same
+function in the sources and is laid out afresh from them, with the 1.0 floorplan, pins, power
+grid and clock plan. The records of all three are in record Releases.
+

@@ -40,6 +40,7 @@ class Config:
     peak_ratio: int = 10
     agree_tol: int = 1
     blend_shift: int = 8
+    peak_floor: int = 0
 
 
 # spectrum order on spo and lsi
@@ -168,7 +169,8 @@ def is_flagged(peaks, config):
     v1 = peaks[0].value
     v2 = peaks[1].value
     step = lattice(peaks)
-    return v1 > 0 and 16 * v2 >= config.peak_ratio * v1 and max(abs(step[0]), abs(step[1])) >= 2
+    return (v1 > 0 and v1 >= config.peak_floor and 16 * v2 >= config.peak_ratio * v1
+            and max(abs(step[0]), abs(step[1])) >= 2)
 
 
 def agrees(peak, dominant, step, config):
@@ -599,9 +601,10 @@ def parse_streams(beats, cand_words):
 class StreamModel:
     """Consumes lsi beats and cand words the way the block does and gives its outputs."""
 
-    def __init__(self, config=None, options=None):
+    def __init__(self, config=None, options=None, frame_configs=None):
         self.config = config or Config()
         self.options = options or StreamOptions()
+        self.frame_configs = frame_configs or {}
 
     def run(self, beats, cand_words):
         out = StreamResult()
@@ -635,7 +638,8 @@ class StreamModel:
             elif self.options.keep_above_across_frames and data.first_row:
                 above_peaks = last_frame_above[source]
 
-            result = process_tile(data, above_peaks, self.config)
+            config = self.frame_configs.get(event.frame, self.config)
+            result = process_tile(data, above_peaks, config)
             above[data.column] = result.peaks
             valid[data.column] = True
 

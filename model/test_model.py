@@ -8,7 +8,7 @@ import numpy
 from model.frc_model import (SPO_BEATS, SPO_ORDER, TILE_ALL_BEATS, Config, LsiBeat, StreamModel, TileInput,
                              cand_word, correlation_surface, decode_tile_beats, forward_spectrum, frame_behind,
                              inverse_columns, inverse_rows, malformed_at, process_tile, sad, tile_lsi_beats)
-from model.frc_ring import ID, PLL_CTRL, RING_ERRORS, Registers, header, ring_run
+from model.frc_ring import ID, PEAK_FLOOR, PLL_CTRL, RING_ERRORS, Registers, header, ring_run
 from model.test_arith import Checker
 
 
@@ -134,6 +134,25 @@ def check_ring(checker):
     checker.expect(out == expected, "ring responses %s" % out)
 
 
+def check_peak_floor(checker):
+    # a still grid: flagged, first peak at the origin
+    tile = [[700 if x % 8 == 0 or y % 8 == 0 else 400 for x in range(32)] for y in range(32)]
+    window = [[512] * 48 for _ in range(48)]
+    data = TileInput(tile, window, forward_spectrum(tile), [cand_word((0, 0))] * 64)
+    first = process_tile(data, None, Config()).peaks[0].value
+    for floor, flagged in ((0, True), (first, True), (first + 1, False)):
+        result = process_tile(data, None, Config(peak_floor=floor))
+        checker.expect(result.flagged == flagged,
+                       "floor %d against first peak %d: flagged %s" % (floor, first, result.flagged))
+
+    cycles = [(True, header(PEAK_FLOOR)), (True, 0), (True, header(PEAK_FLOOR, write=True)), (True, 0xFFFF),
+              (True, header(0x0D)), (True, 0)]
+    out = ring_run(cycles, Registers())
+    expected = [(False, 0), (False, 0), (True, 0x3406), (True, 0), (True, 0x3C06), (True, 0x7FFF), (True, 0x360D),
+                (True, 0)]
+    checker.expect(out == expected, "PEAK_FLOOR responses %s" % out)
+
+
 def main():
     rng = random.Random(4321)
     checker = Checker()
@@ -143,6 +162,7 @@ def main():
     check_formats(checker, rng)
     check_alignment(checker, rng)
     check_ring(checker)
+    check_peak_floor(checker)
     print("%d checks, %d failures" % (checker.checks, checker.failures))
     return 1 if checker.failures else 0
 

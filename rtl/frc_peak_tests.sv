@@ -19,6 +19,7 @@ module frc_peak_tests
   input  logic                   above_valid,
   input  logic [3:0]             cfg_peak_ratio,
   input  logic [1:0]             cfg_agree_tol,
+  input  logic [14:0]            cfg_peak_floor,
 
   output logic                   held_valid,
   output logic [TILE_INFO_W-1:0] held_info,
@@ -47,6 +48,7 @@ module frc_peak_tests
   logic            stage2_positive;
   logic [20:0]     stage2_product;
   logic [20:0]     second_scaled;
+  logic            above_floor;
 
   // Offset w lies within tol of 0 modulo 32 when (w + tol) mod 32 <= 2 tol.
   function automatic logic near(input logic [4:0] offset, input logic [1:0] tolerance);
@@ -128,6 +130,10 @@ module frc_peak_tests
   // value after a reset.
   assign second_scaled = {held_value[1][15], held_value[1], 4'b0};
 
+  // The first peak is held until the next tile settles, so it is still valid here. Only a
+  // positive peak can flag, so the floor is compared on its low 15 bits.
+  assign above_floor = held_value[0][14:0] >= cfg_peak_floor;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       result_valid   <= 1'b0;
@@ -135,7 +141,7 @@ module frc_peak_tests
       result_ok      <= '0;
     end else begin
       result_valid   <= stage2_valid;
-      result_flagged <= stage2_valid & stage2_positive & stage2_lattice &
+      result_flagged <= stage2_valid & stage2_positive & stage2_lattice & above_floor &
                         ($signed(second_scaled) >= $signed(stage2_product));
       result_ok      <= {8{stage2_valid}} & stage2_agree;
     end

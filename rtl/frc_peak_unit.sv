@@ -21,6 +21,7 @@ module frc_peak_unit
 
   input  logic [3:0]             cfg_peak_ratio,
   input  logic [1:0]             cfg_agree_tol,
+  input  logic [14:0]            cfg_peak_floor,
 
   output logic                   match_start,
   output logic                   match_flagged,
@@ -105,6 +106,7 @@ module frc_peak_unit
     .above_valid    (above_valid),
     .cfg_peak_ratio (cfg_peak_ratio),
     .cfg_agree_tol  (cfg_agree_tol),
+    .cfg_peak_floor (cfg_peak_floor),
     .held_valid     (held_valid),
     .held_info      (held_info),
     .held_value     (held_value),

@@ -36,7 +36,8 @@ module frc_registers
   output logic [5:0]  pll_mult,
   output logic [3:0]  cfg_peak_ratio,
   output logic [1:0]  cfg_agree_tol,
-  output logic [3:0]  cfg_blend_shift
+  output logic [3:0]  cfg_blend_shift,
+  output logic [14:0] cfg_peak_floor
 );
 
   // register map
@@ -46,6 +47,7 @@ module frc_registers
   localparam logic [7:0] ADDR_PEAK_RATIO    = 8'h03;
   localparam logic [7:0] ADDR_AGREE_TOL     = 8'h04;
   localparam logic [7:0] ADDR_BLEND_SHIFT   = 8'h05;
+  localparam logic [7:0] ADDR_PEAK_FLOOR    = 8'h06;
   localparam logic [7:0] ADDR_TILE_COUNT    = 8'h08;
   localparam logic [7:0] ADDR_FLAG_COUNT    = 8'h09;
   localparam logic [7:0] ADDR_RESTART_COUNT = 8'h0A;
@@ -56,6 +58,7 @@ module frc_registers
   logic [3:0]  peak_ratio;
   logic [1:0]  agree_tol;
   logic [3:0]  blend_shift;
+  logic [14:0] peak_floor;
   logic [15:0] ring_errors;
   logic [15:0] event_count [3];
   logic [1:0]  status;
@@ -72,7 +75,7 @@ module frc_registers
       ADDR_ID, ADDR_STATUS, ADDR_TILE_COUNT, ADDR_FLAG_COUNT, ADDR_RESTART_COUNT, ADDR_RING_ERRORS: begin
         read_only = 1'b1;
       end
-      ADDR_PLL_CTRL, ADDR_PEAK_RATIO, ADDR_AGREE_TOL, ADDR_BLEND_SHIFT: begin
+      ADDR_PLL_CTRL, ADDR_PEAK_RATIO, ADDR_AGREE_TOL, ADDR_BLEND_SHIFT, ADDR_PEAK_FLOOR: begin
         read_only = 1'b0;
       end
       default: begin
@@ -96,6 +99,7 @@ module frc_registers
       peak_ratio  <= PEAK_RATIO_DEFAULT;
       agree_tol   <= AGREE_TOL_DEFAULT;
       blend_shift <= BLEND_SHIFT_DEFAULT;
+      peak_floor  <= '0;
     end else if (write_ok) begin
       case (access_address)
         ADDR_PLL_CTRL: begin
@@ -110,6 +114,9 @@ module frc_registers
         end
         ADDR_BLEND_SHIFT: begin
           blend_shift <= access_data[3:0];
+        end
+        ADDR_PEAK_FLOOR: begin
+          peak_floor <= access_data[14:0];
         end
         default: begin
         end
@@ -212,6 +219,7 @@ module frc_registers
       ADDR_PEAK_RATIO:    read_data = {12'b0, peak_ratio};
       ADDR_AGREE_TOL:     read_data = {14'b0, agree_tol};
       ADDR_BLEND_SHIFT:   read_data = {12'b0, blend_shift};
+      ADDR_PEAK_FLOOR:    read_data = {1'b0, peak_floor};
       ADDR_TILE_COUNT:    read_data = event_count[0];
       ADDR_FLAG_COUNT:    read_data = event_count[1];
       ADDR_RESTART_COUNT: read_data = event_count[2];
@@ -231,5 +239,6 @@ module frc_registers
   assign cfg_peak_ratio  = peak_ratio;
   assign cfg_agree_tol   = agree_tol;
   assign cfg_blend_shift = blend_shift;
+  assign cfg_peak_floor  = peak_floor;
 
 endmodule

@@ -87,6 +87,7 @@ module matapedia_frc
   logic [3:0] cfg_peak_ratio;
   logic [1:0] cfg_agree_tol;
   logic [3:0] cfg_blend_shift;
+  logic [14:0] cfg_peak_floor;
   logic       evt_tile_done;
   logic       evt_flagged;
   logic       evt_restart;
@@ -217,7 +218,8 @@ module matapedia_frc
     .pll_mult        (pll_mult),
     .cfg_peak_ratio  (cfg_peak_ratio),
     .cfg_agree_tol   (cfg_agree_tol),
-    .cfg_blend_shift (cfg_blend_shift)
+    .cfg_blend_shift (cfg_blend_shift),
+    .cfg_peak_floor  (cfg_peak_floor)
   );
 
   // port fifos
@@ -357,6 +359,7 @@ module matapedia_frc
     .corr_info      (corr_info),
     .cfg_peak_ratio (cfg_peak_ratio),
     .cfg_agree_tol  (cfg_agree_tol),
+    .cfg_peak_floor (cfg_peak_floor),
     .match_start    (match_start),
     .match_flagged  (match_flagged),
     .match_info     (match_info),

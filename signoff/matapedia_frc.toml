@@ -177,7 +177,7 @@ reason = "Outside shift each test_so shows the last flop of its chain, whichever
 
 [[crossing]]
 scheme = "static"
-from = ["u_registers.peak_ratio", "u_registers.agree_tol", "u_registers.blend_shift", "test_mode"]
+from = ["u_registers.peak_ratio", "u_registers.agree_tol", "u_registers.blend_shift", "u_registers.peak_floor", "test_mode"]
 reason = "Software changes the core's configuration only while no tile is in flight. test_mode changes only while every reset is asserted."
 
 # Scan inserted by the flow

@@ -21,7 +21,8 @@ BENCH_CELLS = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p
 
 # One run per entry, plusargs joined by ':'; +period_ns is added last.
 BENCH_RUNS = test=workload test=periodic test=stalls:seed=3 test=reset_core test=reset_fab \
-	test=reset_ring test=pll_relock test=malformed test=frames test=ring test=bypass test=slow_core
+	test=reset_ring test=pll_relock test=malformed test=frames test=ring test=bypass test=slow_core \
+	test=peak_floor
 
 BENCH_BINARY = $(BENCH_DIR)/obj/matapedia_frc_tb
 

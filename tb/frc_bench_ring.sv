@@ -21,6 +21,7 @@ module frc_bench_ring #(
   localparam logic [7:0] ADDR_PEAK_RATIO    = 8'h03;
   localparam logic [7:0] ADDR_AGREE_TOL     = 8'h04;
   localparam logic [7:0] ADDR_BLEND_SHIFT   = 8'h05;
+  localparam logic [7:0] ADDR_PEAK_FLOOR    = 8'h06;
   localparam logic [7:0] ADDR_TILE_COUNT    = 8'h08;
   localparam logic [7:0] ADDR_FLAG_COUNT    = 8'h09;
   localparam logic [7:0] ADDR_RESTART_COUNT = 8'h0A;
@@ -37,6 +38,7 @@ module frc_bench_ring #(
   logic [15:0] peak_ratio;
   logic [15:0] agree_tol;
   logic [15:0] blend_shift;
+  logic [15:0] peak_floor;
   int          ring_errors;
 
   // the last three input slots, age 0 = this edge
@@ -92,6 +94,7 @@ module frc_bench_ring #(
     peak_ratio = 16'd10;
     agree_tol = 16'd1;
     blend_shift = 16'd8;
+    peak_floor = 16'd0;
     ring_errors = 0;
     for (int i = 0; i < 3; i++) begin
       slot_valid[i] = 1'b0;
@@ -263,6 +266,12 @@ module frc_bench_ring #(
           blend_shift = wdata & 16'h000F;
         end
         value = blend_shift;
+      end
+      ADDR_PEAK_FLOOR: begin
+        if (write) begin
+          peak_floor = wdata & 16'h7FFF;
+        end
+        value = peak_floor;
       end
       ADDR_TILE_COUNT, ADDR_FLAG_COUNT, ADDR_RESTART_COUNT: begin
         error = write;

@@ -17,13 +17,15 @@ module matapedia_frc_tb;
   localparam logic [7:0] ADDR_PEAK_RATIO    = 8'h03;
   localparam logic [7:0] ADDR_AGREE_TOL     = 8'h04;
   localparam logic [7:0] ADDR_BLEND_SHIFT   = 8'h05;
+  localparam logic [7:0] ADDR_PEAK_FLOOR    = 8'h06;
   localparam logic [7:0] ADDR_TILE_COUNT    = 8'h08;
   localparam logic [7:0] ADDR_FLAG_COUNT    = 8'h09;
   localparam logic [7:0] ADDR_RESTART_COUNT = 8'h0A;
   localparam logic [7:0] ADDR_RING_ERRORS   = 8'h0B;
 
-  localparam logic [7:0] UNKNOWN_ADDRESSES [5] = '{8'h06, 8'h07, 8'h0C, 8'h80, 8'hFF};
-  localparam logic [7:0] KNOWN_ADDRESSES [10] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h08, 8'h09, 8'h0A, 8'h0B};
+  localparam logic [7:0] UNKNOWN_ADDRESSES [5] = '{8'h0D, 8'h07, 8'h0C, 8'h80, 8'hFF};
+  localparam logic [7:0] KNOWN_ADDRESSES [11] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A,
+                                                  8'h0B};
 
   localparam logic [15:0] PLL_OFF  = 16'h2C00;
   localparam logic [15:0] PLL_ON   = 16'h2C01;
@@ -108,6 +110,7 @@ module matapedia_frc_tb;
   int      restart_lsi [FRAMES];
   int      restart_records [FRAMES];
   int      restart_spo [FRAMES];
+  logic [31:0] floor_words [2 * FRAMES];
 
   matapedia_frc dut (
     .fab_clk        (fab_clk),
@@ -424,6 +427,19 @@ module matapedia_frc_tb;
     end
     for (int i = 0; i < u_cand.count; i++) begin
       u_cand.slow[i] = 1'b1;
+    end
+  endtask
+
+  // PEAK_FLOOR of each frame: the word written before it and the frame's flagged tiles
+  task automatic load_floors();
+    for (int i = 0; i < 2 * FRAMES; i++) begin
+      floor_words[i] = 32'hFFFF_FFFF;
+    end
+    $readmemh({cases_folder, "/", case_name, ".floor.hex"}, floor_words);
+    for (int f = 0; f < info_frames; f++) begin
+      if (floor_words[2 * f] > 32'hFFFF || floor_words[2 * f + 1] > 32'(frame_tiles[f])) begin
+        fail_now($sformatf("case %s: floor file has no entry for frame %0d", case_name, f));
+      end
     end
   endtask
 
@@ -1057,6 +1073,7 @@ module matapedia_frc_tb;
     expect_read(ADDR_PEAK_RATIO, 16'd10, "PEAK_RATIO");
     expect_read(ADDR_AGREE_TOL, 16'd1, "AGREE_TOL");
     expect_read(ADDR_BLEND_SHIFT, 16'd8, "BLEND_SHIFT");
+    expect_read(ADDR_PEAK_FLOOR, 16'd0, "PEAK_FLOOR");
     expect_read(ADDR_TILE_COUNT, 16'd0, "TILE_COUNT");
     expect_read(ADDR_FLAG_COUNT, 16'd0, "FLAG_COUNT");
     expect_read(ADDR_RESTART_COUNT, 16'd0, "RESTART_COUNT");
@@ -1066,12 +1083,17 @@ module matapedia_frc_tb;
     expect_write(ADDR_PEAK_RATIO, 16'hFFF3, 1'b0, 16'h0003, "PEAK_RATIO");
     expect_write(ADDR_AGREE_TOL, 16'hFFFE, 1'b0, 16'h0002, "AGREE_TOL");
     expect_write(ADDR_BLEND_SHIFT, 16'h5A5C, 1'b0, 16'h000C, "BLEND_SHIFT");
+    expect_write(ADDR_PEAK_FLOOR, 16'hFFFF, 1'b0, 16'h7FFF, "PEAK_FLOOR");
     expect_read(ADDR_PEAK_RATIO, 16'h0003, "PEAK_RATIO");
     expect_read(ADDR_AGREE_TOL, 16'h0002, "AGREE_TOL");
     expect_read(ADDR_BLEND_SHIFT, 16'h000C, "BLEND_SHIFT");
+    expect_read(ADDR_PEAK_FLOOR, 16'h7FFF, "PEAK_FLOOR");
+    expect_write(ADDR_PEAK_FLOOR, 16'hA5A5, 1'b0, 16'h25A5, "PEAK_FLOOR");
+    expect_read(ADDR_PEAK_FLOOR, 16'h25A5, "PEAK_FLOOR");
     expect_write(ADDR_PEAK_RATIO, 16'd10, 1'b0, 16'd10, "PEAK_RATIO");
     expect_write(ADDR_AGREE_TOL, 16'd1, 1'b0, 16'd1, "AGREE_TOL");
     expect_write(ADDR_BLEND_SHIFT, 16'd8, 1'b0, 16'd8, "BLEND_SHIFT");
+    expect_write(ADDR_PEAK_FLOOR, 16'd0, 1'b0, 16'd0, "PEAK_FLOOR");
 
     // read-only registers and unknown addresses answer with error and keep their value
     expect_write(ADDR_ID, 16'h1234, 1'b1, 16'hF2C7, "ID");
@@ -1151,15 +1173,64 @@ module matapedia_frc_tb;
                           u_ring.removed - removed_before));
     end
 
-    // traffic, with reads of every register while tiles are in flight
-    start_traffic();
-    while (!(u_spo.complete() && u_vec.complete())) begin
-      for (int a = 0; a < 10 && !(u_spo.complete() && u_vec.complete()); a++) begin
-        u_ring.read(KNOWN_ADDRESSES[a], value);
+    // traffic in frames under their own floors, with reads of every register while tiles are in flight
+    floor_frames(1'b1);
+    check_counters(info[6], info[7], info[8]);
+  endtask
+
+  // Each frame runs under its own PEAK_FLOOR, written only while no tile is in flight: lsi and
+  // cand stop at the next frame's first item, and the write waits until every spo beat and
+  // record of the frame has left. TILE_COUNT and FLAG_COUNT are read after each frame.
+  task automatic floor_frames(bit reads);
+    logic [15:0] value;
+    logic [15:0] written;
+    int spo_end;
+    int vec_end;
+    int tiles;
+    int flags;
+    tiles = 0;
+    flags = 0;
+    for (int f = 0; f < info_frames; f++) begin
+      written = floor_words[2 * f][15:0];
+      expect_write(ADDR_PEAK_FLOOR, written, 1'b0, written & 16'h7FFF,
+                   $sformatf("PEAK_FLOOR before frame %0d", f));
+      expect_read(ADDR_PEAK_FLOOR, written & 16'h7FFF, "PEAK_FLOOR");
+      if (f + 1 < info_frames) begin
+        start_traffic(frame_lsi[f + 1], frame_cand[f + 1]);
+        spo_end = u_spo.frame_first[f + 1];
+        vec_end = u_vec.frame_first[f + 1];
+      end else begin
+        start_traffic();
+        spo_end = u_spo.limit;
+        vec_end = u_vec.limit;
       end
-      #300.0;
+      while (u_spo.index < spo_end || u_vec.index < vec_end) begin
+        if (reads) begin
+          for (int a = 0; a < 11 && (u_spo.index < spo_end || u_vec.index < vec_end); a++) begin
+            u_ring.read(KNOWN_ADDRESSES[a], value);
+          end
+          #300.0;
+        end else begin
+          @(posedge fabric_clk);
+        end
+      end
+      traffic = 1'b0;
+      tiles += frame_tiles[f];
+      flags += int'(floor_words[2 * f + 1]);
+      #1000.0;
+      expect_read(ADDR_TILE_COUNT, tiles[15:0], $sformatf("TILE_COUNT after frame %0d", f));
+      expect_read(ADDR_FLAG_COUNT, flags[15:0], $sformatf("FLAG_COUNT after frame %0d", f));
+      $display("BENCH frame %0d under PEAK_FLOOR %04h: %0d of %0d tiles flagged", f, written & 16'h7FFF,
+               floor_words[2 * f + 1], frame_tiles[f]);
     end
-    traffic = 1'b0;
+  endtask
+
+  // PEAK_FLOOR from its reset value through a floor between the frame's first peaks, then one
+  // equal to a flagged tile's first peak and one just above it.
+  task automatic run_peak_floor();
+    power_up(1'b0);
+    expect_read(ADDR_PEAK_FLOOR, 16'h0000, "PEAK_FLOOR after power-up");
+    floor_frames(1'b0);
     check_counters(info[6], info[7], info[8]);
   endtask
 
@@ -1329,9 +1400,16 @@ module matapedia_frc_tb;
         run_frames();
       end
       "ring": begin
-        load_case("stalls");
-        time_limit = 80000.0;
+        load_case("peak_floor");
+        load_floors();
+        time_limit = 200000.0;
         run_ring();
+      end
+      "peak_floor": begin
+        load_case("peak_floor");
+        load_floors();
+        time_limit = 150000.0;
+        run_peak_floor();
       end
       "bypass": begin
         load_case("workload");

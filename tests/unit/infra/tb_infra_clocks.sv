@@ -137,7 +137,8 @@ module tb_infra_clocks;
     .pll_mult        (pll_mult),
     .cfg_peak_ratio  (),
     .cfg_agree_tol   (),
-    .cfg_blend_shift ()
+    .cfg_blend_shift (),
+    .cfg_peak_floor  ()
   );
 
   // core clock edges and the reset release

@@ -61,6 +61,7 @@ module tb_infra_ring;
   logic [3:0]  cfg_peak_ratio;
   logic [1:0]  cfg_agree_tol;
   logic [3:0]  cfg_blend_shift;
+  logic [14:0] cfg_peak_floor;
 
   frc_ring_node #(
     .RING_NODE (NODE)
@@ -103,7 +104,8 @@ module tb_infra_ring;
     .pll_mult        (pll_mult),
     .cfg_peak_ratio  (cfg_peak_ratio),
     .cfg_agree_tol   (cfg_agree_tol),
-    .cfg_blend_shift (cfg_blend_shift)
+    .cfg_blend_shift (cfg_blend_shift),
+    .cfg_peak_floor  (cfg_peak_floor)
   );
 
   // register model
@@ -112,6 +114,7 @@ module tb_infra_ring;
   logic [3:0]  m_peak_ratio;
   logic [1:0]  m_agree_tol;
   logic [3:0]  m_blend_shift;
+  logic [14:0] m_peak_floor;
   logic [15:0] m_ring_errors;
   logic [15:0] m_events [3];
   logic [1:0]  m_status;
@@ -122,6 +125,7 @@ module tb_infra_ring;
     m_peak_ratio = 4'd10;
     m_agree_tol = 2'd1;
     m_blend_shift = 4'd8;
+    m_peak_floor = '0;
     m_ring_errors = '0;
     for (int e = 0; e < 3; e++) begin
       m_events[e] = '0;
@@ -136,6 +140,7 @@ module tb_infra_ring;
       8'h03: return {12'b0, m_peak_ratio};
       8'h04: return {14'b0, m_agree_tol};
       8'h05: return {12'b0, m_blend_shift};
+      8'h06: return {1'b0, m_peak_floor};
       8'h08: return m_events[0];
       8'h09: return m_events[1];
       8'h0A: return m_events[2];
@@ -149,8 +154,8 @@ module tb_infra_ring;
     logic known;
     logic writable;
     logic error;
-    known    = (address <= 8'h05) || (address >= 8'h08 && address <= 8'h0B);
-    writable = (address == 8'h01) || (address == 8'h03) || (address == 8'h04) || (address == 8'h05);
+    known    = (address <= 8'h06) || (address >= 8'h08 && address <= 8'h0B);
+    writable = (address == 8'h01) || (address >= 8'h03 && address <= 8'h06);
     error    = !known || (write && !writable) || (write && address == 8'h01 && m_enable && data[13:8] != m_mult);
     if (write && !error) begin
       case (address)
@@ -161,6 +166,7 @@ module tb_infra_ring;
         8'h03: m_peak_ratio = data[3:0];
         8'h04: m_agree_tol = data[1:0];
         8'h05: m_blend_shift = data[3:0];
+        8'h06: m_peak_floor = data[14:0];
         default: ;
       endcase
     end
@@ -241,7 +247,8 @@ module tb_infra_ring;
       if (pll_enable !== (m_enable & ~test_mode) || pll_mult !== m_mult) begin
         fail($sformatf("PLL pins %b/%0d, expected %b/%0d", pll_enable, pll_mult, m_enable & ~test_mode, m_mult));
       end
-      if (cfg_peak_ratio !== m_peak_ratio || cfg_agree_tol !== m_agree_tol || cfg_blend_shift !== m_blend_shift) begin
+      if (cfg_peak_ratio !== m_peak_ratio || cfg_agree_tol !== m_agree_tol || cfg_blend_shift !== m_blend_shift ||
+          cfg_peak_floor !== m_peak_floor) begin
         fail("configuration outputs differ from the registers");
       end
     end
@@ -268,14 +275,15 @@ module tb_infra_ring;
   endtask
 
   function automatic logic [7:0] random_address();
-    case ($urandom % 8)
+    case ($urandom % 9)
       0: return 8'h01;
       1: return 8'h03;
       2: return 8'h04;
       3: return 8'h05;
-      4: return 8'($urandom % 12);
+      4: return 8'($urandom % 14);
       5: return 8'h0B;
       6: return 8'($urandom);
+      7: return 8'h06;
       default: return 8'($urandom % 6);
     endcase
   endfunction
@@ -366,6 +374,7 @@ module tb_infra_ring;
     expect_read(8'h03, 16'd10);
     expect_read(8'h04, 16'd1);
     expect_read(8'h05, 16'd8);
+    expect_read(8'h06, 16'h0000);
     expect_read(8'h02, 16'h0000);
     for (int a = 8; a < 12; a++) begin
       expect_read(8'(a), 16'h0000);
@@ -382,11 +391,13 @@ module tb_infra_ring;
     request(1'b1, 8'h03, 16'hFFFF);
     request(1'b1, 8'h04, 16'hFFFE);
     request(1'b1, 8'h05, 16'h1234);
+    request(1'b1, 8'h06, 16'hFFFF);
     request(1'b1, 8'h00, 16'h5555);
     request(1'b1, 8'h08, 16'h5555);
-    request(1'b0, 8'h06, 16'h0000);
+    request(1'b0, 8'h0D, 16'h0000);
     request(1'b1, 8'h80, 16'hFFFF);
     idle(3);
+    expect_read(8'h06, 16'h7FFF);
 
     // PLL control: mult changes are refused while enabled
     request(1'b1, 8'h01, 16'h2C01);

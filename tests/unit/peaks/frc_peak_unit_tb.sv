@@ -20,6 +20,7 @@ module frc_peak_unit_tb;
   logic [TILE_INFO_W-1:0] corr_info = '0;
   logic [3:0]             cfg_peak_ratio = PEAK_RATIO_DEFAULT;
   logic [1:0]             cfg_agree_tol = AGREE_TOL_DEFAULT;
+  logic [14:0]            cfg_peak_floor = '0;
 
   logic                   match_start;
   logic                   match_flagged;
@@ -28,7 +29,7 @@ module frc_peak_unit_tb;
   logic [7:0]             match_peaks_ok;
   logic                   evt_flagged;
 
-  logic [81:0]  stimulus [MAX_PAIRS];
+  logic [96:0]  stimulus [MAX_PAIRS];
   logic [118:0] expected [MAX_HANDOFFS];
   logic [31:0]  counts [2];
 
@@ -65,6 +66,7 @@ module frc_peak_unit_tb;
     .corr_info      (corr_info),
     .cfg_peak_ratio (cfg_peak_ratio),
     .cfg_agree_tol  (cfg_agree_tol),
+    .cfg_peak_floor (cfg_peak_floor),
     .match_start    (match_start),
     .match_flagged  (match_flagged),
     .match_info     (match_info),
@@ -86,11 +88,12 @@ module frc_peak_unit_tb;
     corr_info  = TILE_INFO_W'($urandom);
   endtask
 
-  task automatic pair_cycle(input logic [81:0] word);
+  task automatic pair_cycle(input logic [96:0] word);
     @(negedge clk);
     if (word[52]) begin
       cfg_peak_ratio = word[79:76];
       cfg_agree_tol  = word[81:80];
+      cfg_peak_floor = word[96:82];
     end
     corr_valid = 1'b1;
     corr_pos0  = word[9:0];

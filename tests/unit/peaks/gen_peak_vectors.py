@@ -5,6 +5,7 @@ import math
 import os
 import random
 import sys
+from dataclasses import replace
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, ROOT)
@@ -63,10 +64,11 @@ def tied_surface(rng):
     return surface
 
 
-def lattice_surface(rng, first, step, ratio, tolerance, noise=300):
+def lattice_surface(rng, first, step, ratio, tolerance, noise=300, v1=None):
     """Dominant peak at first, the second on first + step, weaker ones near the lattice."""
     surface = random_surface(rng, -noise, noise)
-    v1 = rng.randint(2000, 16000)
+    if v1 is None:
+        v1 = rng.randint(2000, 16000)
     boundary = math.ceil(ratio * v1 / 16)
     v2 = rng.choice([boundary, boundary - 1, boundary + 1, v1 - rng.randint(1, 200),
                      rng.randint(noise + 1, v1)])
@@ -169,7 +171,8 @@ class Sequence:
         if self.tiles:
             before = self.tiles[-1].config
             after = tile.config
-            if (before.peak_ratio, before.agree_tol) != (after.peak_ratio, after.agree_tol):
+            if (before.peak_ratio, before.agree_tol, before.peak_floor) != \
+                    (after.peak_ratio, after.agree_tol, after.peak_floor):
                 tile.gap_before = max(tile.gap_before, 16)
         self.tiles.append(tile)
 
@@ -181,6 +184,15 @@ def region_surface(rng, config, first, step, periodic_columns):
             jitter = (first[0] + rng.randint(-1, 1) + row, first[1] + rng.randint(-1, 1))
             return lattice_surface(rng, jitter, step, config.peak_ratio, config.agree_tol)
         return any_surface(rng, config)
+    return surface_for
+
+
+def floor_surface(rng, config):
+    """Lattice tiles whose first peak lies on the floor, next to it, or near it."""
+    def surface_for(row, column):
+        offset = rng.choice([-1, 0, 0, 1, rng.randint(-3000, 3000)])
+        v1 = max(1000, min(32767, config.peak_floor + offset))
+        return lattice_surface(rng, random_point(rng), random_step(rng), config.peak_ratio, config.agree_tol, v1=v1)
     return surface_for
 
 
@@ -204,6 +216,11 @@ def build_sequence(rng):
         config = Config(peak_ratio=ratio, agree_tol=tolerance)
         seq.frame(3, 2, region_surface(rng, config, random_point(rng), random_step(rng), {0, 1, 2}),
                   config=config)
+
+    # PEAK_FLOOR, up to every bit set
+    for floor in (1000, 0x2000, 0x4000, 0x7FFF):
+        config = Config(peak_floor=floor)
+        seq.frame(3, 2, floor_surface(rng, config), config=config)
 
     # last tile of a frame straight into the next frame, whose first row would agree with it
     first, step = (6, 5), (0, 7)
@@ -251,6 +268,22 @@ def expected_handoffs(tiles):
     return handoffs
 
 
+def floor_counts(tiles):
+    on_floor = 0
+    below = 0
+    for tile in tiles:
+        if tile.config.peak_floor == 0 or tile.reset_after_pair is not None:
+            continue
+        peaks = find_peaks(tile.surface)
+        if not is_flagged(peaks, replace(tile.config, peak_floor=0)):
+            continue
+        if peaks[0].value == tile.config.peak_floor:
+            on_floor += 1
+        elif peaks[0].value < tile.config.peak_floor:
+            below += 1
+    return on_floor, below
+
+
 # files
 
 def pair_order(rng, order):
@@ -275,10 +308,10 @@ def pair_gap(rng, stall, index):
 def pack_pair(pos0, value0, pos1, value1, first, last, info, gap, reset_after, config):
     """[9:0] pos0, [25:10] val0, [35:26] pos1, [51:36] val1, [52] first, [53] last,
     [66:54] info, [74:67] cycles idle before the pair, [75] reset after the pair,
-    [79:76] peak ratio, [81:80] agreement tolerance."""
+    [79:76] peak ratio, [81:80] agreement tolerance, [96:82] peak floor."""
     word = pos0 | ((value0 & 0xFFFF) << 10) | (pos1 << 26) | ((value1 & 0xFFFF) << 36)
     word |= (first << 52) | (last << 53) | (info << 54) | (min(gap, 255) << 67)
-    word |= (reset_after << 75) | (config.peak_ratio << 76) | (config.agree_tol << 80)
+    word |= (reset_after << 75) | (config.peak_ratio << 76) | (config.agree_tol << 80) | (config.peak_floor << 82)
     return word
 
 
@@ -320,13 +353,15 @@ def main():
 
     handoffs = expected_handoffs(tiles)
     os.makedirs(args.outdir, exist_ok=True)
-    write_hex(os.path.join(args.outdir, "stim.hex"), stimulus, 21)
+    write_hex(os.path.join(args.outdir, "stim.hex"), stimulus, 25)
     write_hex(os.path.join(args.outdir, "expect.hex"), [pack_handoff(h) for h in handoffs], 30)
     write_hex(os.path.join(args.outdir, "counts.hex"), [len(stimulus), len(handoffs)], 8)
     flagged = sum(1 for h in handoffs if h["flagged"])
     above = sum(1 for h in handoffs if any(h["ok"][4:]))
     print("peak vectors: %d tiles, %d pairs, %d handoffs, %d flagged, %d with agreeing peaks above"
           % (len(tiles), len(stimulus), len(handoffs), flagged, above))
+    print("peak floor: %d tiles flagged with the first peak on the floor, %d kept from a flag by the floor"
+          % floor_counts(tiles))
 
 
 if __name__ == "__main__":

@@ -20,6 +20,7 @@ $(PEAKS_VECTORS)/counts.hex: tests/unit/peaks/gen_peak_vectors.py model/frc_mode
 	python3 tests/unit/peaks/gen_peak_vectors.py $(PEAKS_VECTORS) --seed 1
 
 $(PEAKS_SIM)/frc_peak_unit_tb: $(PEAKS_SOURCES)
+	mkdir -p $(PEAKS_SIM)
 	verilator --binary --timing --assert --timescale 1ns/1ps --threads 2 -j 2 \
 	  --top-module frc_peak_unit_tb --Mdir $(PEAKS_SIM) -o frc_peak_unit_tb $(PEAKS_SOURCES)
 
