@@ -81,22 +81,40 @@ class Layer:
         return clamp_luma(self.pattern(wx, wy) + hash_noise(wx, wy, self.seed, self.noise))
 
 
+def flat(level=512):
+    return lambda x, y: level
+
+
 class TileWorlds:
-    """Every tile position carries its own moving content."""
+    """Every tile position carries its own moving content: one layer, or a list of layers, top
+    first, whose rectangles move with their content."""
 
     def __init__(self, layers):
         self.layers = layers
 
+    def value(self, position, frame, x, y):
+        layers = self.layers[position]
+        if isinstance(layers, Layer):
+            return layers.value(frame, x, y)
+        for layer in layers:
+            if layer.covers(x - frame * layer.motion[0], y - frame * layer.motion[1]):
+                return layer.value(frame, x, y)
+        raise ValueError("no layer at %d, %d" % (x, y))
+
     def tile(self, frame, column, row):
-        layer = self.layers[(column, row)]
-        return [[layer.value(frame, i, j) for i in range(TILE)] for j in range(TILE)]
+        return [[self.value((column, row), frame, i, j) for i in range(TILE)] for j in range(TILE)]
 
     def window(self, frame, column, row):
-        layer = self.layers[(column, row)]
-        return [[layer.value(frame - 1, i - MARGIN, j - MARGIN) for i in range(WINDOW)] for j in range(WINDOW)]
+        return [[self.value((column, row), frame - 1, i - MARGIN, j - MARGIN) for i in range(WINDOW)]
+                for j in range(WINDOW)]
 
     def motion(self, column, row, block):
-        return self.layers[(column, row)].motion
+        layers = self.layers[(column, row)]
+        if isinstance(layers, Layer):
+            return layers.motion
+        x = 8 * (block % 4) + 4
+        y = 8 * (block // 4) + 4
+        return next(layer.motion for layer in layers if layer.covers(x, y))
 
 
 class FrameScene:
@@ -429,15 +447,28 @@ def case_resets():
 
 def case_above():
     # Row 1, column 0 moves by 9 pixels, and its tile above has peaks that agree and fit.
+    # Column 2 holds patches of noise. In row 1 the background (1, 1) and a wider patch (3, 1)
+    # give the first two peaks, so the lattice point before the first peak is (5, 1). One block
+    # moves by (5, 1) alone, too small a patch for a peak of its own, and its candidates are all
+    # out of range. Only the tile above, whose fourth peak is a patch at (5, 1), gives that block
+    # its vector, through the third lattice test.
     scene = TileWorlds({
         (0, 0): Layer(row_stripes(8, 81), (8, 1), 2, 81),
         (1, 0): Layer(checkerboard(8), (3, 2), 2, 82),
-        (2, 0): Layer(grid(8), (-2, 1), 2, 83),
+        (2, 0): [Layer(flat(), (5, 1), 300, 16, (2, 12, 20, 22)),
+                 Layer(flat(), (3, 2), 300, 11, (0, 0, 32, 10)),
+                 Layer(flat(), (-4, 0), 300, 12, (22, 10, 32, 32)),
+                 Layer(flat(), (0, -3), 300, 14)],
         (0, 1): Layer(row_stripes(8, 84), (9, 2), 2, 84),
         (1, 1): Layer(grid(8), (2, 3), 2, 85),
-        (2, 1): Layer(row_stripes(8, 86), (1, -3), 2, 86),
+        (2, 1): [Layer(flat(), (5, 1), 300, 21, (16, 16, 24, 24)),
+                 Layer(flat(), (-4, -3), 300, 24, (4, 4, 14, 14)),
+                 Layer(flat(), (4, -4), 300, 25, (18, 4, 28, 14)),
+                 Layer(flat(), (3, 1), 300, 22, (0, 16, 16, 32)),
+                 Layer(flat(), (3, 1), 300, 26, (24, 16, 32, 32)),
+                 Layer(flat(), (1, 1), 300, 23)],
     })
-    return Case("above", scene, [FramePlan(0, 3, 2)], seed=801)
+    return Case("above", scene, [FramePlan(0, 3, 2, far_blocks={(2, 1): (10,)})], seed=801)
 
 
 def peak_floor_scene(seed):
@@ -506,6 +537,13 @@ def checks_above(case, result):
     alone = process_tile(tile.job.data, None, case.config)
     require(alone.records != tile.result.records, "row 1 column 0 does not depend on its tile above")
     require(len(result.records) % 64 != 0, "records a multiple of 64: the vec FIFO pointers would end at zero")
+    tile = next(tile for tile in result.tiles if tile.job.data.column == 2 and tile.job.row == 1)
+    require(tile.result.flagged and tile.result.blocks[10].sources[tile.result.blocks[10].best] == "above4",
+            "row 1 column 2, block 10 does not take the fourth peak of its tile above")
+    peaks = tile.result.peaks
+    above = tile.result.above[3]
+    require((above.x + peaks[1].x - 2 * peaks[0].x) % 32 == 0 and (above.y + peaks[1].y - 2 * peaks[0].y) % 32 == 0,
+            "the tile above's fourth peak is not the lattice point before the first peak")
 
 
 def checks_peak_floor(case, result):
@@ -558,6 +596,7 @@ def ring_sequence():
         [header(ID, response=True), 0xF2C7],
         [header(ID)],
         [header(ID, node=4)],
+        [header(ID, node=2), header(PEAK_RATIO), header(AGREE_TOL), 0],
         [header(ID), 0, header(PEAK_RATIO)],
         [header(AGREE_TOL), 0, header(BLEND_SHIFT), 0],
         [header(RING_ERRORS), 0],

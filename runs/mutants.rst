@@ -1,36 +1,243 @@
-Mutant runs of the top-level bench
-==================================
+Mutant runs of the top-level bench, release 1.2
+===============================================
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and the bench
+must catch 26 of the first and 14 of the second. Release 1.2 is the release 1.1 function (the
+PEAK_FLOOR register and the fourth flag condition) folded into the RTL. We ran the default draw
+and the draws of seeds 1 and 2 on it with the tests of 1.1, answered every survivor, and then ran
+the four draws below, seed 3 included.
+
+Every figure here comes from
+``signoff run signoff/matapedia_frc.toml --only mutants [--seed N] -j 6 --out build/mut/<name>``
+on the release 1.2 sources of commit 1031073 in the working tree, before the bench changes below
+were committed. The RTL was not changed.
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
 
-   * - bench
+   * - draw
+     - bench
      - all modules
      - control logic
      - result
-   * - eleven runs
-     - 25 of 30 (83%)
-     - 18 of 20
-     - below the 85% bar
-   * - twelve runs, with the tests below
+   * - default
+     - tests of 1.1
      - 28 of 30 (93%)
      - 20 of 20
      - both bars met
+   * - seed 1
+     - tests of 1.1
+     - 28 of 30 (93%)
+     - 16 of 20
+     - both bars met
+   * - seed 2
+     - tests of 1.1
+     - 24 of 30 (80%)
+     - 19 of 20
+     - below the 85% bar
+   * - seed 3
+     - an intermediate bench
+     - 26 of 30 (87%)
+     - 19 of 20
+     - both bars met
+   * - default
+     - final
+     - 28 of 30 (93%)
+     - 20 of 20
+     - both bars met
+   * - seed 1
+     - final
+     - 30 of 30 (100%)
+     - 17 of 20
+     - both bars met
+   * - seed 2
+     - final
+     - 26 of 30 (87%)
+     - 19 of 20
+     - both bars met
+   * - seed 3
+     - final
+     - 28 of 30 (93%)
+     - 19 of 20
+     - both bars met
 
-The first run left seven survivors. Five were answered with tests: the bypass run now checks
-that the PLL never locks in the test modes and that a core reset lets the record on offer go
-through, and a new run, ``slow_core``, runs the core at mult 8, so that the input FIFO fills,
-the engine idles after a frame's first tile (which exposes a stray row-above read) and a fabric
-reset meets a slow core. The design was not changed.
+Seed 3 was first run once the tests for the other draws were in, but before the changes to
+``malformed`` and ``reset_core`` and the single-record phase of ``periodic``. Two of its five
+survivors then got tests of their own, so its final figure is not a fresh draw for this bench.
 
-Two survivors remain, and neither changes what the interface specification defines:
+With the final bench,
+``signoff run signoff/matapedia_frc.toml --only lock,design,bench,coverage -j 6 --out build/mut/function``
+passed all four checks: the twelve runs pass, and coverage is 1,777 of 1,780 lines (99.83%) and
+782 of 785 branches (99.62%). The twelve runs take 2.4 s together under Verilator. The model's
+``make cases-check`` passes.
 
-* ``frc_input.sv`` line 198, ``to_engine`` stuck at 1: window beats wait for the engine to take
-  a tile's last luma beat. Only ``vec_valid`` and ``lsi_tready`` move, by one or two fabric
-  cycles; no data changes and nothing can deadlock. Catching it would need cycle-exact port
-  timing, which the specification leaves free.
-* ``frc_reset_sync.sv`` line 12, the first stage of the lock synchronizer on the PLL clock
-  stuck at 0: the clock gate opens one PLL edge earlier, while the separate 10-stage lock hold
-  still releases the core reset on the same edge. Port traces are identical in every run.
+Bench changes
+-------------
+
+* ``periodic``: ``vec_ready`` stays low for 6,000 cycles from the fifth record of tile 1, then
+  takes one record every 150 cycles, twenty times. The vec FIFO fills with records that all
+  differ, the rematch unit stops inside a flagged tile while the engine asks to admit the tile
+  after next, and each single record leaves a full FIFO with two records waiting behind it.
+* ``frames``: ``spo_tready`` takes one beat in every two to six cycles, so the engine stalls on
+  ``spo`` throughout the forward column pass, the last beats of column 16 included.
+* ``reset_core``: a record waits on ``vec`` at the first core reset, and ``vec_ready`` stays low
+  until 3,000 cycles after the reset has ended. That record must still be on offer and go through.
+* ``malformed``: RESTART_COUNT is read after each restart, not only at the end.
+* ``ring``: the model's ring sequence has a foreign packet whose data word reads as a request to
+  node 3, with a request right behind it in the same valid run.
+* ``slow_core``: column 2 of the ``above`` case now holds patches of noise. In row 1 one block
+  moves by (5, 1) alone, and only the fourth peak of the tile above, on the lattice point before
+  row 1's first peak, gives it that vector. The case generator checks that this block takes it.
+
+Survivors and their answers
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - answer
+   * - default
+     - ``frc_input.sv`` 198, ``to_engine`` stuck at 1
+     - timing only, below
+   * - default
+     - ``frc_reset_sync.sv`` 12, first stage of the lock synchronizer stuck at 0
+     - equivalent, below
+   * - seed 1
+     - ``frc_rematch.sv`` 110, ``luma_ready`` inverted in the busy term
+     - caught by ``periodic``
+   * - seed 1
+     - ``frc_regfile_32x46.sv`` 16, write enable of the vec register file stuck at 1
+     - caught by ``periodic``
+   * - seed 1
+     - ``frc_input.sv`` 158, ``lsi_mode == MODE_WAIT`` stuck at 1 in ``align_ready``
+     - timing only, below
+   * - seed 1
+     - ``frc_fft_twiddle.sv`` 129, enable of ``out_side`` stuck at 1, path 0 stage 0
+     - equivalent for every run, below
+   * - seed 1
+     - ``frc_ring_node.sv`` 48, ``word_valid`` inverted in the header parity
+     - caught by ``ring`` (model cycle 89)
+   * - seed 1
+     - ``frc_spectrum_out.sv`` 148, advance of ``spo_word`` stuck at 1
+     - equivalent, below
+   * - seed 2
+     - ``frc_transform_control.sv`` 475, bit 0 of RAM 2's held address stuck at 0
+     - equivalent, below
+   * - seed 2
+     - ``frc_peak_tests.sv`` 70, bit 4 of the third lattice offset stuck at 1
+     - caught by ``slow_core``
+   * - seed 2
+     - ``frc_spectrum_out.sv`` 115, advance of ``stage1_beat`` stuck at 1
+     - caught by ``frames`` (``spo_tlast`` on beat 270, or missing on 271)
+   * - seed 2
+     - ``frc_peak_table.sv`` 85, bit 3 of ``beat_column`` inverted
+     - equivalent, below
+   * - seed 2
+     - ``frc_vec_fifo.sv`` 72, ``core_halt`` stuck at 0
+     - timing only, below
+   * - seed 2
+     - ``frc_cand_fifo.sv`` 70, ``~cand_ready`` stuck at 1 in ``fab_drained``
+     - timing only, below
+   * - seed 2
+     - ``frc_fft_path.sv`` 57, bit 1 of the input count stuck at 0, path 0
+     - equivalent, below
+   * - seed 3
+     - ``frc_sync_bit.sv`` 11, second stage of the restart event's bit 0 stuck at 0
+     - caught by ``malformed`` (RESTART_COUNT reads 0, then 3)
+   * - seed 3
+     - ``frc_vec_fifo.sv`` 66, ``core_run`` inverted in ``free_after_push``
+     - caught by ``periodic``
+   * - seed 3
+     - ``frc_peak_tests.sv`` 92, ``|peak_value[k][14:0]`` stuck at 1
+     - not reached, below
+   * - seed 3
+     - ``frc_ring_node.sv`` 83, ring reset of ``answer_data`` stuck at 0
+     - equivalent, below
+   * - seed 3
+     - ``frc_clock_reset.sv`` 176, ``~test_mode`` stuck at 0 in ``core_hold_seen``
+     - equivalent, below
+
+Each kill was first seen on a copy of the RTL with the one change made by hand and then in the
+draw itself. For the arguments below we compared the port traces of design and mutant in all
+twelve runs, cycle by cycle (``lsi_tready``, ``cand_ready``, ``spo``, ``vec``, ``ring_out`` and
+``test_so``), with the bench as it stood when the mutant was looked at.
+
+Timing only
+~~~~~~~~~~~
+
+These four move ready and valid edges, with the same values in the same order on every port and
+in every run. The interface specification leaves such timing free.
+
+* ``frc_input.sv`` 198: window beats wait for the engine to take a tile's last luma beat. In 10
+  runs ``vec_valid`` moves by 1 to 2 fabric cycles (one or two ``test_clk`` cycles in ``bypass``),
+  in ``malformed`` the ``spo`` and ready edges move by one cycle, in ``slow_core`` only
+  ``lsi_tready`` moves, by 4 to 5 ns, and ``stalls`` is identical.
+* ``frc_input.sv`` 158: when ``cand`` reaches its frame start before ``lsi``, the streams are
+  compared one cycle earlier. The registered comparison was already taken from both frame-start
+  heads, so the decision is the same and processing resumes one core cycle earlier (10 ns in
+  ``bypass``, 1 to 6 ns in ``frames``, ``cand_ready`` 1 ns in three reset runs).
+* ``frc_cand_fifo.sv`` 70: the flush may start in the cycle in which ``cand_ready`` is still
+  high. A word taken in that cycle is not written, but the flush clears the FIFO anyway and the
+  specification counts such a word with the dropped tile. In ``slow_core`` the ready edges after
+  one fabric reset come 4 ns earlier. The other runs are identical.
+* ``frc_vec_fifo.sv`` 72: the core leaves reset while the vec FIFO still waits for the record on
+  offer to be taken, instead of staying held until that FIFO has flushed. Its records wait behind
+  ``vec_full`` until then, so none is lost. With ``vec`` closed for 3,000 cycles after the first
+  core reset of ``reset_core``, the block resumes 3.0 us earlier and the ports carry the same words in the same order.
+  A first version of that test caught the mutant, but only because it let the sinks accept the
+  resumed frame after ``vec`` had opened, which the specification does not require.
+
+Equivalent
+~~~~~~~~~~
+
+Port traces are identical in all twelve runs for each of these, and the reason holds for any
+input.
+
+* ``frc_reset_sync.sv`` 12: the core clock gate opens one PLL edge earlier, but the core reset is
+  held by the separate 10-stage lock hold, which still releases it on the same edge.
+* ``frc_spectrum_out.sv`` 148: ``spo_word`` reaches only the write data of the spo FIFO, which
+  writes it only in the cycle after ``advance && stage1_valid``. That is the one cycle in which
+  the design loads ``spo_word`` too, so every word written is the same.
+* ``frc_transform_control.sv`` 475: the held address reaches RAM 2 only while ``advance`` is low.
+  The engine stalls only in the forward column pass, which reads RAMs 0, 1, 4 and 5, and at the
+  handoff hold at pair 504 of the inverse row pass, when the last row has been issued and no read
+  is pending (seen in ``periodic`` and ``stalls``). RAM 2 is then idle.
+* ``frc_peak_table.sv`` 85: the second beat of every table entry is written and read at column
+  XOR 8. That relabels the second-beat slots one to one, and no other column uses them.
+* ``frc_fft_path.sv`` 57: the side word (tag, direction, scale) is taken at every even sample
+  instead of sample 0 only. The tag is constant over each 32-sample frame, and the direction and
+  scale change only between passes, when no sample is in the path.
+* ``frc_ring_node.sv`` 83: ``answer_data`` is reloaded from ``access_valid`` on every edge, which
+  is low from the second edge of a ring reset. It can differ only in reset, where it selects the
+  data of a ring word whose ``ring_out_valid`` the reset holds low.
+* ``frc_clock_reset.sv`` 176: the core reset follows a low enable or lock at once, and its catch
+  chain is set asynchronously, so ``core_reset_seen`` rises no later than the lock and enable
+  synchronizers. It falls only after the 10-stage lock hold and 8 core cycles, long after both
+  synchronizers are high again. The lock and enable term never changes ``core_hold_seen``.
+* ``frc_fft_twiddle.sv`` 129: ``out_side`` follows ``product_side`` during a stall as well. In
+  every run, ``frames`` with its stalls all through the column pass included, the two differ
+  during a stall only while the output stage holds the idle cycle between two rounds (287 such
+  cycles in ``frames``, none with a valid sample). This rests on the column pass always leaving
+  that idle cycle, and we did not prove it for every input.
+
+Not reached
+~~~~~~~~~~~
+
+``frc_peak_tests.sv`` 92 counts a peak of value exactly 0 as positive. That matters only for a
+flagged tile whose second, third or fourth peak is 0, lies on the lattice and wins a block. No
+case has such a tile, the port traces are identical in all runs, and we did not build one.
+
+Not checked
+-----------
+
+Sign-off's prover left the equivalent mutants above undecided. Their arguments rest on
+simulation and on reading the RTL, not on a proof. The hand-made RTL copies applied the change to
+every instance where sign-off names one (both transform paths for ``frc_fft_path.sv`` 57), and
+only the draws themselves were run on the exact mutants. Gate-level runs and random-start runs
+were not repeated for the new bench. The changed runs (``periodic``, ``frames``, ``ring``,
+``reset_core``, ``malformed``, ``slow_core``) also pass in the simulator.

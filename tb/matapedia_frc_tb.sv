@@ -811,7 +811,9 @@ module matapedia_frc_tb;
     info_frames = 2 * shift;
   endtask
 
-  // Three core resets. The first falls in mid-frame while lsi beats are being taken. The second
+  // Three core resets. The first falls in mid-frame while lsi beats are being taken and a record
+  // waits on vec, which stays closed until 3,000 cycles after the reset has ended. The record on
+  // offer must still be there and go through, and the block must resume as usual. The second
   // falls at a frame boundary: the last tile of frame 2 is in the engine with its spo packet half
   // sent and waiting, cand has already given the start of frame 3 and lsi has not. After the
   // reset lsi shows frame 3 and cand frame 4, so the block must skip to frame 4. The third comes
@@ -819,11 +821,18 @@ module matapedia_frc_tb;
   // first beat and word wait on offer through the reset and must be taken as the ports open.
   task automatic run_reset_core();
     power_up(1'b0);
+    u_vec.hold = 1'b1;
     start_traffic(frame_lsi[3], -1);
 
     wait_lsi(frame_lsi[0] + TILE_BEATS + 300);
+    while (!vec_valid) begin
+      @(posedge fabric_clk);
+    end
     while (!(lsi_tvalid && lsi_tready)) begin
       @(posedge fabric_clk);
+    end
+    if (u_lsi.index >= frame_lsi[1]) begin
+      fail_soft("the first core reset comes after the last lsi beat of frame 0");
     end
     #0.37;
     core_rst_n = 1'b0;
@@ -834,6 +843,15 @@ module matapedia_frc_tb;
     #(fab_period / 2.0 - 0.1);
     core_rst_n = 1'b1;
     unblock_inputs();
+    fork
+      begin
+        repeat (3000) @(posedge fabric_clk);
+        if (!vec_valid) begin
+          fail_soft("the record on offer at the first core reset was withdrawn");
+        end
+        u_vec.hold = 1'b0;
+      end
+    join_none
     resolve_resume();
 
     wait_cand(frame_cand[3]);
@@ -1028,6 +1046,7 @@ module matapedia_frc_tb;
       u_cand.watch = 1'b1;
       start_traffic(r + 1 < restart_count ? restart_lsi[r + 1] : -1, -1);
       resolve_resume();
+      expect_read(ADDR_RESTART_COUNT, 16'(r + 1), $sformatf("RESTART_COUNT after restart %0d", r + 1));
     end
     start_traffic();
     wait_outputs();
@@ -1039,8 +1058,51 @@ module matapedia_frc_tb;
     $display("BENCH restarts %0d, spo packets of dropped tiles %0d", restart_count, u_spo.extras);
   endtask
 
-  // Frame starts and numbers: compared word for word, and counted here
+  // vec_ready is held low from the fifth record of tile 1 for 6,000 cycles. The vec FIFO fills
+  // with records that all differ, and the rematch unit stops in the middle of a flagged tile
+  // while the engine goes on and asks to admit the tile after next. Then one record is taken
+  // every 150 cycles, twenty times, each time from a full FIFO with two records waiting behind
+  // it.
+  task automatic run_periodic();
+    fork
+      begin
+        wait (traffic);
+        while (u_vec.index < RECORDS + 4) begin
+          @(posedge fabric_clk);
+        end
+        u_vec.hold = 1'b1;
+        repeat (6000) @(posedge fabric_clk);
+        repeat (20) begin
+          repeat (149) @(posedge fabric_clk);
+          while (!vec_valid) begin
+            @(posedge fabric_clk);
+          end
+          u_vec.hold = 1'b0;
+          @(posedge fabric_clk);
+          u_vec.hold = 1'b1;
+        end
+        u_vec.hold = 1'b0;
+      end
+    join_none
+    run_plain(1'b0, 1'b1);
+  endtask
+
+  // Frame starts and numbers: compared word for word, and counted here. spo_tready takes one beat
+  // in every two to six cycles, a different spacing for each packet, so the engine stalls on spo
+  // all through the forward column pass and stops at every point of it, the last beats of
+  // column 16 included.
   task automatic run_frames();
+    fork
+      begin
+        wait (traffic);
+        while (!u_spo.complete()) begin
+          u_spo.hold = 1'b1;
+          repeat (1 + (u_spo.index / SPO_BEATS) % 5) @(posedge fabric_clk);
+          u_spo.hold = 1'b0;
+          @(posedge fabric_clk);
+        end
+      end
+    join_none
     run_plain(1'b0, 1'b1);
     if (u_spo.starts != info_frames || u_vec.starts != info_frames) begin
       fail_soft($sformatf("frame starts seen: spo %0d, vec %0d, expected %0d", u_spo.starts, u_vec.starts,
@@ -1360,8 +1422,8 @@ module matapedia_frc_tb;
       end
       "periodic": begin
         load_case("periodic");
-        time_limit = 60000.0;
-        run_plain(1'b0, 1'b1);
+        time_limit = 80000.0;
+        run_periodic();
       end
       "stalls": begin
         load_case("stalls");
