@@ -26,8 +26,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(PROJECT_DIR)/macro
 export GDS_ALLOW_EMPTY = fake.*|frc_pll
 
 # Floorplan
-# The outline hook sizes the L-shaped die from the netlist at this utilization.
+# The outline hook sizes the L-shaped die from the netlist at this utilization. Since release
+# 1.0 the die width is held at the released outline, so that a chip floorplan takes every
+# release, and the hook only checks that the netlist still starts near the utilization.
 export L_UTILIZATION = 53
+export L_DIE_WIDTH = 267.354
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export MIN_ROUTING_LAYER = M2
@@ -66,6 +69,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/test_port_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+# Slew repairs keep a tenth of each limit in hand. The routed repair did not judge the slew of
+# the test_mode distribution, which every mode holds constant, and on the estimates of earlier
+# stages one of its inverters came out 17 ps over the 320 ps limit once extracted.
+export SLEW_MARGIN = 10
 
 # Clock trees
 # Trees grow from the three root muxes. The memories' clock pins are taken off before the

@@ -73,6 +73,18 @@ while {$high - $low > $outline::site_width} {
     set high $width
   }
 }
+
+# Released outline
+# A netlist that has grown by more than half a point of utilization needs a new outline and a
+# new chip floorplan, so the hook stops there.
+if {[info exists ::env(L_DIE_WIDTH)] && $::env(L_DIE_WIDTH) ne ""} {
+  set high $::env(L_DIE_WIDTH)
+  set start [outline::fill $high]
+  if {$start > $utilization + 0.005} {
+    error [format "outline: the netlist fills %.2f%% of the released outline, over %.1f%%" \
+      [expr {100 * $start}] [expr {100 * $utilization + 0.5}]]
+  }
+}
 lassign [outline::corners $high] die_x die_y notch_x notch_y
 set margin $outline::margin
 
