@@ -1,0 +1,121 @@
+# Hold cell, power and threshold census of a routed database, with poppy for the workload runs
+
+# Database and sources
+# The release being laid out by default. An earlier layout is named on make's command line
+# together with the sources it was built from, whose rtl/, tb/, macros/ and tests/cases serve
+# the workload runs.
+CENSUS_DEF ?= $(FINAL_DEF)
+CENSUS_NETLIST ?= $(FINAL_NETLIST)
+CENSUS_SPEF ?= $(FINAL_SPEF)
+CENSUS_SOURCES ?= .
+CENSUS_DIR ?= build/census
+CENSUS_JOBS ?= 4
+CENSUS_TIMEOUT ?= 3600
+
+CENSUS_GATE_DIR = $(CENSUS_DIR)/gate
+CENSUS_RTL_DIR = $(CENSUS_DIR)/rtl
+CENSUS_MODES = func bypass shift
+CENSUS_BENCH = $(addprefix $(CENSUS_SOURCES)/tb/,frc_bench_hold_check.sv frc_bench_source.sv frc_bench_sink.sv \
+	frc_bench_ring.sv matapedia_frc_tb.sv)
+CENSUS_MODELS = $(CENSUS_SOURCES)/macros/frc_pll_model.sv $(sort $(wildcard $(CENSUS_SOURCES)/macros/models/*.sv))
+CENSUS_RTL = $(CENSUS_SOURCES)/rtl/frc_pkg.sv \
+	$(filter-out %/frc_pkg.sv %/frc_pll.sv,$(sort $(wildcard $(CENSUS_SOURCES)/rtl/*.sv)))
+CENSUS_RUN = +test=workload +cases=$(CENSUS_SOURCES)/tests/cases +period_ns=$(BENCH_PERIOD)
+
+# Each OpenROAD session reads the database afresh and runs on one thread, so that
+# CENSUS_JOBS sessions side by side use that many cores.
+CENSUS_SESSION = CENSUS_DEF=$(CENSUS_DEF) CENSUS_SPEF=$(CENSUS_SPEF) CENSUS_OUT=$(CENSUS_DIR) FLOW_HOME=$(FLOW_HOME) \
+	timeout $(CENSUS_TIMEOUT) $(OPENROAD) -no_init -threads 1 -exit
+
+# A session must exit 0 and leave its own CSV behind.
+define census_session
+	@mkdir -p $(CENSUS_DIR)
+	rm -f $(2)
+	$(1) > $(3) 2>&1; status=$$?; \
+	  grep -E '^(Error|\[ERROR)' $(3) | head -n 5; \
+	  [ $$status = 0 ] && [ -s $(2) ] || { echo "census: $(3) ended without $(2)"; exit 1; }
+endef
+
+# Gate-level workload run on the routed netlist, for the switching activity
+$(CENSUS_GATE_DIR)/matapedia_frc.v: $(CENSUS_NETLIST) runs/census/sim_netlist.py
+	mkdir -p $(CENSUS_GATE_DIR)
+	python3 runs/census/sim_netlist.py $(CENSUS_NETLIST) $@
+
+$(CENSUS_GATE_DIR)/obj/bench: $(CENSUS_GATE_DIR)/matapedia_frc.v runs/census/saif_dump.sv $(CENSUS_MODELS) $(CENSUS_BENCH)
+	printf '%s\n' $(CENSUS_GATE_DIR)/matapedia_frc.v runs/census/saif_dump.sv $(CENSUS_MODELS) $(CENSUS_BENCH) \
+	  $(addprefix -v ,$(BENCH_CELLS)) > $(CENSUS_GATE_DIR)/files.f
+	$(POPPY) verilate --binary --timing --trace-saif --trace-underscore -j 1 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module matapedia_frc_tb -Mdir $(CENSUS_GATE_DIR)/obj -o bench -f $(CENSUS_GATE_DIR)/files.f \
+	  > $(CENSUS_GATE_DIR)/build.log 2>&1 || { grep -m 20 -i error $(CENSUS_GATE_DIR)/build.log; exit 1; }
+
+$(CENSUS_GATE_DIR)/workload.saif: $(CENSUS_GATE_DIR)/obj/bench
+	rm -f $@
+	@failed=0; \
+	timeout $(CENSUS_TIMEOUT) $(CENSUS_GATE_DIR)/obj/bench +verilator+rand+reset+2 $(CENSUS_RUN) +saif=$@ \
+	  > $(CENSUS_GATE_DIR)/workload.log 2>&1; status=$$?; \
+	  $(call bench_verdict,$(CENSUS_GATE_DIR)/workload.log,$$status); \
+	  [ $$failed = 0 ] && [ -s $@ ] || { echo "census: the gate-level workload run failed"; rm -f $@; exit 1; }
+
+# RTL workload run with the census modules bound in
+# Their counts follow the bench's last line, so the bench's own verdict can't be used here.
+$(CENSUS_RTL_DIR)/workload.log: runs/census/census.sv $(CENSUS_RTL) $(CENSUS_MODELS) $(CENSUS_BENCH)
+	mkdir -p $(CENSUS_RTL_DIR)
+	printf '%s\n' $(CENSUS_RTL) $(CENSUS_MODELS) $(CENSUS_BENCH) runs/census/census.sv \
+	  $(addprefix -v ,$(BENCH_CELLS)) > $(CENSUS_RTL_DIR)/files.f
+	timeout $(CENSUS_TIMEOUT) $(POPPY) sim -f $(CENSUS_RTL_DIR)/files.f --top matapedia_frc_tb --timescale 1ns/1ps \
+	  --cache $(CENSUS_RTL_DIR)/cache $(CENSUS_RUN) > $@.partial 2>&1; status=$$?; \
+	  [ $$status = 0 ] && grep -q '^BENCH PASS$$' $@.partial && grep -q '^CENSUS ' $@.partial \
+	  && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '^Error' $@.partial \
+	  || { echo "census: the RTL workload run failed, see $@.partial"; exit 1; }
+	mv $@.partial $@
+
+# Timing and power sessions
+$(CENSUS_DIR)/hold_paths_%.csv: $(CENSUS_DEF) $(CENSUS_SPEF) runs/census/hold_paths.tcl runs/census/session.tcl
+	$(call census_session,CENSUS_MODE=$* $(CENSUS_SESSION) runs/census/hold_paths.tcl,$@,$(CENSUS_DIR)/hold_$*.log)
+
+$(CENSUS_DIR)/cells.csv: $(CENSUS_DEF) $(CENSUS_SPEF) runs/census/cell_census.tcl runs/census/session.tcl
+	rm -f $@
+	$(call census_session,$(CENSUS_SESSION) runs/census/cell_census.tcl,$(CENSUS_DIR)/registers.csv,$(CENSUS_DIR)/cells.log)
+	[ -s $@ ]
+
+CENSUS_POWER_SESSION = CENSUS_SAIF=$(CENSUS_GATE_DIR)/workload.saif CENSUS_SAIF_SCOPE=matapedia_frc_tb/dut $(CENSUS_SESSION)
+
+$(CENSUS_DIR)/power_instances.csv: $(CENSUS_DEF) $(CENSUS_SPEF) $(CENSUS_GATE_DIR)/workload.saif runs/census/power.tcl \
+	runs/census/session.tcl
+	$(call census_session,$(CENSUS_POWER_SESSION) runs/census/power.tcl,$@,$(CENSUS_DIR)/power.log)
+
+# Hold cells of each stage database, read by laypnr, since OpenROAD can't read them
+CENSUS_STAGE_DIR ?= $(ORFS_RESULTS)
+CENSUS_STAGES = 3_place 4_cts 5_1_grt 5_route 6_final
+
+$(CENSUS_DIR)/stages/%.csv: $(CENSUS_STAGE_DIR)/%.odb runs/census/hold_stage.tcl
+	mkdir -p $(CENSUS_DIR)/stages
+	rm -f $@
+	CENSUS_STAGE_DB=$< CENSUS_STAGE_OUT=$@ timeout $(CENSUS_TIMEOUT) $(LAYPNR) -threads 1 -exit runs/census/hold_stage.tcl \
+	  > $(CENSUS_DIR)/stages/$*.log 2>&1; [ -s $@ ] || { tail -n 5 $(CENSUS_DIR)/stages/$*.log; exit 1; }
+
+CENSUS_TABLES = $(foreach stage,$(CENSUS_STAGES),$(CENSUS_DIR)/stages/$(stage).csv) $(foreach mode,$(CENSUS_MODES),$(CENSUS_DIR)/hold_paths_$(mode).csv) $(CENSUS_DIR)/cells.csv \
+	$(CENSUS_DIR)/power_instances.csv $(CENSUS_RTL_DIR)/workload.log
+
+$(CENSUS_DIR)/summary.txt: $(CENSUS_TABLES) runs/census/census_report.py
+	python3 runs/census/census_report.py $(CENSUS_DIR) --census-log $(CENSUS_RTL_DIR)/workload.log \
+	  --stages $(CENSUS_DIR)/stages > $(CENSUS_DIR)/report.log \
+	  || { tail -n 5 $(CENSUS_DIR)/report.log; exit 1; }
+	@echo "census: $(CENSUS_DEF), tables in $(CENSUS_DIR)"
+
+# At most CENSUS_JOBS sessions and runs at a time
+census:
+	$(MAKE) --no-print-directory -j $(CENSUS_JOBS) $(CENSUS_DIR)/summary.txt
+	cat $(CENSUS_DIR)/summary.txt
+
+# The 1.1 layout and its sources
+# Release 1.1 is an ECO on the 1.0 database that added no hold cell, so the stage databases of
+# the 1.0 flow tell when each of its hold cells came in.
+census-1.1:
+	$(MAKE) --no-print-directory census CENSUS_DEF=build/eco/final/matapedia_frc.def \
+	  CENSUS_NETLIST=build/eco/final/matapedia_frc.v CENSUS_SPEF=build/eco/final/matapedia_frc.spef \
+	  CENSUS_SOURCES=build/eco/src CENSUS_DIR=build/census/v1.1 \
+	  CENSUS_STAGE_DIR=build/flow_v10/orfs/results/asap7/matapedia_frc/base
+
+.PHONY: census census-1.1
