@@ -14,6 +14,7 @@ include tools/equivalence.mk
 include flow/report.mk
 include checks/checks.mk
 -include tools/views.mk
+include tools/census.mk
 -include tests/unit/fft/unit.mk
 -include tests/unit/engine/unit.mk
 -include tests/unit/peaks/unit.mk

@@ -1,0 +1,513 @@
+#!/usr/bin/env python3
+"""Tables of the hold cells, power and threshold census from the census scripts' CSV files."""
+import argparse
+import collections
+import csv
+import math
+import os
+import re
+import sys
+
+MODES = ("func", "bypass", "shift")
+MARGIN = 10.0
+MEMORY = re.compile(r"^(fakeram|fakeregfile)")
+
+
+def fail(message):
+    sys.exit(f"census_report: {message}")
+
+
+def read_csv(path, columns):
+    if not os.path.isfile(path):
+        fail(f"no file {path}")
+    with open(path, newline="") as source:
+        rows = list(csv.DictReader(source))
+    if not rows:
+        fail(f"no rows in {path}")
+    missing = [column for column in columns if column not in rows[0]]
+    if missing:
+        fail(f"{path}: no column {', '.join(missing)}")
+    return rows
+
+
+def number(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        fail(f"{where}: '{text}' is not a number")
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def write_table(folder, name, header, rows):
+    if not rows:
+        fail(f"table {name} is empty")
+    path = os.path.join(folder, name + ".csv")
+    with open(path, "w", newline="") as target:
+        writer = csv.writer(target)
+        writer.writerow(header)
+        writer.writerows(rows)
+    return path
+
+
+def text_table(title, header, rows):
+    cells = [[str(value) for value in header]] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[i]) for row in cells) for i in range(len(header))]
+    lines = [title]
+    for index, row in enumerate(cells):
+        lines.append("  ".join(value.rjust(widths[i]) if i else value.ljust(widths[i]) for i, value in enumerate(row)))
+        if index == 0:
+            lines.append("  ".join("-" * width for width in widths))
+    return "\n".join(lines) + "\n"
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("folder", help="the census scripts' output folder")
+parser.add_argument("--census-log", required=True, help="log of the RTL census run")
+parser.add_argument("--stages", required=True, help="folder of the hold cells of each stage database")
+args = parser.parse_args()
+folder = args.folder
+report = []
+
+# Cells
+cells = read_csv(os.path.join(folder, "cells.csv"),
+                 ["instance", "cell", "flavour", "base", "drive", "area_um2", "clock_network", "setup_slack_ss_ps"])
+cell_of = {plain(row["instance"]): row for row in cells}
+hold_pattern = re.compile(r"^hold\d+$")
+hold_cells = {name: row for name, row in cell_of.items() if hold_pattern.match(name)}
+if not hold_cells:
+    fail("no hold cells (hold<N>) in cells.csv")
+
+# Hold cells by type, and the cross-check: buffers and delay cells off the clock trees by name
+by_type = collections.Counter(row["cell"] for row in hold_cells.values())
+hold_area = sum(number(row["area_um2"], "cells.csv") for row in hold_cells.values())
+rows = [[cell, count, "%.2f" % sum(number(r["area_um2"], "cells.csv") for r in hold_cells.values() if r["cell"] == cell)]
+        for cell, count in by_type.most_common()]
+write_table(folder, "hold_cell_types", ["cell", "count", "area_um2"], rows)
+report.append(text_table("Hold cells by type", ["cell", "count", "area um2"], rows))
+
+buffer_like = re.compile(r"^(BUF|HB)")
+others = collections.Counter()
+for name, row in cell_of.items():
+    if buffer_like.match(row["base"]) and row["clock_network"] == "0" and name not in hold_cells:
+        prefix = "synthesis" if name.startswith("_") else re.sub(r"(_?N)+$", "", re.sub(r"\d+", "N", name))
+        others[(prefix, row["base"])] += 1
+hold_types = {row["base"] for row in hold_cells.values()}
+rows = [[prefix, base, count] for (prefix, base), count in sorted(others.items())]
+write_table(folder, "buffers_not_hold", ["name", "base", "count"], rows)
+report.append(text_table("Buffers and delay cells off the clock trees, not named hold<N>",
+                         ["name", "cell", "count"], rows))
+
+# Stage of the flow that added each hold cell: the first stage database that holds it
+STAGES = ("3_place", "4_cts", "5_1_grt", "5_route", "6_final")
+STAGE_NAMES = {"3_place": "placement", "4_cts": "clock tree", "5_1_grt": "global route", "5_route": "detailed route",
+               "6_final": "final"}
+stage_of = {}
+for stage in STAGES:
+    for row in read_csv(os.path.join(args.stages, stage + ".csv"), ["stage", "cell"]):
+        stage_of.setdefault(row["cell"], STAGE_NAMES[stage])
+missing = sorted(set(hold_cells) - set(stage_of))
+if missing:
+    fail(f"{len(missing)} hold cells are in no stage database, such as {missing[0]}")
+
+# Registers and their functional clocks
+registers = read_csv(os.path.join(folder, "registers.csv"), ["instance", "cell", "clocks", "clock_gate"])
+register_clocks = {plain(row["instance"]): row["clocks"] for row in registers}
+
+power_rows = read_csv(os.path.join(folder, "power_instances.csv"),
+                      ["instance", "cell", "macro", "sequential", "clock_network", "internal_w", "switching_w",
+                       "leakage_w", "total_w"])
+power_of = {plain(row["instance"]): number(row["total_w"], "power_instances.csv") for row in power_rows}
+total_power = sum(power_of.values())
+if total_power <= 0:
+    fail("total power is not positive")
+memory_instances = {plain(row["instance"]) for row in power_rows if MEMORY.match(row["cell"])}
+
+# Hold paths of the three modes
+paths = []
+for mode in MODES:
+    paths += read_csv(os.path.join(folder, f"hold_paths_{mode}.csv"),
+                      ["scene", "startpoint", "endpoint", "start_clock", "end_clock", "slack_ps",
+                       "hold_delay_ps", "slack_without_ps", "cells", "hold_cells"])
+
+worst = {}
+scenes_failing = collections.defaultdict(set)
+for row in paths:
+    if row["startpoint"] == "-":
+        continue
+    without = number(row["slack_without_ps"], "hold paths")
+    for cell in row["hold_cells"].split(";"):
+        if cell not in hold_cells:
+            fail(f"hold path names {cell}, which is no hold cell")
+        if without < 0:
+            scenes_failing[cell].add(row["scene"])
+        if cell not in worst or without < worst[cell][0]:
+            worst[cell] = (without, row)
+unplaced = sorted(set(hold_cells) - set(worst))
+if len(unplaced) == len(hold_cells):
+    fail("no hold cell lies on a timed hold path")
+
+
+def instance_of(pin):
+    return plain(pin).rsplit("/", 1)[0] if "/" in pin else None
+
+
+def path_class(row):
+    start, end = row["startpoint"], row["endpoint"]
+    start_instance, end_instance = instance_of(start), instance_of(end)
+    if start_instance is None:
+        return "port input"
+    if end_instance is None:
+        return "port output"
+    if start_instance in memory_instances or end_instance in memory_instances:
+        return "SRAM pins"
+    if "u_pll" in (start_instance, end_instance):
+        return "PLL pins"
+    start_clock = register_clocks.get(start_instance)
+    end_clock = register_clocks.get(end_instance)
+    if start_clock is None or end_clock is None:
+        fail(f"hold path {start} -> {end}: no functional clock for its registers")
+    if start_clock == end_clock:
+        return "register to register, one functional clock"
+    return "registers of different functional clocks"
+
+
+classes = collections.defaultdict(list)
+detail_rows = []
+for cell in sorted(hold_cells, key=lambda name: int(name[4:])):
+    if cell not in worst:
+        detail_rows.append([cell, hold_cells[cell]["cell"], stage_of[cell], "", "", "", "", "", "", "",
+                            "not on a timed hold path", ""])
+        classes["not on a timed hold path"].append(cell)
+        continue
+    without, row = worst[cell]
+    mode, corner = row["scene"].split("_")
+    kind = path_class(row)
+    classes[kind].append(cell)
+    failing = sorted(scenes_failing[cell])
+    detail_rows.append([cell, hold_cells[cell]["cell"], stage_of[cell], mode, corner, plain(row["startpoint"]),
+                        plain(row["endpoint"]),
+                        row["slack_ps"], row["hold_delay_ps"], "%.2f" % without, kind, " ".join(failing)])
+write_table(folder, "hold_cells", ["cell", "type", "stage", "mode", "corner", "startpoint", "endpoint", "slack_ps",
+                                   "hold_delay_ps", "slack_without_ps", "class", "failing_without"], detail_rows)
+
+# Scene that needed each cell, and whether the other corner also fails without it
+# bypass and shift time the same test clock, so their checks often tie; scenes within 0.1 ps of
+# a cell's worst are all named.
+SCENES = [f"{mode}_{corner}" for mode in MODES for corner in ("ff", "ss")]
+scene_worst = collections.defaultdict(dict)
+for row in paths:
+    if row["startpoint"] == "-":
+        continue
+    without = number(row["slack_without_ps"], "hold paths")
+    for cell in row["hold_cells"].split(";"):
+        known = scene_worst[cell].get(row["scene"])
+        if known is None or without < known:
+            scene_worst[cell][row["scene"]] = without
+needed = collections.Counter()
+for cell, (without, row) in worst.items():
+    tied = [scene for scene in SCENES if scene in scene_worst[cell] and scene_worst[cell][scene] <= without + 0.1]
+    needed["/".join(tied)] += 1
+rows = [[scenes, count] for scenes, count in sorted(needed.items(), key=lambda item: -item[1])]
+write_table(folder, "hold_cells_by_worst_scene", ["worst_scenes", "cells"], rows)
+report.append(text_table("Hold cells by the scene of their worst check (slack without the path's hold cells)",
+                         ["worst scenes", "cells"], rows))
+rows = []
+for scene in SCENES:
+    failing = sum(1 for cell in worst if scene in scenes_failing[cell])
+    timed = sum(1 for cell in worst if scene in scene_worst[cell])
+    rows.append([scene, timed, failing])
+write_table(folder, "hold_cells_by_scene", ["scene", "cells_on_a_timed_path", "cells_failing_without"], rows)
+report.append(text_table("Hold cells on a timed hold path of each scene, and those whose check fails there without them",
+                         ["scene", "on a path", "fails without"], rows))
+
+
+rows = []
+for kind, members in sorted(classes.items(), key=lambda item: -len(item[1])):
+    area = sum(number(hold_cells[cell]["area_um2"], "cells.csv") for cell in members)
+    power = sum(power_of.get(cell, 0.0) for cell in members)
+    timed = [worst[cell] for cell in members if cell in worst]
+    if timed:
+        without, row = min(timed, key=lambda item: item[0])
+        worst_text = "%.1f" % without
+        scene = row["scene"]
+        with_text = "%.1f" % min(number(row["slack_ps"], "hold paths") for without, row in timed)
+    else:
+        worst_text, scene, with_text = "-", "-", "-"
+    spare = sum(1 for cell in members if cell not in worst or worst[cell][0] >= MARGIN)
+    rows.append([kind, len(members), "%.2f" % area, "%.3f" % (power * 1e3), worst_text, scene, with_text, spare])
+spare = sum(1 for cell in hold_cells if cell not in worst or worst[cell][0] >= MARGIN)
+rows.append(["all", len(hold_cells), "%.2f" % hold_area,
+             "%.3f" % (sum(power_of.get(cell, 0.0) for cell in hold_cells) * 1e3), "", "", "", spare])
+write_table(folder, "hold_classes", ["class", "cells", "area_um2", "power_mw", "worst_slack_without_ps", "scene",
+                                     "worst_slack_with_ps", "cells_not_needed"], rows)
+report.append(text_table("Hold cells by class of path (not needed: slack without them at least %d ps everywhere)" % MARGIN,
+                         ["class", "cells", "area um2", "power mW", "worst without (ps)", "scene", "worst with (ps)",
+                          "not needed"], rows))
+
+# lsi_tdata
+lsi_cells = [cell for cell, (without, row) in worst.items() if plain(row["startpoint"]).startswith("lsi_tdata[")]
+per_bit = collections.Counter(plain(worst[cell][1]["startpoint"]) for cell in lsi_cells)
+report.append("lsi_tdata: %d hold cells (%.1f%% of %d), %.2f um2; bits by cell count: %s\n" % (
+    len(lsi_cells), 100.0 * len(lsi_cells) / len(hold_cells), len(hold_cells),
+    sum(number(hold_cells[cell]["area_um2"], "cells.csv") for cell in lsi_cells),
+    ", ".join("%d cells: %d bits" % (count, bits) for count, bits in
+              sorted(collections.Counter(per_bit.values()).items()))))
+
+# lsi_tdata bits: the shift path at FF, which needs the most, against each bit's cells and place
+lsi = read_csv(os.path.join(folder, "lsi_paths_shift.csv"),
+               ["scene", "bit", "endpoint", "slack_ps", "clock_delay_ps", "required_ps", "pin", "cell", "arrival_ps",
+                "x_um", "y_um"])
+bits = collections.OrderedDict()
+for row in lsi:
+    if row["scene"] == "shift_ff":
+        bits.setdefault(plain(row["bit"]), []).append(row)
+if not bits:
+    fail("no shift_ff rows in lsi_paths_shift.csv")
+
+
+def point_cell(point):
+    return plain(point["pin"]).rsplit("/", 1)[0]
+
+
+bit_rows = []
+for bit, points in bits.items():
+    for point in points:
+        if point["x_um"] == "" or point["y_um"] == "":
+            fail(f"{bit}: no place for {point['pin']}")
+    outputs = [p for p in points if hold_pattern.match(point_cell(p)) and p["pin"].endswith("/Y")]
+    inputs = [p for p in points if hold_pattern.match(point_cell(p)) and p["pin"].endswith("/A")]
+    if len(outputs) != len(inputs):
+        fail(f"{bit}: hold cells enter and leave the path unevenly")
+    added = sum(number(y["arrival_ps"], "lsi") - number(a["arrival_ps"], "lsi") for a, y in zip(inputs, outputs))
+    # The enable mux is the one logic cell between the port buffer and the register (an AO32,
+    # or whatever the repair remapped it to).
+    logic_outputs = [i for i, p in enumerate(points) if p["pin"].endswith("/Y") and p["cell"] != "port"
+                     and not hold_pattern.match(point_cell(p))]
+    mux = logic_outputs[1:]
+    if len(mux) != 1:
+        fail(f"{bit}: {len(mux)} logic cells between the port buffer and the register")
+    before_mux = sum(1 for i, p in enumerate(points) if i < mux[0] and p in outputs)
+    sizes = collections.Counter(p["cell"].split("_")[0] for p in outputs)
+    stages = collections.Counter(stage_of[point_cell(p)] for p in outputs)
+    port, register = points[0], points[-1]
+    slack = number(port["slack_ps"], "lsi")
+    arrival = number(register["arrival_ps"], "lsi")
+    bit_rows.append([bit, len(outputs), sizes.get("BUFx2", 0), sizes.get("BUFx4", 0),
+                     len(outputs) - sizes.get("BUFx2", 0) - sizes.get("BUFx4", 0),
+                     stages.get("clock tree", 0), stages.get("global route", 0),
+                     len(outputs) - stages.get("clock tree", 0) - stages.get("global route", 0), before_mux,
+                     port["y_um"], points[mux[0]]["x_um"], points[mux[0]]["y_um"], register["x_um"], register["y_um"],
+                     "%.1f" % added, "%.1f" % (arrival - added), port["clock_delay_ps"], "%.1f" % slack,
+                     "%.1f" % (slack - added)])
+header = ["bit", "hold_cells", "BUFx2", "BUFx4", "other", "from_clock_tree", "from_global_route", "from_other_stages",
+          "before_mux", "pin_y_um", "mux_x_um", "mux_y_um", "register_x_um", "register_y_um", "hold_delay_ps",
+          "arrival_without_ps", "clock_delay_ps", "slack_ps", "slack_without_ps"]
+write_table(folder, "lsi_bits", header, bit_rows)
+groups = collections.defaultdict(list)
+for row in bit_rows:
+    groups[row[1]].append(row)
+
+
+def spread(rows, index, digits=1):
+    values = [number(str(row[index]), "lsi_bits") for row in rows]
+    return ("%.*f to %.*f" % (digits, min(values), digits, max(values))) if min(values) != max(values) else \
+        "%.*f" % (digits, values[0])
+
+
+def mean(rows, index):
+    return "%.1f" % (sum(number(str(row[index]), "lsi_bits") for row in rows) / len(rows))
+
+
+rows = [[count, len(members), mean(members, 2), mean(members, 3), mean(members, 5), mean(members, 6),
+         mean(members, 8), spread(members, 14), spread(members, 18), spread(members, 15), spread(members, 16),
+         spread(members, 9, 0)]
+        for count, members in sorted(groups.items())]
+write_table(folder, "lsi_groups", ["hold_cells", "bits", "BUFx2", "BUFx4", "from_clock_tree", "from_global_route",
+                                   "before_mux", "hold_delay_ps", "slack_without_ps", "arrival_without_ps",
+                                   "clock_delay_ps", "pin_y_um"], rows)
+report.append(text_table("lsi_tdata bits by hold cell count, shift at FF (means of cells, ranges of delays)",
+                         ["cells", "bits", "BUFx2", "BUFx4", "tree", "groute", "before mux", "hold delay",
+                          "slack without", "arrival without", "clock", "pin y"], rows))
+
+# Hold cells by class and the stage that added them
+rows = []
+for kind, members in sorted(classes.items(), key=lambda item: -len(item[1])):
+    by_stage = collections.Counter(stage_of[cell] for cell in members)
+    rows.append([kind] + [by_stage.get(STAGE_NAMES[stage], 0) for stage in STAGES[:4]])
+write_table(folder, "hold_classes_by_stage", ["class"] + [STAGE_NAMES[stage] for stage in STAGES[:4]], rows)
+report.append(text_table("Hold cells by class and the stage that added them",
+                         ["class"] + [STAGE_NAMES[stage] for stage in STAGES[:4]], rows))
+
+# Power by group
+memories = {}
+groups = collections.Counter()
+for row in power_rows:
+    name = plain(row["instance"])
+    power = number(row["total_w"], "power_instances.csv")
+    if MEMORY.match(row["cell"]) or row["cell"] == "frc_pll":
+        group = "SRAM macros" if MEMORY.match(row["cell"]) else "PLL"
+        if group == "SRAM macros":
+            memories[name] = (row["cell"], power)
+    elif row["clock_network"] == "1":
+        group = "clock tree"
+    elif row["sequential"] == "1":
+        group = "registers"
+    elif hold_pattern.match(name):
+        group = "hold buffers"
+    else:
+        group = "combinational"
+    groups[group] += power
+if len(memories) != 21:
+    fail(f"{len(memories)} SRAM macros in power_instances.csv, not 21")
+timer = read_csv(os.path.join(folder, "power_groups.csv"), ["group", "internal_w", "switching_w", "leakage_w", "total_w"])
+timer_total = {row["group"]: number(row["total_w"], "power_groups.csv") for row in timer}
+if abs(timer_total["Total"] - total_power) > 1e-3 * timer_total["Total"]:
+    fail("instance powers add up to %.6f W, the timer's total is %.6f W" % (total_power, timer_total["Total"]))
+order = ["SRAM macros", "PLL", "clock tree", "registers", "combinational", "hold buffers"]
+rows = [[group, "%.2f" % (groups[group] * 1e3), "%.1f" % (100.0 * groups[group] / total_power)] for group in order]
+rows.append(["total", "%.2f" % (total_power * 1e3), "100.0"])
+write_table(folder, "power_groups_census", ["group", "power_mw", "share_pct"], rows)
+report.append(text_table("Power on the workload at TT by group", ["group", "mW", "%"], rows))
+rows = [[row["group"], "%.2f" % (number(row["total_w"], "power_groups.csv") * 1e3)] for row in timer]
+report.append(text_table("The timer's own groups", ["group", "mW"], rows))
+
+# SRAM activity from the RTL census
+if not os.path.isfile(args.census_log):
+    fail(f"no file {args.census_log}")
+counts = {}
+uses = {}
+gates = []
+census_line = re.compile(r"^CENSUS (ram|regfile|use|gate) (\S+) (.*)$")
+with open(args.census_log) as log:
+    for line in log:
+        if not line.startswith("CENSUS"):
+            continue
+        match = census_line.match(line.rstrip("\n"))
+        if not match:
+            fail(f"unparsed census line: {line.strip()}")
+        kind, scope, rest = match.groups()
+        items = rest.split()
+        if not all(re.fullmatch(r"[a-z_]+=\S+", item) for item in items):
+            fail(f"unparsed census line: {line.strip()}")
+        values = dict(item.split("=", 1) for item in items)
+        needed = {"ram": ["cycles", "enabled", "writes"], "regfile": ["write_cycles", "writes", "read_cycles", "reads"],
+                  "use": ["up", "ram", "used"], "gate": ["edges", "enabled", "passed"]}[kind]
+        if any(key not in values for key in needed) or \
+                any(not values[key].isdigit() for key in needed if key != "ram"):
+            fail(f"unparsed census line: {line.strip()}")
+        parts = scope.split(".")
+        if parts[:2] != ["matapedia_frc_tb", "dut"]:
+            fail(f"census scope outside the block: {scope}")
+        parts = parts[2:]
+        if kind in ("ram", "regfile"):
+            counts[".".join(parts[:-1]) + ".u_macro"] = (kind, values)
+        elif kind == "use":
+            up = int(values["up"])
+            owner = ".".join(parts[:-up]) if up < len(parts) else ""
+            target = values["ram"]
+            uses[(owner + "." + target + ".u_macro").lstrip(".")] = int(values["used"])
+        else:
+            gates.append((".".join(parts[:-1]), values))
+if not counts or not gates:
+    fail(f"{args.census_log} has no memory or clock gate counts")
+
+sram_rows = []
+for name, (cell, power) in sorted(memories.items()):
+    if name not in counts:
+        fail(f"no census count for {name}")
+    kind, values = counts[name]
+    used = None
+    for pattern, value in uses.items():
+        if re.fullmatch(re.escape(pattern).replace(r"\*", r"[0-9]+"), name):
+            used = value
+    if used is None:
+        fail(f"no use count for {name}")
+    if kind == "ram":
+        cycles = int(values["cycles"])
+        enabled = int(values["enabled"])
+        writes = int(values["writes"])
+        reads = enabled - writes
+        sram_rows.append([name, cell, "%.3f" % (power * 1e3), cycles, "%.1f" % (100.0 * enabled / cycles),
+                          "%.1f" % (100.0 * writes / cycles), "%.1f" % (100.0 * reads / cycles),
+                          "%.1f" % (100.0 * used / cycles), "%.1f" % (100.0 * used / reads if reads else 0.0)])
+    else:
+        write_cycles = int(values["write_cycles"])
+        read_cycles = int(values["read_cycles"])
+        writes = int(values["writes"])
+        reads = int(values["reads"])
+        sram_rows.append([name, cell, "%.3f" % (power * 1e3), "%d/%d" % (write_cycles, read_cycles),
+                          "w %.1f / r %.1f" % (100.0 * writes / write_cycles, 100.0 * reads / read_cycles),
+                          "%.1f" % (100.0 * writes / write_cycles), "%.1f" % (100.0 * reads / read_cycles),
+                          "%.1f" % (100.0 * used / read_cycles), "%.1f" % (100.0 * used / reads if reads else 0.0)])
+header = ["macro", "cell", "power_mw", "cycles", "enabled_pct", "write_pct", "read_pct", "used_pct", "used_of_reads_pct"]
+write_table(folder, "srams", header, sram_rows)
+report.append(text_table("SRAMs on the workload (power at TT is an estimate on typical views)", header, sram_rows))
+
+# Clock gates
+gated = [row for row in registers if row["clock_gate"] != "-"]
+rows = []
+for scope, values in gates:
+    edges = int(values["edges"])
+    rows.append([scope, edges, "%.1f" % (100.0 * int(values["enabled"]) / edges), values["passed"],
+                 sum(1 for row in gated if plain(row["clock_gate"]).startswith(scope))])
+write_table(folder, "clock_gates", ["gate", "clock_edges", "enable_duty_pct", "edges_passed", "registers_behind"], rows)
+enabled_registers = sum(1 for row in registers if "$_DFFE_" in row["instance"] or "$_SDFFE_" in row["instance"])
+report.append("Registers with a load enable (recirculating mux, synthesis name $_DFFE_ or $_SDFFE_): %d of %d (%.1f%%)\n"
+              % (enabled_registers, len(registers), 100.0 * enabled_registers / len(registers)))
+report.append(text_table("Clock gates (%d of %d registers behind a gate, %.1f%%)" % (
+    len(gated), len(registers), 100.0 * len(gated) / len(registers)),
+    ["gate", "clock edges", "enable duty %", "edges passed", "registers"], rows))
+
+# Threshold flavours and drive
+flavour_names = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+by_flavour = collections.defaultdict(lambda: [0, 0.0])
+by_drive = collections.defaultdict(lambda: [0, 0.0])
+for row in cells:
+    area = number(row["area_um2"], "cells.csv")
+    by_flavour[row["flavour"]][0] += 1
+    by_flavour[row["flavour"]][1] += area
+    by_drive[(row["flavour"], row["drive"])][0] += 1
+    by_drive[(row["flavour"], row["drive"])][1] += area
+all_cells = sum(count for count, area in by_flavour.values())
+all_area = sum(area for count, area in by_flavour.values())
+rows = [[flavour_names[f], by_flavour[f][0], "%.1f" % (100.0 * by_flavour[f][0] / all_cells), "%.2f" % by_flavour[f][1],
+         "%.1f" % (100.0 * by_flavour[f][1] / all_area)] for f in ("R", "L", "SL")]
+write_table(folder, "cells_by_flavour", ["flavour", "cells", "cells_pct", "area_um2", "area_pct"], rows)
+report.append(text_table("Standard cells by threshold flavour", ["flavour", "cells", "%", "area um2", "%"], rows))
+
+
+def drive_key(drive):
+    if drive == "-":
+        return 0.0
+    return float(re.sub(r"[a-z]+$", "", drive).replace("p", "."))
+
+
+rows = [[flavour_names[f], "x" + d if d != "-" else "-", count, "%.2f" % area]
+        for (f, d), (count, area) in sorted(by_drive.items(), key=lambda item: (item[0][0], drive_key(item[0][1])))]
+write_table(folder, "cells_by_drive", ["flavour", "drive", "cells", "area_um2"], rows)
+
+rows = []
+for flavour in ("SL", "L"):
+    members = [row for row in cells if row["flavour"] == flavour]
+    slacks = [number(row["setup_slack_ss_ps"], "cells.csv") for row in members if row["setup_slack_ss_ps"]]
+    untimed = len(members) - len(slacks)
+    rows.append([flavour_names[flavour], len(members), untimed,
+                 "%.1f" % min(slacks) if slacks else "-",
+                 sum(1 for s in slacks if s < 50), sum(1 for s in slacks if 50 <= s < 100),
+                 sum(1 for s in slacks if 100 <= s < 200), sum(1 for s in slacks if s >= 200),
+                 "%.1f" % sum(number(row["area_um2"], "cells.csv") for row in members
+                              if row["setup_slack_ss_ps"] and number(row["setup_slack_ss_ps"], "cells.csv") >= 100)])
+write_table(folder, "vt_setup_slack", ["flavour", "cells", "untimed", "worst_ps", "below_50", "50_to_100", "100_to_200",
+                                       "200_and_more", "area_100_and_more_um2"], rows)
+report.append(text_table("Setup slack at SS in func of the fast-threshold cells (worst path through the cell)",
+                         ["flavour", "cells", "untimed", "worst ps", "<50", "50-100", "100-200", ">=200",
+                          "area >=100 um2"], rows))
+
+summary = os.path.join(folder, "summary.txt")
+with open(summary, "w") as target:
+    target.write("\n".join(report))
+print("\n".join(report))
+print(f"census_report: tables in {folder}, summary in {summary}")
