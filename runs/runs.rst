@@ -119,3 +119,33 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 0
      - 10,207
      - Peak floor ECO
+   * - release 1.2: first layout of the new sources (whole sign-off run, commit 1031073); record
+       check failed on the new excepted endpoints, die one site wider
+     - GDS
+     - +10.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 10,242
+     - Release 1.2 layout
+   * - release 1.2: released outline held (whole sign-off run); electrical failed, 3 pins over
+       the slew limit on the ``test_mode`` net
+     - GDS
+     - +11.0
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 10,183
+     - Release 1.2 layout
+   * - release 1.2: slew repairs with a 10% margin (whole sign-off run with ``--record``, clean
+       checkout of commit d503e59)
+     - GDS
+     - +6.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 10,235
+     - Release 1.2 layout
