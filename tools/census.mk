@@ -79,9 +79,16 @@ $(CENSUS_DIR)/cells.csv: $(CENSUS_DEF) $(CENSUS_SPEF) runs/census/cell_census.tc
 	$(call census_session,$(CENSUS_SESSION) runs/census/cell_census.tcl,$(CENSUS_DIR)/registers.csv,$(CENSUS_DIR)/cells.log)
 	[ -s $@ ]
 
-CENSUS_POWER_SESSION = CENSUS_SAIF=$(CENSUS_GATE_DIR)/workload.saif CENSUS_SAIF_SCOPE=matapedia_frc_tb/dut $(CENSUS_SESSION)
+# OpenSTA's SAIF reader refuses a hyphen inside a name, which some clock tree buffers have
+# (clkbuf_gate_line_-2). Such names are joined with an underscore in a copy, so those few pins
+# stay unannotated and power.tcl counts them.
+$(CENSUS_GATE_DIR)/workload_read.saif: $(CENSUS_GATE_DIR)/workload.saif
+	sed -E 's/([A-Za-z0-9_])-([A-Za-z0-9_])/\1_\2/g' $< > $@.partial
+	mv $@.partial $@
 
-$(CENSUS_DIR)/power_instances.csv: $(CENSUS_DEF) $(CENSUS_SPEF) $(CENSUS_GATE_DIR)/workload.saif runs/census/power.tcl \
+CENSUS_POWER_SESSION = CENSUS_SAIF=$(CENSUS_GATE_DIR)/workload_read.saif CENSUS_SAIF_SCOPE=matapedia_frc_tb/dut $(CENSUS_SESSION)
+
+$(CENSUS_DIR)/power_instances.csv: $(CENSUS_DEF) $(CENSUS_SPEF) $(CENSUS_GATE_DIR)/workload_read.saif runs/census/power.tcl \
 	runs/census/session.tcl
 	$(call census_session,$(CENSUS_POWER_SESSION) runs/census/power.tcl,$@,$(CENSUS_DIR)/power.log)
 
@@ -109,13 +116,4 @@ census:
 	$(MAKE) --no-print-directory -j $(CENSUS_JOBS) $(CENSUS_DIR)/summary.txt
 	cat $(CENSUS_DIR)/summary.txt
 
-# The 1.1 layout and its sources
-# Release 1.1 is an ECO on the 1.0 database that added no hold cell, so the stage databases of
-# the 1.0 flow tell when each of its hold cells came in.
-census-1.1:
-	$(MAKE) --no-print-directory census CENSUS_DEF=build/eco/final/matapedia_frc.def \
-	  CENSUS_NETLIST=build/eco/final/matapedia_frc.v CENSUS_SPEF=build/eco/final/matapedia_frc.spef \
-	  CENSUS_SOURCES=build/eco/src CENSUS_DIR=build/census/v1.1 \
-	  CENSUS_STAGE_DIR=build/flow_v10/orfs/results/asap7/matapedia_frc/base
-
-.PHONY: census census-1.1
+.PHONY: census
