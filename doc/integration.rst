@@ -7,31 +7,29 @@ estimator and the register ring. These notes give what the chip needs to place, 
 reset and test the block. Ports, registers and stream formats are in the Matapedia-FRC interface
 specification. All coordinates are in um from the block's lower-left corner.
 
-Release 1.1
+Release 1.2
 -----------
 
-Release 1.1 adds one register, PEAK_FLOOR at ring address 0x06 (RW, reset 0, field ``[14:0]``),
-and a fourth condition on the lattice test, so that tiles whose first peak lies below the floor
-are not flagged. At the reset value the block behaves as release 1.0, and only accesses to 0x06
-differ: 0x06 no longer answers with the error bit. Like the other configuration registers,
-PEAK_FLOOR may be written only while no tile is in flight.
+Release 1.2 carries the function of release 1.1, so the register map holds PEAK_FLOOR at ring
+address 0x06 (RW, reset 0, field ``[14:0]``), which 1.1 added. Tiles whose first peak lies below
+the floor are not flagged, and at the reset value the block behaves as release 1.0. Like the
+other configuration registers, PEAK_FLOOR may be written only while no tile is in flight.
 
-The change was made as a functional ECO on the routed 1.0 layout. The outline, the pins, their
-order and every 1.0 cell's place are unchanged, so a chip floorplan for 1.0 takes 1.1 as it is.
-The ring clock's scan chain is 15 registers longer, and the ring clock's latest register comes
-11 ps later at SS (Clocks). Everything else in these notes holds for both releases. Where a
-figure differs, it is given for 1.1, from the ECO's views.
+Release 1.2 was laid out afresh from the sources with the outline, pins, power grid and clock
+plan of 1.0. Its abstract is byte for byte that of 1.0, and no pin moved, so a chip floorplan for
+1.0 takes 1.2 as it is. The models, the netlist and the timing figures are new. A figure that
+was not measured again on 1.2 names the release it comes from.
 
 Outline
 -------
 
-The die is a 267.138 x 178.2 um box less its upper-right corner. The lower band spans the full
-width up to y = 98.01, and the upper arm spans x = 0 to 160.272 above it. That leaves a notch of
-106.866 x 80.19 um for the interpolator. The L covers 39,034 um2, and the core lies 1.08 um
+The die is a 267.354 x 178.2 um box less its upper-right corner. The lower band spans the full
+width up to y = 98.01, and the upper arm spans x = 0 to 160.434 above it. That leaves a notch of
+106.92 x 80.19 um for the interpolator. The L covers 39,069 um2, and the core lies 1.08 um
 inside the die edge.
 
-The PLL (35 x 35 um) is placed in the bottom-right corner at (231.024, 1.104). Its 5 um keep-out
-is the box from (226.024, 1.08) to (266.058, 41.104). The block routes signals on M1 to M7 and
+The PLL (35 x 35 um) is placed in the bottom-right corner at (231.216, 1.104). Its 5 um keep-out
+is the box from (226.216, 1.08) to (266.274, 41.104). The block routes signals on M1 to M7 and
 its power grid on M8 and M9. Every layer is blocked over the whole L, so the chip routes nothing
 over the block, and every layer is open in the notch.
 
@@ -75,8 +73,8 @@ Signal pins are 0.2 um deep and sit on every sixth M6 track (0.384 um) or every 
    * - top of the upper arm
      - M5
      - ``cand_data[27:0]``, ``cand_valid``, ``cand_ready``
-     - x = 139.884 to 153.804
-   * - notch wall (x = 160.272)
+     - x = 140.076 to 153.996
+   * - notch wall (x = 160.434)
      - M6
      - ``vec_data[39:0]``, ``vec_valid``, ``vec_ready``
      - y = 130.064 to 145.808
@@ -92,8 +90,8 @@ Signal pins are 0.2 um deep and sit on every sixth M6 track (0.384 um) or every 
      - x = 33.324 to 42.444
    * - bottom, right end
      - M5
-     - ``ref_clk``, 2 um left of the PLL keep-out
-     - x = 224.076
+     - ``ref_clk``, 1.9 um left of the PLL keep-out
+     - x = 224.316
 
 Supplies and bumps
 ------------------
@@ -135,7 +133,7 @@ these pads.
      - x = 31.344 + 40i, y = 29.090 + 40j: four rows in the upper arm (x up to 151.344), two rows
        (y = 29.09 and 69.09) out to x = 191.344, and one at (231.344, 69.09) above the PLL
    * - ``VDD_PLL`` (1)
-     - (248.524, 18.604), the middle of the PLL
+     - (247.32, 18.604), over the PLL, 1.4 um left of its middle
 
 The block's static drop budget is 3% on ``VDD`` and ``VSS`` and 2% on ``VDD_PLL`` at 2.5 mW.
 The block is flat and takes the whole 3% itself, so a chip grid above the bumps must fit its own
@@ -152,9 +150,9 @@ Power
      - ``VDD_PLL``
      - source
    * - ``func``
-     - 173.9 mW at TT, the PLL's 2.5 mW included
+     - 174.1 mW at TT, the PLL's 2.5 mW included
      - 2.5 mW, the PLL's assumed figure
-     - sign-off power check on the workload run (whole sign-off run at commit f8bc491, record Clock tree balance)
+     - sign-off power check on the workload run (the 1.2 sign-off run of Hand-off figures)
    * - ``bypass``, ``shift``
      - not measured
      - none, the PLL enable pin is held low
@@ -209,8 +207,8 @@ port driven by a ``BUFx2_ASAP7_75t_R`` at the pin, so the chip should drive ``re
 that sharply at the pin.
 
 The Liberty models carry each clock's insertion delay into the block as clock tree path arcs.
-For a 20 ps edge at the pin the views of release 1.1 (``make eco-views``) give these latencies to
-the earliest and the latest register:
+For a 20 ps edge at the pin the views of release 1.2 give these latencies to the earliest and
+the latest register:
 
 .. list-table::
    :header-rows: 1
@@ -220,22 +218,25 @@ the earliest and the latest register:
      - TT (ps)
      - FF (ps)
    * - ``fab_clk``
-     - 215 to 238
-     - 160 to 178
-     - 129 to 144
+     - 213 to 231
+     - 161 to 175
+     - 131 to 143
    * - ``ring_clk``
-     - 177 to 204
-     - 131 to 152
-     - 105 to 124
+     - 185 to 198
+     - 140 to 151
+     - 113 to 123
 
-The ``fab_clk`` figures are those of release 1.0. On ``ring_clk`` the 1.0 views gave 176 to 193,
-131 to 143 and 105 to 115 ps; the ECO hung its 15 new registers on five ring clock leaves,
-which made those leaves later. The ring's 5 ns budgets leave room for that.
+Against release 1.0 the latest ``fab_clk`` register comes 7 ps earlier at SS (238 ps in 1.0) and
+within 3 ps at TT and FF. The ring clock now also drives the 15 PEAK_FLOOR registers, and its
+latencies are 6 to 9 ps later than the 1.0 figures of 176 to 193, 131 to 143 and 105 to
+115 ps. The ring's 5 ns budgets leave room for that.
 
 A chip tree should bring its registers at the ports to this latency, because the port budgets
-count from the block's port registers. OpenROAD's tree builder reads these arcs, and in the
-integration try it delayed a top flop on ``fab_clk`` to within 24 ps of the block's port
-registers at every corner.
+count from the block's port registers. OpenROAD's tree builder reads these arcs. In the
+integration try it delayed a top flop on ``fab_clk`` to 39.8, 18.4 and 24.5 ps before the
+block's port registers at SS, TT and FF. It adds whole delay buffers, and at SS it used one
+fewer than on the 1.0 views (Integration try of the hand-off views, section Fourth try), so check
+the balance that the tree reaches.
 
 Port budgets
 ------------
@@ -276,21 +277,21 @@ In ``bypass`` and ``shift`` every data port keeps its budget, counted against ``
 What sets the margin of the ``lsi_tdata`` inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the integration try the slow model left ``lsi_tdata[0]`` 84.5 ps of its 500 ps budget, where
-the views of an earlier layout had left it 178.3 ps (Integration try of the hand-off views,
-sections Second try and Third try). The margin is set by hold buffers, not by the clock. Each
-bit runs from its pin through a port buffer and the enable mux (an ``AO32x1``) into its port
-register ``u_lsi_fifo.beat_word[b]``. At SS these take 67 to 92 ps with their wires, and the hold
-repair has added six to nine buffers to every bit, another 177 to 278 ps. The 122 port registers
-are clocked within 3 ps of the mean ``fab_clk`` latency, so the clock side hardly differs
-between bits.
+In the integration try on the 1.2 views the slow model left ``lsi_tdata[0]`` 84.5 ps of its
+500 ps budget, about what it left in release 1.0 (Integration try of the hand-off views, sections
+Third try and Fourth try). The margin is set by hold buffers, not by the clock. Each bit runs
+from its pin through a port buffer and the enable mux (an ``AO32x1``) into its port register
+``u_lsi_fifo.beat_word[b]``. At SS these take 69 to 81 ps with their wires, and the hold repair
+has added five to eight buffers to every bit, another 172 to 272 ps. The ``fab_clk`` registers
+are clocked within 5.6 ps of each other at SS, so the clock side hardly differs between bits.
 
-The buffers answer the hold checks of ``bypass`` and ``shift``. There the port budgets count from
-the mean ``test_clk`` arrival over every register, which the core domain sets, while the fabric
-registers hang on the test clock's fabric root, 65.5 ps later at FF. With the repair's 10 ps
-margin the bits need 53 to 63 ps of added delay at FF in ``shift``, against 7 to 17 ps in
-``func``. The added buffers give 70 to 111 ps there, and their delay at SS is what the port
-loses. The bits therefore order by their count of added buffers:
+The buffers answer the hold checks of ``bypass`` and ``shift``. There the port budgets count
+from the mean ``test_clk`` arrival over every register, which the core domain sets, while the
+fabric registers hang on the test clock's fabric root. In release 1.0 that root came 65.5 ps
+later at FF, and with the repair's 10 ps margin the bits needed 53 to 63 ps of added delay at FF
+in ``shift``, against 7 to 17 ps in ``func``. These test-mode figures come from the router's
+timing of the release 1.0 database and were not measured again on 1.2. The added buffers' delay
+at SS is what the port loses, so the bits order by their count of added buffers:
 
 .. list-table::
    :header-rows: 1
@@ -298,35 +299,28 @@ loses. The bits therefore order by their count of added buffers:
    * - added buffers
      - bits
      - margin left by the slow model (ps)
+   * - 5
+     - 18
+     - 156.7 to 172.6
    * - 6
-     - 14
-     - 152.7 to 166.1
-   * - 7
-     - 44
-     - 76.6 to 154.6
-   * - 8 (bit 0)
-     - 37
-     - 74.4 to 122.1
-   * - 9
      - 27
-     - 72.6 to 85.9
+     - 117.5 to 169.9
+   * - 7 (bit 0)
+     - 65
+     - 75.9 to 128.9
+   * - 8
+     - 12
+     - 80.4 to 91.4
 
-Bit 0 is not the worst bit. Its pin-to-register delay is 343.3 ps at SS, 261.5 ps of it in its
-eight added buffers, and the model leaves it 83.4 ps at the try's edges (20 ps on the clock,
-42.3 ps on the data). The worst bit is ``lsi_tdata[104]`` with 72.6 ps, and the mean over the bus
-is 109.6 ps. Between the two layouts bit 0's register clock and the model's clock arrival did not
-move (tree arc 214.2 and 214.1 ps); its data path grew by 94.5 ps, from six added buffers to
-eight, and across the bus the worst margin rose from 67.9 to 72.6 ps while the mean fell from
-115.1 to 109.6 ps. The tree change of the release layout made the reference arrival in the test
-modes 11.3 ps earlier at FF, which raised every bit's hold need by 5 to 18 ps. Why the repair
-answered bit 0 with three buffers more was not traced.
+Bit 0 is not the worst bit. Its pin-to-register delay is 339.0 ps at SS, 262.8 ps of it in its
+seven added buffers, and the model leaves it 84.5 ps at the try's edges (20 ps on the clock,
+43.2 ps on the data). The worst bit is ``lsi_tdata[7]`` with 75.9 ps, and the mean over the bus
+is 114.6 ps. In release 1.0 the repair gave six to nine buffers a bit, and the worst bit kept
+72.2 ps. The delays come from flat timing of the 1.2 netlist with the sign-off extraction at SS,
+and the margins from the 1.2 slow model.
 
-These figures come from the router's timing of the release 1.0 database at SS and FF (one session
-a corner, the three modes and the functional mode without port drivers) and from the slow models
-of both layouts. On the views of release 1.1 the slow model gives the same bus, to 0.1 ps, since
-the ECO touched no ``lsi`` path. A larger margin would have to come from the test modes' budgets
-or the test clock's balance, not from placement: with ``func`` alone one or two buffers a bit
-would do.
+A larger margin would have to come from the test modes' budgets or the test clock's balance, not
+from placement. In release 1.0 the functional mode alone needed one or two buffers a bit.
 
 Resets
 ------
@@ -403,10 +397,10 @@ modes the PLL enable pin is held low, and the core is held only by ``core_rst_n`
 must stay low in ``func``, as the functional constraints assume.
 
 Eight scan chains run from ``test_si[k]`` to ``test_so[k]``, each inside one clock domain, with
-``test_se`` as scan enable. In release 1.1 they hold 11,607 registers, 11,592 in release 1.0.
-The 15 PEAK_FLOOR registers sit in chain 7, which had 137 in release 1.0. The ECO writes its
-own chain list, ``build/eco/final/scan_chains.txt``, which the scan shift check reads with the
-ECO's netlist. The lengths are those of that list:
+``test_se`` as scan enable. In release 1.2 they hold 11,607 registers. The flow stitches them by
+location after the first global placement and writes the chain list beside its database
+(``scan_chains.txt``), which the scan shift check reads. The 15 PEAK_FLOOR registers are on
+chain 7 with the other ``ring_clk`` registers. The lengths are those of the 1.2 list:
 
 .. list-table::
    :header-rows: 1
@@ -443,8 +437,13 @@ running PLL.
 Hand-off figures
 ----------------
 
-This table holds the figures of the last recorded layout, release 1.1, and is replaced with each
-sign-off run. They are those of release 1.0 to the digits given.
+This table holds the figures of the last recorded layout, release 1.2, and is replaced with each
+sign-off run. The layout and views come from
+``make signoff SIGNOFF_FLAGS='--release --record'`` in a clean checkout of commit d503e59. Its
+sign-off command stopped at its start, since a release run compares its figures with the record
+and may not also write it, so ``make signoff SIGNOFF_FLAGS=--record`` was run again in the same
+checkout. That run left the LEF, the models, the netlist and the SDC unchanged (same SHA-256),
+passed sign-off and every own check, and its figures are given here.
 
 .. list-table::
    :header-rows: 1
@@ -452,25 +451,37 @@ sign-off run. They are those of release 1.0 to the digits given.
    * - figure
      - limit
      - measured
-     - run
+     - check
    * - cells and signal wires in or over the PLL keep-out
      - none
      - none
-     - own check ``keep_out`` after ``make signoff-1.1`` at commit 8c62c0b (record Peak floor ECO)
+     - own check ``keep_out``
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
      - 0.09% (own check); 0.11% in sign-off's analysis at 5 mW
-     - own check ``pll_rail_drop`` and sign-off ir check in the same run
+     - own check ``pll_rail_drop``, sign-off ir check
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
-     - 17.5 ps at SS, 11.1 ps at TT, 8.1 ps at FF (extracted)
-     - own check ``ref_clk_transition`` in the same run
+     - 17.6 ps at SS, 11.2 ps at TT, 8.1 ps at FF (extracted)
+     - own check ``ref_clk_transition``
+   * - ``core_clk`` skew at SS, registers and memory clock pins
+     - at most 40 ps
+     - 21.0 ps
+     - own check ``clock_tree``
+   * - worst setup and hold slack over every mode and corner
+     - at least 0
+     - 6.1 ps setup (``func`` at SS), 9.5 ps hold (``bypass`` and ``shift`` at FF)
+     - sign-off slack check
+   * - static drop on ``VDD`` and ``VSS``
+     - at most 3%
+     - 1.87% and 2.09%
+     - sign-off ir check
 
 Hand-off views
 --------------
 
-``make eco-views`` writes the views of release 1.1 into ``build/eco/views`` from the ECO's final
-database; ``make views`` still writes those of release 1.0 into ``build/flow/views``.
+``make views`` writes the views of release 1.2 into ``build/flow/views`` from the final
+database.
 
 .. list-table::
    :header-rows: 1
@@ -505,17 +516,17 @@ The views have these limits:
   the models time ``test_so`` like a functional output, which the chip can ignore.
 * The models map ``VDD_PLL`` to the corner's core voltage, although the PLL supply is 0.7 V at
   every corner.
-* At the ports the models are more optimistic than flat timing of the netlist. In the
-  integration try they gave up to 25 ps more setup margin and up to 47 ps more hold margin, the
-  most on input hold. Time the hold of port paths on the netlist and SPEF, or keep 50 ps of
-  margin there.
+* At the ports the models are more optimistic than flat timing of the netlist. In the integration
+  try on the 1.2 views they gave up to 15 ps more setup margin and up to 44 ps more hold margin, the
+  most on input hold. Time the hold of port paths on the netlist and SPEF, or keep 50 ps of margin
+  there.
 * The hand-off SDC counts its port delays from the clock pin of one register inside the block,
-  so it works with the netlist only, not with the models. It has no port drivers, which makes
-  flat timing with it a little optimistic (21.3 ps of worst setup slack at SS, where sign-off
-  reported 17.8 ps).
+  so it works with the netlist only, not with the models. It has no port drivers and no derates,
+  which makes flat timing with it a little optimistic (27.0 ps of worst setup slack at SS with
+  the sign-off extraction, where sign-off reported 6.1 ps).
 * The netlist instantiates the PLL, whose LEF and Liberty are not in the views folder. The
   project writes them from the PLL's figures in the specification, and they stand in for the
   analog team's views until those arrive. The memories' views come from the kit.
-* The static drop of 1.87% on ``VDD`` and 2.08% on ``VSS`` is the block's own, with ideal
-  supplies at the bumps (record Power grid closure, section One M8 mesh). The chip's grid above
-  the bumps must fit within what is left of the chip's budget.
+* The static drop of 1.87% on ``VDD`` and 2.09% on ``VSS`` is the block's own, with ideal
+  supplies at the bumps (Hand-off figures). The chip's grid above the bumps must fit within what
+  is left of the chip's budget.

@@ -371,3 +371,359 @@ Every budget held. The input at SS keeps 84.5 ps of its 500 ps budget, against 1
 second try; the tree changed on this path, and the difference was not traced further. Pins on
 their tracks and the top's detailed route passed as in the second try, and the notch flop
 failed placement in the same way.
+
+Fourth try, on the release 1.2 views
+------------------------------------
+
+Release 1.2 was laid out afresh from the sources on the outline, pins, grid and clock plan of
+1.0. A first 1.2 layout sized its outline from the netlist and came out one site wider, with
+``ref_clk`` one track to the right. It was replaced by a layout that holds the released outline.
+This try reads the views of the replacement, which
+``make signoff SIGNOFF_FLAGS='--release --record'`` wrote in a clean checkout of commit d503e59.
+
+The scripts of the earlier tries were lost, so we wrote them again from the description above,
+with the same top, origin, flops and steps. They also time every budgeted port now, on the
+models and flat, not only ``lsi_tdata[0]`` and ``vec_data[0]``. Before using them we ran them on
+the 1.0 views of the third try (same SHA-256). They gave the third try's two ports to within
+2.3 ps and its flat worst slacks exactly (16.1 ps setup at SS, 10.3 ps hold at FF).
+
+In that run the sign-off command stopped at its start, since a release run compares its figures
+with the record and may not also write it. It was run again in the same checkout with
+``SIGNOFF_FLAGS=--record``, which left the views as they were (same SHA-256) and wrote the
+sign-off extraction. Flat timing read that extraction, one file per corner, and a second run read
+the views' SPEF, as the third try did. A run took 5 to 6 minutes on three threads::
+
+   run_try.sh build/flow/views OUT_DIR build/signoff/full/parasitics
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/flow/views``
+     - bytes
+     - SHA-256, first 12 digits
+   * - ``matapedia_frc.lef``
+     - 110,997
+     - ``2968656bad05``
+   * - ``matapedia_frc_slow.lib``
+     - 867,200
+     - ``60c20da77c07``
+   * - ``matapedia_frc_typical.lib``
+     - 843,917
+     - ``2544a4c77600``
+   * - ``matapedia_frc_fast.lib``
+     - 845,662
+     - ``0fcd78a93895``
+   * - ``matapedia_frc.v``
+     - 9,357,340
+     - ``9ab0a1858933``
+   * - ``matapedia_frc.sdc``
+     - 118,100
+     - ``70a7f3ca4899``
+   * - ``matapedia_frc.gds``
+     - 114,516,648
+     - not read
+   * - ``matapedia_frc_{slow,typical,fast}.spef``
+     - 73,070,365 each
+     - identical, used only for the second flat run
+
+Every file check passed. All ten files are there, and the LEF, the netlist and the three models
+carry the same 333 signal pins with the same directions. The models are SS 0.63 V 100 C,
+TT 0.70 V 25 C and FF 0.77 V 0 C. Every M5 and M6 pin lies on the kit's tracks at the try's
+origin. ``VDD`` has 755 shapes, ``VSS`` 558 and ``VDD_PLL`` 3, all on M9. The SDC still refers
+to 638 internal pins. The sign-off extraction is one file repeated for the three corners, like
+the views' SPEF.
+
+The LEF is the very file of release 1.0, with the same SHA-256. The box is 267.354 x 178.2 um,
+the notch wall is at x = 160.434, and we compared the 333 signal pins with those of the 1.0 DEF
+one by one: none moved. The models, the netlist and the SDC are new.
+
+The top behaved as in the third try. The legalizer moved the notch flop to the top edge of the
+box (``TRY notch_placement FAIL``, then ``DPL-0033`` once it was fixed back by hand). Global
+routing had no overflow, and the SS session routed in detail:
+
+.. code-block:: text
+
+   TRY global_route PASS overflow on no net
+   TRY pin_access PASS block pins that the router can't reach: none
+   TRY detailed_route PASS 0 violations, unrouted: none
+
+The clock tree path arcs, read at a 20 ps edge on the pin (rise, earliest to latest register),
+end up to 7 ps earlier on ``fab_clk`` and are 6 to 9 ps later on ``ring_clk``, which now also
+carries the 15 PEAK_FLOOR registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``fab_clk``, 1.2
+     - 213.1 to 231.2
+     - 161.0 to 175.0
+     - 131.4 to 142.9
+   * - ``fab_clk``, 1.0
+     - 215.3 to 238.2
+     - 160.5 to 177.9
+     - 128.7 to 143.7
+   * - ``ring_clk``, 1.2
+     - 184.8 to 198.4
+     - 139.5 to 150.7
+     - 112.9 to 123.3
+   * - ``ring_clk``, 1.0
+     - 176.1 to 192.6
+     - 130.7 to 143.1
+     - 104.5 to 114.9
+
+With propagated clocks, ``u_frc/fab_clk`` was reached at 69.7, 52.2 and 41.2 ps, and the model
+added 230.3, 172.8 and 140.7 ps of internal latency. The tree builder put 5 delay buffers before
+``u_lsi_flop`` at SS and 6 at TT and FF (10 and 11 tree buffers in all), so its clock came 39.8,
+18.4 and 24.5 ps before the block's port registers. On the 1.0 views it used 6 at every corner
+and came 16.8, 21.3 and 25.3 ps before. The block's SS latency fell by 7 ps, so 6 buffers would
+have brought the flop to about 10 ps before them at SS. Why the builder chose 5 was not traced.
+
+The two ports of the earlier tries, timed in the top with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - ``lsi_tdata[0]``: the block needs the data by (budget 500 ps)
+     - 585.7 ps
+     - 723.5 ps
+     - 797.6 ps
+   * - ``lsi_tdata[0]``: held until, against a hold budget of 0
+     - -254.3 ps
+     - -169.3 ps
+     - -116.9 ps
+   * - ``vec_data[0]``: valid after the edge (budget 400 ps)
+     - 209.5 ps
+     - 139.6 ps
+     - 99.6 ps
+   * - ``vec_data[0]``: earliest change, against 0 plus 8 ps
+     - 207.0 ps
+     - 139.7 ps
+     - 101.0 ps
+   * - flat timing from the netlist and SPEF: input setup, input hold slack
+     - 73.8, 216.1 ps
+     - 211.2, 144.1 ps
+     - 286.3, 98.0 ps
+
+For every port we put the model alone in a wrapper, with ideal clocks at a 20 ps edge, the
+block's uncertainties, the data edge that ``u_lsi_flop`` gives at the pin (43.2, 27.5 and
+19.5 ps), 4 fF on each output and the budgets of the integration notes as port delays. The
+margin is then the slack. Of the 308 budgeted ports, 301 have arcs. The other seven are the spare
+bits ``lsi_tdata[127:122]``, which are not read, and ``spo_tdata[63]``, which is tied low. Every
+timed port holds its budget at every corner. The worst port of each group, as setup / hold
+margin in ps, with the flat slack of the same group (setup at SS, hold at FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS model
+     - TT model
+     - FF model
+     - flat SS setup, FF hold
+   * - ``lsi_tdata`` (122 timed)
+     - 75.9 / 189.9
+     - 215.2 / 123.0
+     - 290.8 / 83.8
+     - 66.2, 62.5
+   * - ``lsi_tvalid``
+     - 49.2 / 166.4
+     - 184.9 / 112.2
+     - 259.7 / 84.2
+     - 35.1, 64.3
+   * - ``lsi_tlast``
+     - 91.1 / 238.9
+     - 216.7 / 161.0
+     - 281.8 / 114.7
+     - 81.5, 93.5
+   * - ``lsi_tuser``
+     - 84.1 / 197.1
+     - 220.3 / 130.0
+     - 294.2 / 89.1
+     - 73.7, 67.9
+   * - ``lsi_tready``
+     - 252.2 / 193.0
+     - 329.6 / 127.6
+     - 372.2 / 88.9
+     - 240.1, 80.8
+   * - ``spo_tdata`` (63 timed)
+     - 254.6 / 183.6
+     - 328.8 / 120.9
+     - 370.0 / 85.0
+     - 246.1, 77.2
+   * - ``spo_tvalid, spo_tlast``
+     - 230.8 / 214.4
+     - 312.8 / 141.0
+     - 358.5 / 99.7
+     - 220.9, 90.2
+   * - ``spo_tready``
+     - 51.3 / 163.1
+     - 180.1 / 112.6
+     - 241.7 / 85.7
+     - 36.4, 68.6
+   * - ``cand_data`` (28 timed)
+     - 130.4 / 177.3
+     - 266.1 / 113.0
+     - 340.1 / 77.4
+     - 119.3, 56.2
+   * - ``cand_valid``
+     - 45.6 / 151.7
+     - 203.3 / 104.1
+     - 290.0 / 79.4
+     - 36.5, 59.0
+   * - ``cand_ready``
+     - 313.0 / 196.7
+     - 382.6 / 129.2
+     - 422.5 / 90.4
+     - 304.9, 80.7
+   * - ``vec_data`` (40 timed)
+     - 335.9 / 186.7
+     - 415.5 / 123.4
+     - 459.9 / 86.7
+     - 327.1, 77.9
+   * - ``vec_valid``
+     - 367.2 / 186.0
+     - 437.6 / 121.3
+     - 476.3 / 84.1
+     - 359.7, 74.8
+   * - ``vec_ready``
+     - 53.6 / 218.9
+     - 227.0 / 144.1
+     - 318.3 / 93.7
+     - 47.0, 71.7
+   * - ``ring_in_*``
+     - 3533.1 / 205.2
+     - 3928.0 / 138.2
+     - 4145.0 / 99.0
+     - 3541.5, 81.5
+   * - ``ring_out_*``
+     - 4484.3 / 169.5
+     - 4560.2 / 112.7
+     - 4601.8 / 80.6
+     - 4474.2, 70.1
+
+The slow model leaves ``lsi_tdata[0]`` 84.5 ps of its budget (85.7 ps in the top, with the
+flop's own edges), against 84.1 ps on the 1.0 views and 84.5 ps in the third try. The bus as a
+whole gained. Its worst bit is now ``lsi_tdata[7]`` with 75.9 ps, against 72.2 ps for
+``lsi_tdata[104]`` in 1.0, and the mean rose from 109.2 to 114.6 ps. As in 1.0 the bits order by
+the buffers that the hold repair added between the pin and the port register (counted on the
+flat SS path):
+
+.. list-table::
+   :header-rows: 1
+
+   * - added buffers
+     - bits
+     - margin left by the slow model (ps)
+   * - 5
+     - 18
+     - 156.7 to 172.6
+   * - 6
+     - 27
+     - 117.5 to 169.9
+   * - 7 (bit 0)
+     - 65
+     - 75.9 to 128.9
+   * - 8
+     - 12
+     - 80.4 to 91.4
+
+Bit 0 got seven buffers instead of eight, 262.8 ps at SS of a 339.0 ps pin-to-register path
+(261.5 of 339.4 ps in 1.0). ``lsi_tdata[7]`` got seven too, 268.4 ps of 346.3 ps. The added
+buffers take 172 to 272 ps per bit, against 183 to 278 ps in 1.0, and no bit got nine.
+
+Flat timing of the whole block with the hand-off SDC gave 27.0 ps worst setup at SS and 10.0 ps
+worst hold at FF, and 22.3 and 10.1 ps with the views' SPEF. The sign-off run reported 6.1 ps
+setup (``cand_valid`` at SS) and 9.5 ps hold over all modes, with the port drivers and derates
+that the hand-off SDC lacks. On the ``fab_clk`` ports the models
+give 5 to 15 ps more setup margin and up to 44 ps more hold margin than flat timing, the most on
+input hold at SS. On the ring inputs the slow model is up to 11.5 ps the more pessimistic
+against the sign-off extraction but not against the views' SPEF, as on the first 1.2 layout, so
+the two extractions differ there.
+
+.. list-table:: Third try (1.0) against 1.2, same scripts
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.2
+   * - abstract
+     - 267.354 x 178.2 um, ``2968656bad05``
+     - the same file
+   * - ``fab_clk`` tree arcs at SS
+     - 215.3 to 238.2 ps
+     - 213.1 to 231.2 ps
+   * - ``ring_clk`` tree arcs at SS
+     - 176.1 to 192.6 ps
+     - 184.8 to 198.4 ps
+   * - delay buffers before ``u_lsi_flop``, SS / TT / FF
+     - 6 / 6 / 6
+     - 5 / 6 / 6
+   * - ``lsi_tdata[0]`` margin at SS, in the top
+     - 84.1 ps (84.5 in the third try)
+     - 85.7 ps
+   * - worst ``lsi_tdata`` bit at SS, model
+     - 72.2 ps, ``lsi_tdata[104]``
+     - 75.9 ps, ``lsi_tdata[7]``
+   * - mean over the 122 ``lsi_tdata`` bits at SS, model
+     - 109.2 ps
+     - 114.6 ps
+   * - smallest port margin at SS, model
+     - 36.6 ps, ``spo_tready``
+     - 45.6 ps, ``cand_valid``
+   * - ``vec_data[0]`` valid after the edge at SS
+     - 181.5 ps (182.6 in the third try)
+     - 209.5 ps
+   * - flat worst setup at SS, worst hold at FF
+     - 16.1, 10.3 ps
+     - 27.0, 10.0 ps (22.3, 10.1 ps with the views' SPEF)
+   * - flat ``lsi_tdata[0]`` setup at SS, hold at FF
+     - 71.6, 101.4 ps
+     - 73.8, 98.0 ps
+   * - models against flat, most optimistic input hold at SS
+     - 45.2 ps
+     - 44.3 ps (39.8 ps with the views' SPEF)
+   * - pins on tracks, detailed route of the top
+     - pass
+     - pass
+   * - notch flop after legalization
+     - fail
+     - fail
+
+The ``vec_data[0]`` output now becomes valid 28 ps later at SS, and ``vec_data`` keeps at
+least 335.9 ps of its 400 ps budget. ``cand_valid``, ``lsi_tvalid``, ``spo_tready`` and
+``vec_ready`` are the four ports under 55 ps at SS.
+
+The checks were seen to fail on bad inputs, on the first 1.2 views and not again on these. With
+``vec_valid`` renamed to ``vec_vld`` in a copy of the LEF, the run ended with exit 1:
+
+.. code-block:: text
+
+   TRY pins netlist against LEF: FAIL not in netlist: ['vec_vld'], only in netlist: ['vec_valid'], direction differs: []
+   TRY pins slow Liberty against LEF: FAIL not in slow Liberty: ['vec_vld'], only in slow Liberty: ['vec_valid'], direction differs: []
+   TRY views_check FAIL exit 1
+   TRY done: 4 failed steps, 3 minutes
+
+A views folder without the fast model stopped at ``TRY files: FAIL 9 of 10``, and a slow model
+with the setup arcs of ``lsi_tdata[0]`` raised by 400 ps gave ``BUDGET FAIL lsi_tdata[0] leaves
+-226.7 ps setup and 193.3 ps hold margin``. The pin comparison against the 1.0 DEF was tried on
+a copy of the final LEF with ``ref_clk`` moved one M5 track to the right. It ended with exit 1 and
+``moved ref_clk: 1.0 ('M5', 224.304, 0.0, 224.328, 0.2) 1.2 ('M5', 224.352, 0.0, 224.376, 0.2)``.
+
+The first version of the new scripts gave the ideal clocks no edge, because an input transition
+on a clock port applies only once the clock is propagated. On the 1.0 views that moved
+``lsi_tdata[0]`` by 6 ps from the third try. A clock transition of 20 ps on the ideal clocks fixed
+it.
+
+The notch flop's placement is the only step that failed, at every corner, as before. Everything
+under Not checked above still holds. The port budgets cover the functional
+mode only, so the 3 ns budgets of ``test_si`` and ``test_so`` and the resets' bounds were not
+tried, and neither were the test modes' hold needs that set the ``lsi_tdata`` buffers. The
+hand-off SDC has no port drivers and no derates, so the flat figures are a little optimistic.
