@@ -9,8 +9,8 @@ the four draws below, seed 3 included.
 
 Every figure here comes from
 ``signoff run signoff/matapedia_frc.toml --only mutants [--seed N] -j 6 --out build/mut/<name>``
-on the release 1.2 sources of commit 1031073 in the working tree, before the bench changes below
-were committed. The RTL was not changed.
+on the release 1.2 sources of commit 1031073 in the working tree; the final bench was then
+committed as 9156494. The RTL was not changed.
 
 Results
 -------
@@ -238,6 +238,7 @@ Not checked
 Sign-off's prover left the equivalent mutants above undecided. Their arguments rest on
 simulation and on reading the RTL, not on a proof. The hand-made RTL copies applied the change to
 every instance where sign-off names one (both transform paths for ``frc_fft_path.sv`` 57), and
-only the draws themselves were run on the exact mutants. Gate-level runs and random-start runs
-were not repeated for the new bench. The changed runs (``periodic``, ``frames``, ``ring``,
+only the draws themselves were run on the exact mutants. The final bench has since passed sign-off's
+gate-level runs (24 of 24 in the recorded 1.2 run) and ``make bench-random`` (39 of 39 runs, the
+thirteen runs from three random starts, at commit 28a62d6). The changed runs (``periodic``, ``frames``, ``ring``,
 ``reset_core``, ``malformed``, ``slow_core``) also pass in the simulator.

@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 function in the sources, laid out afresh (record Release 1.2 layout). The
+tag ``v1.2`` stands on commit 88615ba, whose README gives the figures of the recorded run.
+
+The release run cloned commit 88615ba into an empty folder beside the project and ran ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_FULL_THREADS=8``: synthesis, the whole flow at the
+default eight layout threads, the GDS and views, every sign-off check and the own checks.
+It took 37 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        72 of 72 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS matapedia_frc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed with the figures of the recorded run (``clock_tree`` 21.0 ps,
+``utilization`` 57.2%, ``slvt_share`` 14.3%, ``ref_clk_transition`` 17.6 ps, ``scan_shift``
+through eight chains). The final DEF had the same SHA-256 sum as that of the recorded run
+(``880753db1dcd``), and the record check found all 17 recorded figures within its bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+   * - worst setup and hold slack, every mode and corner
+     - +7.8 ps, +9.9 ps
+     - +6.1 ps, +9.5 ps
+   * - static drop on ``VDD``, ``VSS``
+     - 1.87%, 2.08%
+     - 1.87%, 2.09%
+   * - power on the workload, TT
+     - 173.9 mW
+     - 174.1 mW
+   * - cells after synthesis
+     - 60,701 (patched copy); 126 added to the 1.0 layout
+     - 60,701
+   * - cell area
+     - 10,207 um2
+     - 10,235 um2
+
 Release 1.1
 -----------
 
