@@ -197,3 +197,18 @@ reason = "The spare lane bits [127:122] are dropped, and bits [126:122] carry ls
 what = "constant_output"
 names = ["spo_tdata[63]"]
 reason = "spo_tdata[63] is a spare bit, specified as 0."
+
+# Release 1.3 goals: power and area recovery
+# Release 1.2 gave 174.1 mW, 10,234.8 um2 of standard cells and 5.311 mW of leakage on the
+# workload at TT. The power goal counts the specification's declared macro power (55.0 mW).
+[[goal]]
+figure = "power_mw"
+max = 115
+
+[[goal]]
+figure = "cell_area_um2"
+max = 9900
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 5.31
