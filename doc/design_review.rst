@@ -270,3 +270,66 @@ it had no review of its own. R1 and R4 carry over as written, and their tests ar
 and ``peak_floor`` of the one bench. R2, R3 and R5 belonged to the ECO and lapse: the one
 sign-off configuration names PEAK_FLOOR in its static crossing, the flow's own stitch puts the
 PEAK_FLOOR flops on a ``ring_clk`` chain, and the layout starts from the netlist.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (power and area recovery) was reviewed against the requirements and the
+released 1.2 sources, flow scripts and records, by one reviewer who had no part in it. Its
+findings are R6 to R10, each checked against those sources before the plan was fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6
+     - Memory clock gates escape the memory clock balancing. The clock tree step finds memory
+       clock pins as macro loads of the root mux nets. Behind a gate the net carries only the
+       gate's clock pin, so the query finds none, and an ICGx1 drives the 25 fF macro pin
+       alone (203 ps edge at TT against 60 ps, 329 ps at SS against 320 ps), a gate and a
+       buffer late against +6 ps of setup.
+     - high
+     - The clock tree step finds each memory pin through its gate, places and sizes the gate
+       beside its macro, balances gate and pin to the registers' mean arrival, and stops when
+       it finds fewer than the 26 memory clock pins.
+     - the clock tree step's pin count, sign-off's clocks and electrical checks, own check
+       ``clock_tree``
+   * - R7
+     - Clock-gate inference lands on the worst path. The 28-bit ``u_cand_fifo`` word bank is
+       enabled by ``cand_valid & cand_ready`` at 3.5% duty, so a width and duty rule gates it
+       first, and its enable, timed at the gate's clock pin 42 to 130 ps before the flops',
+       goes negative. A same-cycle port handshake cannot be registered a cycle earlier.
+     - high
+     - Banks whose enable comes from an input port in the same cycle, or whose 1.2 setup slack
+       at SS is below the gate's insertion delay (about 100 ps), are not gated.
+     - sign-off's slack check (setup and gating) on the gated layout, the list of gated banks
+       in the census
+   * - R8
+     - The test-mode skew fix repeats the 1.2 mechanism. Test legs balanced at the clock tree
+       stage on estimates (core tree 341.2 ps against 312.2 ps extracted) are moved by routing,
+       by 36 ps at the first route and 75 to 85 ps at 1.2, and the hold cell goal cannot be met
+       while the port input and cross-domain cells stay.
+     - high
+     - The test legs are balanced again on the routed database with extracted parasitics at
+       SS and FF before the routed hold stage, and an own check bounds the routed test-mode
+       offset between domains.
+     - the offset check, the census's hold cell classes, sign-off's slack check in
+       ``bypass`` and ``shift``
+   * - R9
+     - An SLVT share of 10% is out of reach. 10,089 of 70,499 cells are SLVT and at most
+       1,661 of them have 100 ps or more of setup slack, so swapping all of them leaves 12.0%.
+     - medium
+     - The release's goal is an SLVT share of at most 12%; the specification's limit stays 32%.
+     - own check ``slvt_share``
+   * - R10
+     - The dont-use list bars ``ICG*`` for synthesis and layout, and synthesis infers a gate
+       only from a cell that is not barred, so no bank would be gated and no error would show.
+     - medium
+     - The chosen gate sizes come off the list with a reason, and the count of inferred gates
+       is recorded at the first synthesis.
+     - the first synthesis's gate count, the census's registers behind gates
