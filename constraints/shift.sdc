@@ -3,7 +3,8 @@ source /opt/signoff/sdc.tcl
 
 # Mode pins
 # test_mode selects test_clk at every root mux and holds the PLL enable pin low; test_se high
-# shifts the chains and opens every clock gate.
+# shifts the chains, opens the PLL clock gate and the register clock gates, and holds every
+# memory clock gate closed.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports test_se]
 

@@ -436,6 +436,10 @@ does.
 In ``bypass`` and ``shift`` modes (``test_mode`` high) every domain runs on ``test_clk``, the PLL
 enable pin is held low, and the core is held only by ``core_rst_n``.
 
+The memories are clocked only in cycles in which they are read or written, in ``func`` and in
+``bypass`` alike. While ``test_se`` is high their clocks are held off, so shifting the scan chains
+leaves every memory's contents as they were.
+
 Resets
 ------
 

@@ -200,8 +200,10 @@ Clocks and modes
      -
 
 All clocks are asynchronous to each other. Each domain's root is a clock mux that selects
-``test_clk`` when ``test_mode`` is high. The PLL output passes a clock gate that opens only after
-``lock`` has been synchronized on the PLL's own clock.
+``test_clk`` when ``test_mode`` is high. The PLL output passes a clock gate,
+``u_clock_reset.u_pll_gate``, that opens only after ``lock`` has been synchronized on the PLL's
+own clock. Behind the roots, each memory clock pin has a clock gate of its own, 26 in all, which
+are listed under Memories.
 
 .. list-table::
    :header-rows: 1
@@ -210,18 +212,22 @@ All clocks are asynchronous to each other. Each domain's root is a clock mux tha
      - ``test_mode``
      - ``test_se``
      - registers clocked by
+     - memories
    * - ``func``
      - 0
      - 0
      - ``core_clk``, ``fab_clk``, ``ring_clk``
+     - clocked only in cycles with an access
    * - ``bypass``
      - 1
      - 0
      - ``test_clk`` at every root (PLL bypass, scan capture, slow functional test)
+     - the same, on ``test_clk``
    * - ``shift``
      - 1
      - 1
      - ``test_clk``, scan chains shifting
+     - clocks held off, contents kept
 
 ``test_mode`` is static and changes only while every reset is asserted. In ``bypass`` the PLL
 enable pin is held low, so scan shifting, which rewrites the PLL control register, never
@@ -373,27 +379,27 @@ empty stub and its register files a model with other ports, so the project write
      - 4
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - ``u_transform/u_corner_ram0..3``
+     - ``u_transform.g_corner[0..3].u_corner_ram``
    * - cross-power spectrum
      - 2
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - ``u_transform/u_cross_ram0..1``
+     - ``u_transform.g_cross[0..1].u_cross_ram``
    * - luma ping-pong
      - 6
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - ``u_rematch/u_luma_ram0..5``
+     - ``u_rematch.u_luma_ram0..5``
    * - row-above peaks
      - 2
      - ``fakeram7_256x34``
      - 8.93 x 42.0
-     - ``u_peaks/u_peak_ram0..1``
+     - ``u_peaks.u_table.u_peak_ram0..1``
    * - candidate lists
      - 2
      - ``fakeram7_64x28``
      - 14.63 x 6.0
-     - ``u_rematch/u_cand_ram0..1``
+     - ``u_rematch.u_cand_ram0..1``
    * - ``lsi`` FIFO, ``spo`` FIFO
      - 3
      - ``fakeregfile_64x64``
@@ -407,6 +413,45 @@ empty stub and its register files a model with other ports, so the project write
 
 The macros' Liberty is one typical view with a 218 ps read, timed with a 10% derate, so every
 figure that rests on it is an estimate. Macro area is about 10,260 um2.
+
+Memory clocks
+~~~~~~~~~~~~~
+
+The macro views charge a fixed energy on every clock edge, whether or not the memory is enabled,
+so each memory clock pin gets a clock gate in its wrapper and runs only in cycles with an access.
+A single-port RAM's gate ``u_clock_gate`` opens on the RAM's chip enable. A register file has
+``u_write_clock_gate`` on its write clock, opened by the write enable, and ``u_read_clock_gate``
+on its read clock, opened by the read enable, each in the domain of its own clock. The enable
+pins of the macros are still driven as well. Each gate's enable is the access enable with
+``test_se`` low, and its test enable is tied low, so scan shift never clocks a memory.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper instances
+     - gates
+     - clocks
+   * - ``u_transform.g_corner[0..3].u_corner_ram``, ``u_transform.g_cross[0..1].u_cross_ram``
+     - ``u_clock_gate``
+     - ``core_clk``
+   * - ``u_rematch.u_luma_ram0..5``, ``u_rematch.u_cand_ram0..1``
+     - ``u_clock_gate``
+     - ``core_clk``
+   * - ``u_peaks.u_table.u_peak_ram0..1``
+     - ``u_clock_gate``
+     - ``core_clk``
+   * - ``u_lsi_fifo.u_fifo.g_regfile_64.g_slice[0..1].u_regfile``,
+       ``u_cand_fifo.u_fifo.g_regfile_32.u_regfile``
+     - ``u_write_clock_gate``, ``u_read_clock_gate``
+     - ``fab_clk``, ``core_clk``
+   * - ``u_spo_fifo.u_fifo.g_regfile_64.g_slice[0].u_regfile``,
+       ``u_vec_fifo.u_fifo.g_regfile_32.u_regfile``
+     - ``u_write_clock_gate``, ``u_read_clock_gate``
+     - ``core_clk``, ``fab_clk``
+
+That is 16 gates on single-port RAMs and 10 on register files. In ``bypass`` every memory clock
+comes from ``test_clk`` through its domain's root and the gates open as in ``func``. In
+``shift`` they stay closed.
 
 Corner-turn RAMs
 ~~~~~~~~~~~~~~~~
@@ -463,6 +508,12 @@ fall in six different RAMs, and the SAD reads two unaligned 8-pixel rows in one 
 buffer gathers one word for each RAM and writes all six in the same cycle, which keeps the
 SAD's loss to writes near 100 cycles a tile. A half is released when its tile's 16th record
 has been pushed.
+
+A SAD read of the 8 pixels from column x of a row takes the three-word span from word
+floor(x/6) and keeps the 80 bits from bit 10 (x mod 6). The span's third word is therefore
+needed only when x mod 6 is 5, and its RAM is enabled for the read only then, while the other
+two RAMs of the row are always read. For example, pixels 24 to 31 of an even row lie in words 4
+and 5, so RAMs 1 and 2 are read and RAM 0, which holds word 6, is not.
 
 Candidate lists and row-above table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,7 +629,10 @@ Test
 
 Every flop but the synchronizers is a scan flop. There are eight chains, each inside one clock
 domain, stitched by location after global placement, with ``test_se`` as scan enable. No chain
-ends on a synchronizer's first stage. Clock gates take ``test_se`` on their test enable.
+ends on a synchronizer's first stage. The PLL clock gate takes ``test_se`` on its test enable, so
+the core clock runs in shift. The memory clock gates tie their test enable low and take
+``test_se`` inverted into their enable, so no memory is clocked in shift and every memory keeps
+its contents.
 
 Targets
 -------

@@ -1,5 +1,8 @@
 // cand port: fabric capture and the 28-bit crossing to the core
 module frc_cand_fifo (
+  // scan shift
+  input  logic        test_se,
+
   // fabric side
   input  logic        fab_clk,
   input  logic        fab_rst,
@@ -75,6 +78,7 @@ module frc_cand_fifo (
     .ADDR_W     (5),
     .FAB_WRITES (1'b1)
   ) u_fifo (
+    .test_se        (test_se),
     .fab_clk        (fab_clk),
     .fab_rst        (fab_rst),
     .fab_drop       (1'b0),

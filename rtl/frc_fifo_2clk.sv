@@ -10,6 +10,9 @@ module frc_fifo_2clk #(
   parameter int ADDR_W     = 6,
   parameter bit FAB_WRITES = 1'b1
 ) (
+  // scan shift
+  input  logic             test_se,
+
   // fabric side
   input  logic             fab_clk,
   input  logic             fab_rst,
@@ -312,14 +315,15 @@ module frc_fifo_2clk #(
 
     for (genvar s = 0; s < SLICES; s++) begin : g_slice
       frc_regfile_64x64 u_regfile (
-        .wclk  (write_clk),
-        .we    (write_enable),
-        .waddr (write_bin[ADDR_W-1:0]),
-        .wdata (slice_wdata[64*s +: 64]),
-        .rclk  (read_clk),
-        .re    (fetch),
-        .raddr (read_bin[ADDR_W-1:0]),
-        .rdata (slice_rdata[64*s +: 64])
+        .test_se (test_se),
+        .wclk    (write_clk),
+        .we      (write_enable),
+        .waddr   (write_bin[ADDR_W-1:0]),
+        .wdata   (slice_wdata[64*s +: 64]),
+        .rclk    (read_clk),
+        .re      (fetch),
+        .raddr   (read_bin[ADDR_W-1:0]),
+        .rdata   (slice_rdata[64*s +: 64])
       );
     end
 
@@ -331,14 +335,15 @@ module frc_fifo_2clk #(
     assign padded_wdata = 46'(write_data);
 
     frc_regfile_32x46 u_regfile (
-      .wclk  (write_clk),
-      .we    (write_enable),
-      .waddr (write_bin[ADDR_W-1:0]),
-      .wdata (padded_wdata),
-      .rclk  (read_clk),
-      .re    (fetch),
-      .raddr (read_bin[ADDR_W-1:0]),
-      .rdata (padded_rdata)
+      .test_se (test_se),
+      .wclk    (write_clk),
+      .we      (write_enable),
+      .waddr   (write_bin[ADDR_W-1:0]),
+      .wdata   (padded_wdata),
+      .rclk    (read_clk),
+      .re      (fetch),
+      .raddr   (read_bin[ADDR_W-1:0]),
+      .rdata   (padded_rdata)
     );
 
     assign ram_rdata = padded_rdata[WIDTH-1:0];

@@ -8,6 +8,9 @@
 module frc_lsi_fifo
   import frc_pkg::*;
 (
+  // scan shift
+  input  logic         test_se,
+
   // fabric side
   input  logic         fab_clk,
   input  logic         fab_rst,
@@ -149,6 +152,7 @@ module frc_lsi_fifo
     .ADDR_W     (6),
     .FAB_WRITES (1'b1)
   ) u_fifo (
+    .test_se        (test_se),
     .fab_clk        (fab_clk),
     .fab_rst        (fab_rst),
     .fab_drop       (1'b0),

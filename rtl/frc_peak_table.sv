@@ -10,6 +10,7 @@ module frc_peak_table
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_se,
 
   input  logic                   read_request,
   input  logic [TILE_INFO_W-1:0] read_info,
@@ -123,21 +124,23 @@ module frc_peak_table
                                   : {8'b0, write_value[2], write_pos[2]};
 
   frc_ram_256x34 u_peak_ram0 (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram0_wdata),
-    .rdata (ram0_rdata)
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram0_wdata),
+    .rdata   (ram0_rdata)
   );
 
   frc_ram_256x34 u_peak_ram1 (
-    .clk   (clk),
-    .ce    (ram_ce),
-    .we    (ram_we),
-    .addr  (ram_addr),
-    .wdata (ram1_wdata),
-    .rdata (ram1_rdata)
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (ram_ce),
+    .we      (ram_we),
+    .addr    (ram_addr),
+    .wdata   (ram1_wdata),
+    .rdata   (ram1_rdata)
   );
 
   // above registers

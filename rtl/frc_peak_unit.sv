@@ -9,6 +9,7 @@ module frc_peak_unit
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_se,
 
   input  logic                   corr_valid,
   input  logic                   corr_first,
@@ -81,6 +82,7 @@ module frc_peak_unit
   frc_peak_table u_table (
     .clk            (clk),
     .rst            (rst),
+    .test_se        (test_se),
     .read_request   (corr_valid & corr_first),
     .read_info      (corr_info),
     .tile_last      (corr_valid & corr_last),

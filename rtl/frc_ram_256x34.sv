@@ -1,6 +1,7 @@
 // Single-port 256x34 memory on the fakeram7_256x34 macro
 module frc_ram_256x34 (
   input  logic        clk,
+  input  logic        test_se,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,22 @@ module frc_ram_256x34 (
   output logic [33:0] rdata
 );
 
+  logic clock_enable;
+  logic gated_clk;
+
+  // Shift holds the clock off, with the enable forced low and the test pin tied low, so scan
+  // never clocks the memory and its contents are kept.
+  assign clock_enable = ce & ~test_se;
+
+  frc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (1'b0),
+    .gated_clk   (gated_clk)
+  );
+
   fakeram7_256x34 u_macro (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -9,6 +9,7 @@ module frc_rematch
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_se,
 
   // luma beats from the input unit
   input  logic                   luma_valid,
@@ -87,7 +88,9 @@ module frc_rematch
   logic [1:0]      op_rotate;
   logic            op_swap;
 
-  logic             luma_ce;
+  logic             luma_read;
+  logic [2:0]       span_last;
+  logic [5:0]       luma_ce;
   logic [5:0][7:0]  luma_addr;
   logic [5:0][63:0] luma_rdata;
   logic [5:0][59:0] luma_word;
@@ -178,21 +181,23 @@ module frc_rematch
   end
 
   frc_ram_64x28 u_cand_ram0 (
-    .clk   (clk),
-    .ce    (cand_ce[0]),
-    .we    (cand_we[0]),
-    .addr  (cand_ram_addr[0]),
-    .wdata ({8'd0, cand_write_data}),
-    .rdata (cand_rdata[0])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (cand_ce[0]),
+    .we      (cand_we[0]),
+    .addr    (cand_ram_addr[0]),
+    .wdata   ({8'd0, cand_write_data}),
+    .rdata   (cand_rdata[0])
   );
 
   frc_ram_64x28 u_cand_ram1 (
-    .clk   (clk),
-    .ce    (cand_ce[1]),
-    .we    (cand_we[1]),
-    .addr  (cand_ram_addr[1]),
-    .wdata ({8'd0, cand_write_data}),
-    .rdata (cand_rdata[1])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (cand_ce[1]),
+    .we      (cand_we[1]),
+    .addr    (cand_ram_addr[1]),
+    .wdata   ({8'd0, cand_write_data}),
+    .rdata   (cand_rdata[1])
   );
 
   // block and candidate sequencing
@@ -222,67 +227,85 @@ module frc_rematch
   );
 
   // luma RAMs: a write of the buffer takes all six in one cycle and holds the reader
-  assign luma_ce = write_busy || (op_issue && (op_load || op_ref));
+  // The SAD pipe keeps only the 80 bits at 10 * op_offset of each row's three-word span, and
+  // op_offset is at most 5, so the span's last word (RAM 2, 0 or 1 of the row for op_rotate 0,
+  // 1 or 2) is used only at offset 5. Its RAM is read only then.
+  assign luma_read = op_issue && (op_load || op_ref);
+
+  always_comb begin
+    case (op_rotate)
+      2'd1:    span_last = 3'b001;
+      2'd2:    span_last = 3'b010;
+      default: span_last = 3'b100;
+    endcase
+  end
 
   always_comb begin
     for (int m = 0; m < 6; m++) begin
+      luma_ce[m] = write_busy || (luma_read && (!span_last[m % 3] || op_offset >= 3'd5));
       luma_addr[m] = write_busy ? write_addr : {tile_half, op_addr[m]};
       luma_word[m] = luma_rdata[m][59:0];
     end
   end
 
   frc_ram_256x64 u_luma_ram0 (
-    .clk   (clk),
-    .ce    (luma_ce),
-    .we    (write_busy),
-    .addr  (luma_addr[0]),
-    .wdata ({4'd0, write_word[0]}),
-    .rdata (luma_rdata[0])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (luma_ce[0]),
+    .we      (write_busy),
+    .addr    (luma_addr[0]),
+    .wdata   ({4'd0, write_word[0]}),
+    .rdata   (luma_rdata[0])
   );
 
   frc_ram_256x64 u_luma_ram1 (
-    .clk   (clk),
-    .ce    (luma_ce),
-    .we    (write_busy),
-    .addr  (luma_addr[1]),
-    .wdata ({4'd0, write_word[1]}),
-    .rdata (luma_rdata[1])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (luma_ce[1]),
+    .we      (write_busy),
+    .addr    (luma_addr[1]),
+    .wdata   ({4'd0, write_word[1]}),
+    .rdata   (luma_rdata[1])
   );
 
   frc_ram_256x64 u_luma_ram2 (
-    .clk   (clk),
-    .ce    (luma_ce),
-    .we    (write_busy),
-    .addr  (luma_addr[2]),
-    .wdata ({4'd0, write_word[2]}),
-    .rdata (luma_rdata[2])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (luma_ce[2]),
+    .we      (write_busy),
+    .addr    (luma_addr[2]),
+    .wdata   ({4'd0, write_word[2]}),
+    .rdata   (luma_rdata[2])
   );
 
   frc_ram_256x64 u_luma_ram3 (
-    .clk   (clk),
-    .ce    (luma_ce),
-    .we    (write_busy),
-    .addr  (luma_addr[3]),
-    .wdata ({4'd0, write_word[3]}),
-    .rdata (luma_rdata[3])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (luma_ce[3]),
+    .we      (write_busy),
+    .addr    (luma_addr[3]),
+    .wdata   ({4'd0, write_word[3]}),
+    .rdata   (luma_rdata[3])
   );
 
   frc_ram_256x64 u_luma_ram4 (
-    .clk   (clk),
-    .ce    (luma_ce),
-    .we    (write_busy),
-    .addr  (luma_addr[4]),
-    .wdata ({4'd0, write_word[4]}),
-    .rdata (luma_rdata[4])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (luma_ce[4]),
+    .we      (write_busy),
+    .addr    (luma_addr[4]),
+    .wdata   ({4'd0, write_word[4]}),
+    .rdata   (luma_rdata[4])
   );
 
   frc_ram_256x64 u_luma_ram5 (
-    .clk   (clk),
-    .ce    (luma_ce),
-    .we    (write_busy),
-    .addr  (luma_addr[5]),
-    .wdata ({4'd0, write_word[5]}),
-    .rdata (luma_rdata[5])
+    .clk     (clk),
+    .test_se (test_se),
+    .ce      (luma_ce[5]),
+    .we      (write_busy),
+    .addr    (luma_addr[5]),
+    .wdata   ({4'd0, write_word[5]}),
+    .rdata   (luma_rdata[5])
   );
 
   // SAD datapath

@@ -9,6 +9,9 @@
 module frc_spo_fifo
   import frc_pkg::*;
 (
+  // scan shift
+  input  logic        test_se,
+
   // fabric side
   input  logic        fab_clk,
   input  logic        fab_rst,
@@ -72,6 +75,7 @@ module frc_spo_fifo
     .ADDR_W     (6),
     .FAB_WRITES (1'b0)
   ) u_fifo (
+    .test_se        (test_se),
     .fab_clk        (fab_clk),
     .fab_rst        (fab_rst),
     .fab_drop       (fab_reset_request),

@@ -26,6 +26,7 @@ module frc_transform
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_se,
 
   input  logic                   beat_valid,
   output logic                   beat_ready,
@@ -367,23 +368,25 @@ module frc_transform
 
   for (genvar r = 0; r < 4; r++) begin : g_corner
     frc_ram_256x64 u_corner_ram (
-      .clk   (clk),
-      .ce    (ram_enable[r]),
-      .we    (ram_write[r]),
-      .addr  (ram_address[r]),
-      .wdata (ram_write_data[r]),
-      .rdata (ram_data[r])
+      .clk     (clk),
+      .test_se (test_se),
+      .ce      (ram_enable[r]),
+      .we      (ram_write[r]),
+      .addr    (ram_address[r]),
+      .wdata   (ram_write_data[r]),
+      .rdata   (ram_data[r])
     );
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_cross
     frc_ram_256x64 u_cross_ram (
-      .clk   (clk),
-      .ce    (ram_enable[4+r]),
-      .we    (ram_write[4+r]),
-      .addr  (ram_address[4+r]),
-      .wdata (ram_write_data[4+r]),
-      .rdata (ram_data[4+r])
+      .clk     (clk),
+      .test_se (test_se),
+      .ce      (ram_enable[4+r]),
+      .we      (ram_write[4+r]),
+      .addr    (ram_address[4+r]),
+      .wdata   (ram_write_data[4+r]),
+      .rdata   (ram_data[4+r])
     );
   end
 

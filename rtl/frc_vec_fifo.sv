@@ -5,6 +5,9 @@
 // core reset. A fabric reset request withdraws it from a flop before the logic behind it is
 // reset.
 module frc_vec_fifo (
+  // scan shift
+  input  logic        test_se,
+
   // fabric side
   input  logic        fab_clk,
   input  logic        fab_rst,
@@ -34,6 +37,7 @@ module frc_vec_fifo (
     .ADDR_W     (5),
     .FAB_WRITES (1'b0)
   ) u_fifo (
+    .test_se        (test_se),
     .fab_clk        (fab_clk),
     .fab_rst        (fab_rst),
     .fab_drop       (fab_reset_request),

@@ -224,6 +224,7 @@ module matapedia_frc
 
   // port fifos
   frc_lsi_fifo u_lsi_fifo (
+    .test_se        (test_se),
     .fab_clk        (fab_clk_root),
     .fab_rst        (fab_rst),
     .fab_request    (fifo_fab_request),
@@ -242,6 +243,7 @@ module matapedia_frc
   );
 
   frc_spo_fifo u_spo_fifo (
+    .test_se         (test_se),
     .fab_reset_request (fab_reset_request),
     .fab_clk         (fab_clk_root),
     .fab_rst         (fab_rst),
@@ -259,6 +261,7 @@ module matapedia_frc
   );
 
   frc_cand_fifo u_cand_fifo (
+    .test_se         (test_se),
     .fab_clk         (fab_clk_root),
     .fab_rst         (fab_rst),
     .fab_request     (fifo_fab_request),
@@ -274,6 +277,7 @@ module matapedia_frc
   );
 
   frc_vec_fifo u_vec_fifo (
+    .test_se      (test_se),
     .fab_reset_request (fab_reset_request),
     .fab_clk      (fab_clk_root),
     .fab_rst      (fab_rst),
@@ -326,6 +330,7 @@ module matapedia_frc
   ) u_transform (
     .clk             (core_clk),
     .rst             (pipe_rst),
+    .test_se         (test_se),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_first      (beat_first),
@@ -349,6 +354,7 @@ module matapedia_frc
   frc_peak_unit u_peaks (
     .clk            (core_clk),
     .rst            (pipe_rst),
+    .test_se        (test_se),
     .corr_valid     (corr_valid),
     .corr_first     (corr_first),
     .corr_last      (corr_last),
@@ -371,6 +377,7 @@ module matapedia_frc
   frc_rematch u_rematch (
     .clk             (core_clk),
     .rst             (pipe_rst),
+    .test_se         (test_se),
     .luma_valid      (luma_valid),
     .luma_ready      (luma_ready),
     .luma_data       (luma_data),

@@ -99,6 +99,7 @@ module frc_engine_tb;
   ) u_transform (
     .clk             (clk),
     .rst             (rst),
+    .test_se         (1'b0),
     .beat_valid      (beat_valid),
     .beat_ready      (beat_ready),
     .beat_first      (beat_first),

@@ -6,6 +6,7 @@ ENGINE_VECTORS := $(ENGINE_BUILD)/vectors
 ENGINE_SOURCES := \
 	rtl/frc_pkg.sv \
 	macros/models/fakeram_256x64.sv \
+	rtl/frc_clock_gate.sv \
 	rtl/frc_ram_256x64.sv \
 	$(wildcard rtl/frc_complex_multiplier.sv rtl/frc_fft_*.sv rtl/frc_normalizer*.sv) \
 	rtl/frc_spectrum_out.sv \
@@ -16,8 +17,11 @@ ENGINE_SOURCES := \
 	rtl/frc_input.sv \
 	tests/unit/engine/frc_engine_tb.sv
 
+# The memory wrappers' clock gates are library cells, read from the kit's models.
+ENGINE_CELLS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -Wno-SPECIFYIGN
+
 ENGINE_VERILATOR := verilator --binary --timing --assert --timescale 1ns/1ps --threads 2 -j 2 \
-	--top-module frc_engine_tb
+	--top-module frc_engine_tb $(ENGINE_CELLS)
 
 # run name, paths, vector folder and plusargs
 ENGINE_RUNS := \

@@ -105,6 +105,7 @@ module tb_infra_fifos;
   logic         lsi_admit = 1'b0;
 
   frc_lsi_fifo u_lsi (
+    .test_se        (test_se),
     .fab_clk        (fab_clk_root),
     .fab_rst        (fab_rst),
     .fab_request    (fifo_fab_request),
@@ -131,6 +132,7 @@ module tb_infra_fifos;
   logic        cand_word_pop;
 
   frc_cand_fifo u_cand (
+    .test_se         (test_se),
     .fab_clk         (fab_clk_root),
     .fab_rst         (fab_rst),
     .fab_request     (fifo_fab_request),
@@ -155,6 +157,7 @@ module tb_infra_fifos;
   logic        spo_almost_full;
 
   frc_spo_fifo u_spo (
+    .test_se         (test_se),
     .fab_clk         (fab_clk_root),
     .fab_rst         (fab_rst),
     .fab_reset_request (fab_reset_request),
@@ -180,6 +183,7 @@ module tb_infra_fifos;
   logic        vec_full;
 
   frc_vec_fifo u_vec (
+    .test_se      (test_se),
     .fab_clk      (fab_clk_root),
     .fab_rst      (fab_rst),
     .fab_reset_request (fab_reset_request),

@@ -56,6 +56,7 @@ module frc_peak_unit_tb;
   frc_peak_unit dut (
     .clk            (clk),
     .rst            (rst),
+    .test_se        (1'b0),
     .corr_valid     (corr_valid),
     .corr_first     (corr_first),
     .corr_last      (corr_last),

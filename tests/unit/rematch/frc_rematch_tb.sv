@@ -71,6 +71,7 @@ module frc_rematch_tb;
   frc_rematch dut (
     .clk             (clk),
     .rst             (rst),
+    .test_se         (1'b0),
     .luma_valid      (luma_valid),
     .luma_ready      (luma_ready),
     .luma_data       (luma_data),

@@ -9,6 +9,7 @@ REMATCH_SOURCES := \
 	rtl/frc_pkg.sv \
 	macros/models/fakeram_256x64.sv \
 	macros/models/fakeram7_64x28.sv \
+	rtl/frc_clock_gate.sv \
 	rtl/frc_ram_256x64.sv \
 	rtl/frc_ram_64x28.sv \
 	rtl/frc_luma_writer.sv \
@@ -19,6 +20,9 @@ REMATCH_SOURCES := \
 	rtl/frc_rematch.sv \
 	tests/unit/rematch/frc_rematch_tb.sv
 
+# The memory wrappers' clock gates are library cells, read from the kit's models.
+REMATCH_CELLS := -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v -Wno-SPECIFYIGN
+
 REMATCH_GEN := tests/unit/rematch/gen_rematch.py model/frc_model.py model/frc_arith.py
 
 .PHONY: unit-rematch
@@ -28,7 +32,8 @@ $(REMATCH_CASES)/%/params.hex: $(REMATCH_GEN)
 
 $(REMATCH_SIM)/frc_rematch_tb: $(REMATCH_SOURCES)
 	verilator --binary --timing --assert --timescale 1ns/1ps --threads 2 -j 2 \
-	  --top-module frc_rematch_tb --Mdir $(REMATCH_SIM) -o frc_rematch_tb $(REMATCH_SOURCES)
+	  --top-module frc_rematch_tb --Mdir $(REMATCH_SIM) -o frc_rematch_tb $(REMATCH_SOURCES) \
+	  $(REMATCH_CELLS)
 
 # Every run must pass. Then the checks must be seen to fail: a corrupted record, and luma
 # written into a half that the rematch still holds, which the unit's assertion must catch.
