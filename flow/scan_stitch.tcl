@@ -4,6 +4,7 @@ namespace eval scan_stitch {
   variable chain_count 8
   variable enable_fanout 20
   variable buffer_master BUFx4_ASAP7_75t_R
+  variable inverter_master INVx4_ASAP7_75t_R
   variable first_stage_pattern {*.first_stage$_*}
   variable repeater {^(BUF|HB|INV|CKINV)}
   variable inverter {^(INV|CKINV)}
@@ -281,11 +282,12 @@ namespace eval scan_stitch {
   }
 
   # Registers and clock gates behind test_se, through whatever repeaters placement put in.
-  # Returns the sinks and the repeaters; a sink behind an odd count of inverters is an error.
-  proc enable_sinks {net inverted sinks_name repeaters_name} {
+  # Returns the sinks that see test_se as it is, those that see it inverted (the enables
+  # that hold the memory clock gates shut in shift), and the repeaters.
+  proc enable_sinks {net inverted sinks_name inverted_name repeaters_name} {
     variable repeater
     variable inverter
-    upvar 1 $sinks_name sinks $repeaters_name repeaters
+    upvar 1 $sinks_name sinks $inverted_name inverted_sinks $repeaters_name repeaters
     foreach iterm [loads_of $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -293,10 +295,11 @@ namespace eval scan_stitch {
         lappend repeaters $inst
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
-          enable_sinks $output [expr {$inverted ^ [regexp $inverter $master]}] sinks repeaters
+          enable_sinks $output [expr {$inverted ^ [regexp $inverter $master]}] sinks inverted_sinks \
+            repeaters
         }
       } elseif {$inverted} {
-        error "scan stitch: [$inst getName] sees test_se inverted"
+        lappend inverted_sinks $iterm
       } else {
         lappend sinks $iterm
       }
@@ -309,11 +312,13 @@ namespace eval scan_stitch {
   proc build_enable_tree {block} {
     variable enable_fanout
     variable buffer_master
+    variable inverter_master
     set root [[$block findBTerm test_se] getNet]
     set sinks {}
+    set inverted_sinks {}
     set repeaters {}
-    enable_sinks $root 0 sinks repeaters
-    foreach iterm $sinks {
+    enable_sinks $root 0 sinks inverted_sinks repeaters
+    foreach iterm [concat $sinks $inverted_sinks] {
       $iterm disconnect
     }
     foreach inst $repeaters {
@@ -322,6 +327,25 @@ namespace eval scan_stitch {
       if {$output ne "NULL"} {
         odb::dbNet_destroy $output
       }
+    }
+
+    # Inverted sinks share one inverter, a load of the tree like any sink, placed at their
+    # middle; the repairs size and buffer its net.
+    if {[llength $inverted_sinks]} {
+      set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $inverter_master] scan_enable_inverter]
+      set inverted_net [odb::dbNet_create $block scan_enable_inverted]
+      [$inverter findITerm Y] connect $inverted_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $inverted_sinks {
+        $iterm connect $inverted_net
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $inverter setLocation [expr {$sum_x / [llength $inverted_sinks]}] [expr {$sum_y / [llength $inverted_sinks]}]
+      $inverter setPlacementStatus PLACED
+      lappend sinks [$inverter findITerm A]
     }
     foreach iterm $sinks {
       $iterm connect $root
@@ -363,7 +387,8 @@ namespace eval scan_stitch {
       incr level
     }
     puts "scan stitch: test_se reaches [llength $sinks] pins through $buffer_count buffers in\
-      $level levels, in place of [llength $repeaters] repeaters"
+      $level levels, in place of [llength $repeaters] repeaters, [llength $inverted_sinks] of them\
+      inverted"
   }
 
   proc run {} {
