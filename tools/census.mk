@@ -57,6 +57,45 @@ $(CENSUS_GATE_DIR)/workload.saif: $(CENSUS_GATE_DIR)/obj/bench
 	  $(call bench_verdict,$(CENSUS_GATE_DIR)/workload.log,$$status); \
 	  [ $$failed = 0 ] && [ -s $@ ] || { echo "census: the gate-level workload run failed"; rm -f $@; exit 1; }
 
+# Registers that hold through a mux, their banks and enables, from the routed netlist
+CENSUS_BANK_DIR = $(CENSUS_DIR)/banks
+CENSUS_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CENSUS_LIBERTY = $(foreach vt,RVT LVT SLVT,$(CENSUS_LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+	$(CENSUS_LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz $(CENSUS_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+	$(CENSUS_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz $(CENSUS_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+	$(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_64x28 fakeregfile_64x64 fakeregfile_32x46,$(CENSUS_LIB_DIR)/$(macro).lib) \
+	macros/frc_pll_tt.lib
+
+$(CENSUS_BANK_DIR)/bank_registers.csv: $(CENSUS_NETLIST) runs/census/banks.py
+	mkdir -p $(CENSUS_BANK_DIR)
+	rm -f $@
+	timeout $(CENSUS_TIMEOUT) python3 runs/census/banks.py $(CENSUS_NETLIST) --liberty $(CENSUS_LIBERTY) \
+	  --out $(CENSUS_BANK_DIR) --bind $(CENSUS_BANK_DIR)/register_binds.sv > $(CENSUS_BANK_DIR)/banks.log 2>&1 \
+	  || { tail -n 5 $(CENSUS_BANK_DIR)/banks.log; rm -f $@; exit 1; }
+
+# Gate-level workload run with a counter on every such register, without the activity dump
+CENSUS_ENABLE_DIR = $(CENSUS_DIR)/enables
+
+$(CENSUS_ENABLE_DIR)/obj/bench: $(CENSUS_BANK_DIR)/bank_registers.csv $(CENSUS_GATE_DIR)/matapedia_frc.v runs/census/register_counts.sv \
+	$(CENSUS_MODELS) $(CENSUS_BENCH)
+	mkdir -p $(CENSUS_ENABLE_DIR)
+	printf '%s\n' $(CENSUS_GATE_DIR)/matapedia_frc.v runs/census/register_counts.sv $(CENSUS_BANK_DIR)/register_binds.sv \
+	  $(CENSUS_MODELS) $(CENSUS_BENCH) $(addprefix -v ,$(BENCH_CELLS)) > $(CENSUS_ENABLE_DIR)/files.f
+	$(POPPY) verilate --binary --timing -j 1 --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= \
+	  --top-module matapedia_frc_tb -Mdir $(CENSUS_ENABLE_DIR)/obj -o bench -f $(CENSUS_ENABLE_DIR)/files.f \
+	  > $(CENSUS_ENABLE_DIR)/build.log 2>&1 || { grep -m 20 -i error $(CENSUS_ENABLE_DIR)/build.log; exit 1; }
+
+# The counts follow the bench's last line, as in the RTL run.
+$(CENSUS_ENABLE_DIR)/workload.log: $(CENSUS_ENABLE_DIR)/obj/bench
+	rm -f $@
+	timeout $(CENSUS_TIMEOUT) $(CENSUS_ENABLE_DIR)/obj/bench +verilator+rand+reset+2 $(CENSUS_RUN) > $@.partial 2>&1; \
+	  status=$$?; \
+	  [ $$status = 0 ] && grep -q '^BENCH PASS$$' $@.partial && grep -q '^CENSUS register ' $@.partial \
+	  && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '^Error' $@.partial \
+	  || { echo "census: the gate-level enable run failed, see $@.partial"; exit 1; }
+	mv $@.partial $@
+
 # RTL workload run with the census modules bound in
 # Their counts follow the bench's last line, so the bench's own verdict can't be used here.
 $(CENSUS_RTL_DIR)/workload.log: runs/census/census.sv $(CENSUS_RTL) $(CENSUS_MODELS) $(CENSUS_BENCH)
@@ -102,12 +141,18 @@ $(CENSUS_DIR)/stages/%.csv: $(CENSUS_STAGE_DIR)/%.odb runs/census/hold_stage.tcl
 	CENSUS_STAGE_DB=$< CENSUS_STAGE_OUT=$@ timeout $(CENSUS_TIMEOUT) $(LAYPNR) -threads 1 -exit runs/census/hold_stage.tcl \
 	  > $(CENSUS_DIR)/stages/$*.log 2>&1; [ -s $@ ] || { tail -n 5 $(CENSUS_DIR)/stages/$*.log; exit 1; }
 
+# Register banks with their duty, slack and input port paths, for the clock gating
+# register_banks.csv is written last and atomically, since other work waits on it.
+$(CENSUS_DIR)/register_banks.csv: $(CENSUS_BANK_DIR)/bank_registers.csv $(CENSUS_ENABLE_DIR)/workload.log \
+	$(CENSUS_DIR)/cells.csv runs/census/bank_table.py
+	python3 runs/census/bank_table.py $(CENSUS_DIR) --banks $(CENSUS_BANK_DIR) --counts $(CENSUS_ENABLE_DIR)/workload.log
+
 CENSUS_TABLES = $(foreach stage,$(CENSUS_STAGES),$(CENSUS_DIR)/stages/$(stage).csv) $(foreach mode,$(CENSUS_MODES),$(CENSUS_DIR)/hold_paths_$(mode).csv) $(CENSUS_DIR)/cells.csv \
-	$(CENSUS_DIR)/power_instances.csv $(CENSUS_RTL_DIR)/workload.log
+	$(CENSUS_DIR)/power_instances.csv $(CENSUS_RTL_DIR)/workload.log $(CENSUS_DIR)/register_banks.csv
 
 $(CENSUS_DIR)/summary.txt: $(CENSUS_TABLES) runs/census/census_report.py
 	python3 runs/census/census_report.py $(CENSUS_DIR) --census-log $(CENSUS_RTL_DIR)/workload.log \
-	  --stages $(CENSUS_DIR)/stages > $(CENSUS_DIR)/report.log \
+	  --stages $(CENSUS_DIR)/stages --liberty-dir $(CENSUS_LIB_DIR) > $(CENSUS_DIR)/report.log \
 	  || { tail -n 5 $(CENSUS_DIR)/report.log; exit 1; }
 	@echo "census: $(CENSUS_DEF), tables in $(CENSUS_DIR)"
 
