@@ -71,12 +71,24 @@ them):
    * - step
      - script (``runs/census/``)
      - result
-   * - hold paths of one mode at FF and SS, extracted, one session a mode
+   * - hold paths of one mode at FF and SS, extracted, one session a mode, with the test clock
+       arrivals (``bypass``, ``shift``) and the memory clock pins (``func``)
      - ``hold_paths.tcl``
-     - ``hold_paths_<mode>.csv``, ``lsi_paths_<mode>.csv``
-   * - cells by flavour and drive, setup slack at SS in ``func``, registers behind clock gates
+     - ``hold_paths_<mode>.csv``, ``lsi_paths_<mode>.csv``, ``test_clock_<mode>.csv``,
+       ``test_clock_reference_<mode>.csv``, ``sram_clocks.csv``
+   * - cells by flavour and drive, setup slack at SS in ``func``, registers behind clock gates,
+       memory enable paths
      - ``cell_census.tcl``
-     - ``cells.csv``, ``registers.csv``
+     - ``cells.csv``, ``registers.csv``, ``memory_enables.csv``
+   * - registers that hold through a mux, their banks and enables, from the routed netlist
+     - ``banks.py``
+     - ``banks/bank_registers.csv``, ``banks/bank_enables.csv``, ``banks/register_binds.sv``
+   * - gate-level workload run with a counter on each of those registers
+     - ``register_counts.sv``
+     - ``enables/workload.log``
+   * - banks with duty, slack and input ports
+     - ``bank_table.py``
+     - ``register_banks.csv``, ``register_banks_full.csv``, ``register_bank_classes.csv``
    * - hold cells of each stage database, read by the router
      - ``hold_stage.tcl``
      - ``stages/<stage>.csv``
@@ -428,8 +440,8 @@ The block has one clock gate, ``u_clock_reset.u_pll_gate``, ahead of the core cl
 enable is high at 94.9% of the PLL clock's rising edges on the workload (24,563 of 25,885
 edges pass), and 11,058 of the 11,793 registers (93.8%) are behind it. The
 other 735 are the fabric, ring and lock registers. No other register has a clock gate: 9,926
-registers (84.2%) hold their value through a recirculating mux instead, whose enable duty this
-census does not measure.
+registers (84.2%) hold their value through a recirculating mux instead. Their banks and enable
+duty are measured in the last section.
 
 Threshold flavours and sizing
 -----------------------------
@@ -515,6 +527,20 @@ from this run (outputs in ``build/census12/bad/``):
 * ``census_report.py`` with one census line cut short: ``unparsed census line: ...``, exit 1;
 * ``census_report.py`` with the ``bypass`` hold paths empty: ``no rows in ...``, exit 1.
 
+The scripts added for release 1.3 were seen to fail in the same way (outputs in
+``build/census12/bad/`` of the 1.3 measurement run):
+
+* ``banks.py`` given only some of the Liberty files: ``cell INVx1_ASAP7_75t_R of _065032_ is in
+  no Liberty file``, exit 1;
+* ``bank_table.py`` with one count line cut short: ``unparsed count line: ...``, exit 1;
+* the enable run with every register's condition for new data inverted in its counter: 9,722
+  registers changed after an edge where they held, and ``bank_table.py`` stopped on it
+  (``9722 registers changed after an edge without new data ...``), exit 1;
+* ``hold_paths.tcl`` in its first version, which read the arrival report in the wrong scope and
+  found no arrival: ``no rows for .../test_clock_bypass.csv``, exit 1;
+* ``census_report.py`` with one memory left out of ``sram_clocks.csv``: ``20 memories in
+  sram_clocks.csv, not 21``, exit 1.
+
 What is estimated or not covered
 --------------------------------
 
@@ -529,10 +555,567 @@ What is estimated or not covered
 * The stage tables read the flow's stage databases, which the next flow run overwrites, so the
   census must run before it. The report stops when a hold cell of the DEF is in no stage
   database, which catches most mix-ups but not a rerun that kept the same names.
-* The enable duty of the recirculating registers and clock gating of the SRAMs were not
-  measured.
+* Clock gating of the SRAMs was not measured. The enable duty of the recirculating registers
+  is measured in the last section.
 * OpenSTA's SAIF reader takes no ``-`` in a name, and the clock tree step named one buffer
   ``clkbuf_gate_line_-2`` (``[ERROR STA-0169] ... workload.saif line 74036`` on the first try).
   The power session now reads a copy of the activity file in which such names are joined with
   an underscore, so that buffer's two pins take the timer's propagated activity (291,083 of
   291,085 pins annotated).
+
+Measurements for release 1.3
+----------------------------
+
+Before any 1.3 change we measured five more things on the same 1.2 layout: the enable duty of
+the register banks that hold through a mux, leakage by threshold flavour, the test clock's
+arrival in each domain, the SRAM input hold paths and the memory enables. All figures come from
+one ``make census`` on the rebuilt 1.2 layout, whose DEF is byte-identical to the release layout
+(SHA-256 ``880753db``). ``CENSUS_DEF``, ``CENSUS_NETLIST`` and ``CENSUS_SPEF`` named its final
+views and ``CENSUS_STAGE_DIR`` its stage databases, with ``CENSUS_SOURCES=build/census12/src``
+(``git archive v1.2 rtl tb macros tests/cases``), ``CENSUS_DIR=build/census12`` and
+``CENSUS_JOBS=3``. The figures of the earlier sections came out of this run unchanged. Every
+table below is also a CSV file in ``build/census12/``, named under the table.
+
+Register banks and their enables
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``banks.py`` reads the routed netlist and the cells' Liberty functions. For every register it
+takes the logic between its own output and its D pin and works out, for each value of the other
+inputs, whether D follows the register (hold), takes new data, or inverts it. The enable is the
+net whose low (or high) value alone holds the register. Buffers, hold cells and inverters are
+traced through, and where synthesis merged the enable into the data logic the region is widened
+by up to four levels until one net remains. Registers of one module and name stem with the same
+enable form a bank. Copies of one enable made by synthesis or repair are joined when they are the
+same function of the registers and ports behind them.
+
+The duty comes from a second gate-level workload run with a counter bound to every such register
+(``register_counts.sv``). At each rising edge of the register's own clock it counts the edges,
+those with the bank's enable on, those where the register takes new data, and any change of the
+register after an edge where it was holding. The duty is the share of the bank's clock edges
+with the enable on (24,563 core clock edges, 21,958 fabric and 2,196 ring). The run passes the
+workload like the first one, in about 3 minutes since it dumps no activity.
+
+The slack is the worst setup slack at SS in ``func`` at the D pins of the bank's registers. An
+enable counts as coming from an input port when a data port reaches it through logic only.
+``test_mode`` and ``test_se`` are left out, since the functional mode holds them constant.
+
+10,033 of the 11,793 registers hold through a mux, in 991 banks. That is 9,923 of the 9,926
+registers that synthesis named as having an enable, and 110 more whose logic holds them without
+the name (48 bits of ``u_transform.u_control.stage2_address``, for example). 423 of them are
+counters, which hold or invert. Five registers were not analysed because their mux logic has
+more than 17 inputs: ``u_peaks.u_list.list_key[95]`` to ``[97]`` and
+``u_transform.u_control.advance`` and ``beat_ready``. For 8,587 registers the enable is one net of the netlist. For 298 the mux
+logic uses several nets whose function equals the enable net of other bits of their bank, and
+those joined that bank. For 316 the enable is a net that must be on for the register to change,
+while the register's own condition also involves data. For 832, mostly counters, pointers and
+state bits, the enable is a function of several nets and the table gives it as such. In the run
+no register changed after an edge where it was holding, and none took new data while its bank's
+enable was off, so every duty is that of an enable that covers all of its bank's loads.
+
+.. list-table:: Registers by bank width and enable duty on the workload, make census on DEF 880753db (register_bank_classes.csv)
+   :header-rows: 1
+
+   * - bank width
+     - below 5%
+     - 5 to 10%
+     - 10 to 25%
+     - 25 to 50%
+     - 50 to 75%
+     - 75% and up
+     - registers (banks)
+   * - 1
+     - 322
+     - 43
+     - 45
+     - 37
+     - 8
+     - 127
+     - 582 (582)
+   * - 2-3
+     - 36
+     - 13
+     - 18
+     - 2
+     - 0
+     - 43
+     - 112 (50)
+   * - 4-7
+     - 46
+     - 5
+     - 17
+     - 40
+     - 0
+     - 156
+     - 264 (48)
+   * - 8-15
+     - 181
+     - 0
+     - 17
+     - 44
+     - 13
+     - 447
+     - 702 (71)
+   * - 16-31
+     - 397
+     - 20
+     - 36
+     - 0
+     - 0
+     - 2,172
+     - 2,625 (131)
+   * - 32 and up
+     - 1,608
+     - 264
+     - 986
+     - 474
+     - 0
+     - 2,416
+     - 5,748 (109)
+
+Over half of the held registers (5,361) sit in banks whose enable is on at 75% or more of the
+edges. The transform and the input path run every cycle of the workload, so those banks gain
+nothing from a gate. Banks of 8 or more registers with a duty below 25% hold 3,509 registers in
+74 banks, and banks of 32 or more below 25% hold 2,858 in 34. The widest of those:
+
+.. list-table:: Banks of 32 registers or more with a duty below 25%, make census on DEF 880753db (register_banks_full.csv)
+   :header-rows: 1
+
+   * - module and bank
+     - banks
+     - width
+     - duty
+     - worst slack at SS (ps)
+     - enable from a port
+   * - ``u_rematch.u_sad_pipe.current_pair``
+     - 1
+     - 640
+     - 21.6%
+     - 246.8
+     - no
+   * - ``u_rematch.u_luma_writer.even_row`` and ``odd_row``
+     - 12
+     - 80 each
+     - 1.2% to 2.0%
+     - 201.7
+     - no
+   * - ``u_input.u_lsi_buffer.entry``
+     - 1
+     - 111
+     - 2.2%
+     - 195.9
+     - no
+   * - ``u_lsi_fifo.u_fifo.skid_data``
+     - 1
+     - 111
+     - 2.2%
+     - 284.5
+     - no
+   * - ``u_rematch.u_sequencer.peaks``
+     - 1
+     - 96
+     - 0.05%
+     - 297.1
+     - no
+   * - ``u_transform.g_word[0]`` to ``[5]``, ``word``
+     - 6
+     - 64 or 48
+     - 6.3% to 19.6%
+     - 218.1
+     - no
+   * - ``u_peaks.u_tests.held_value``, ``held_pos``, ``held_above_pos``
+     - 3
+     - 64, 40, 40
+     - 0.06%
+     - 291.0
+     - no
+   * - ``u_spo_fifo.u_fifo.head_data`` and ``skid_data``
+     - 2
+     - 64 each
+     - 20.7% and 0.0%
+     - 23.0
+     - ``spo_tready``
+   * - ``u_transform.u_spectrum_out.spo_word``
+     - 1
+     - 64
+     - 13.3%
+     - 261.2
+     - no
+   * - ``u_transform.second_word``
+     - 1
+     - 48
+     - 12.9%
+     - 324.8
+     - no
+   * - ``u_rematch.u_sequencer.op_addr``
+     - 1
+     - 42
+     - 21.8%
+     - 188.7
+     - no
+   * - ``u_rematch.u_blend.head`` and ``tail``
+     - 2
+     - 41 each
+     - 1.6% and 0.0%
+     - 204.0
+     - no
+   * - ``u_vec_fifo.u_fifo.head_data`` and ``skid_data``
+     - 2
+     - 40 each
+     - 6.8% and 0.0%
+     - 89.3
+     - ``vec_ready``
+
+54 banks (475 registers) have an enable that an input port reaches in the same cycle. All are
+fabric or ring registers except seven small ones in the core, whose flags take
+``core_rst_n`` through logic:
+
+.. list-table:: Banks whose enable comes from an input port, make census on DEF 880753db (register_banks_full.csv)
+   :header-rows: 1
+
+   * - bank
+     - port
+     - width
+     - duty
+     - worst slack at SS (ps)
+   * - ``u_lsi_fifo.beat_word``
+     - ``lsi_tvalid``
+     - 128
+     - 30.2%
+     - 18.4
+   * - ``u_spo_fifo.u_fifo.head_data``, ``skid_data``
+     - ``spo_tready``
+     - 64 each
+     - 20.7%, 0.0%
+     - 23.0, 133.0
+   * - ``u_vec_fifo.u_fifo.head_data``, ``skid_data``
+     - ``vec_ready``
+     - 40 each
+     - 6.8%, 0.0%
+     - 89.3, 124.7
+   * - ``u_cand_fifo.word_data``
+     - ``cand_valid``
+     - 28
+     - 3.5%
+     - 2.8
+   * - ring configuration registers of ``u_registers`` and ``u_ring_node.read_address`` (13 banks)
+     - ``ring_in_data``, ``ring_in_valid``
+     - 1 to 16, 56 in all
+     - 0.4% to 0.5%
+     - 3,517
+   * - FIFO pointers and flags of ``u_spo_fifo``, ``u_vec_fifo``, ``u_lsi_fifo`` and ``u_cand_fifo`` (28 banks)
+     - ``spo_tready``, ``vec_ready``, ``lsi_tvalid``, ``lsi_tlast``, ``cand_valid``
+     - 1 to 9, 45 in all
+     - 0.05% to 100%
+     - 21.2
+   * - event counters and request flags (7 banks)
+     - ``core_rst_n``
+     - 1 or 2, 10 in all
+     - 0.03% to 0.08%
+     - 243.6
+
+The hand-off table, one row a bank, is ``build/census12/register_banks.csv`` (module, bank,
+width, enable net, duty as a fraction, slack in ps, enable from an input port).
+``register_banks_full.csv`` adds the ports, the clock, the number of enable copies, the setup
+slack of the enable's drivers, the duty of the registers' own condition for new data and how the
+enable was found. Enable nets carry the netlist's names, so a register's output appears as its
+``QN`` net with an inverting ``!``. ``enable_by_driver`` gives the same enable with such nets
+named by their register pin.
+
+Leakage by threshold flavour
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Leakage comes from the same power session as the power by group, at TT in ``func``, summed over
+the instances of each group and flavour. It does not depend on the activity.
+
+.. list-table:: Leakage at TT (mW), make census on DEF 880753db (leakage.csv)
+   :header-rows: 1
+
+   * - group
+     - RVT
+     - LVT
+     - SLVT
+     - all
+   * - registers
+     - 0.0030
+     - 0.0017
+     - 0.0044
+     - 0.0091
+   * - combinational
+     - 0.0024
+     - 0.0086
+     - 0.0816
+     - 0.0926
+   * - clock tree
+     - 0.0000
+     - 0.0016
+     - 0.0000
+     - 0.0016
+   * - hold cells
+     - 0.0005
+     - 0.0000
+     - 0.0000
+     - 0.0005
+   * - standard cells
+     - 0.0059
+     - 0.0119
+     - 0.0860
+     - 0.1038
+   * - macros (SRAMs 2.707, PLL 2.500)
+     -
+     -
+     -
+     - 5.2069
+
+The standard cells leak 0.104 mW, 0.09% of the block's 118.64 mW on the workload, and the
+SLVT cells, 14.3% of the count, leak 83% of it. A swap of SLVT cells to RVT therefore saves at
+most about 0.08 mW of leakage. The memories' and the PLL's leakage is their views' figure.
+
+Test clock arrival in the test modes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold path sessions of ``bypass`` and ``shift`` also write the arrival of ``test_clk`` at
+every register clock pin, midway between early and late as the port budgets take it, and the
+mean and reference register that ``at_mean_arrival test_clk`` gives there. Each register's
+domain is its clock in ``func``. Port registers are those that a data port reaches through logic
+(505 of them), or that reach a data port (125). The macros and the clock gate are no sinks, as in
+the budgets. ``bypass`` and ``shift`` give the same arrivals to 0.1 ps, so one table covers both.
+
+.. list-table:: test_clk arrival against the budgets' mean (ps), bypass and shift, make census on DEF 880753db (test_clock_domains.csv)
+   :header-rows: 1
+
+   * - corner and domain
+     - registers
+     - mean
+     - min to max
+     - input port registers, mean (early, late)
+     - output port registers, mean
+   * - FF, budgets' mean 328.6
+     -
+     -
+     -
+     -
+     -
+   * - ``core_clk``
+     - 11,070
+     - -1.7
+     - -132.0 to +4.3
+     - none
+     - none
+   * - ``fab_clk``
+     - 551
+     - +24.0
+     - +22.0 to +25.5
+     - 413, +24.2 (+23.0, +25.6)
+     - 108, +24.1
+   * - ``ring_clk``
+     - 172
+     - +32.7
+     - +27.7 to +33.5
+     - 92, +32.8 (+31.4, +34.4)
+     - 17, +32.8
+   * - SS, budgets' mean 588.7
+     -
+     -
+     -
+     -
+     -
+   * - ``core_clk``
+     - 11,070
+     - -2.6
+     - -253.8 to +6.4
+     - none
+     - none
+   * - ``fab_clk``
+     - 551
+     - +37.2
+     - +32.1 to +39.5
+     - 413, +37.6 (+35.2, +40.2)
+     - 108, +37.6
+   * - ``ring_clk``
+     - 172
+     - +46.9
+     - +40.8 to +48.1
+     - 92, +46.6 (+44.1, +49.2)
+     - 17, +45.4
+
+The core domain holds 94% of the registers and sets the mean, so the core registers sit within
+7 ps of it at FF and 11 ps at SS, except 12 registers of ``u_clock_reset`` ahead of the tree. The fabric port registers
+are clocked 24 ps after the mean at FF and 38 ps after it at SS, not 75 to 85 ps, and the ring
+port registers 33 and 47 ps after it. Taken at their early or late arrival instead of midway,
+the fabric port registers lie 23 to 40 ps after the reference register. The reference register
+(``u_rematch.u_sad_pipe.t2_vector[11]``) is 0.1 ps from the mean at both corners. No data port
+reaches a core register, so every port path in the test modes ends at a register clocked 22 to
+48 ps later than the edge its budget counts from.
+
+SRAM input hold paths
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``func`` hold path session also writes, for the clock pin of every memory, the clock arrival
+at the pin and at every register that launches into an input of that clock through logic, at FF
+and SS (midway between early and late). The register files' read pins (``ren_in``,
+``raddr_in``) belong to ``rclk`` and the rest to ``wclk``. The hold time is the memory view's
+``hold_rising`` constraint on those inputs, and the hold cells are those whose worst path ends at
+one of them.
+
+.. list-table:: Memory clock pins against their launching registers, func, make census on DEF 880753db (sram_input_hold.csv)
+   :header-rows: 1
+
+   * - memories and clock pin
+     - launching registers
+     - pin minus launch mean, FF (ps)
+     - pin minus launch mean, SS (ps)
+     - hold cells
+   * - ``u_rematch`` luma RAMs 0 to 5, ``clk``
+     - 142 to 202 each
+     - -0.7 to +4.0
+     - -16.4 to -5.0
+     - 1,131
+   * - ``u_rematch`` candidate RAMs 0 and 1, ``clk``
+     - 36
+     - -7.2, -5.5
+     - -17.5, -16.3
+     - 84
+   * - ``u_transform`` corner RAMs 0 to 3, ``clk``
+     - 94 to 186
+     - +1.2 to +3.8
+     - +0.2 to +4.7
+     - 85
+   * - ``u_transform`` cross RAMs 0 and 1, ``clk``
+     - 212, 264
+     - +3.8, +3.9
+     - +3.2, +3.3
+     - 216
+   * - ``u_peaks`` peak RAMs 0 and 1, ``clk``
+     - 62
+     - +2.9, +4.3
+     - +0.5, +3.9
+     - 96
+   * - ``u_lsi_fifo`` register files 0 and 1, ``wclk`` / ``rclk``
+     - 74 / 19
+     - +1.1 to +1.9 / +2.2 to +4.4
+     - +4.1 to +5.1 / +2.0 to +3.4
+     - 302 / 17
+   * - ``u_spo_fifo`` register file, ``wclk`` / ``rclk``
+     - 72 / 26
+     - +0.5 / -4.4
+     - +1.8 / -8.2
+     - 92 / 12
+   * - ``u_cand_fifo`` register file, ``wclk`` / ``rclk``
+     - 37 / 17
+     - +6.4 / -3.3
+     - +0.7 / -14.2
+     - 55 / 11
+   * - ``u_vec_fifo`` register file, ``wclk`` / ``rclk``
+     - 48 / 24
+     - -6.3 / -0.2
+     - -17.3 / -5.5
+     - 29 / 14
+
+Every memory clock pin arrives within 7.2 ps of the mean of its launching registers at FF, where
+the hold cells were needed, and within 17.5 ps at SS. The views give a hold time of 50 ps on
+every input pin at every slew, and that is what the 2,144 hold cells on these inputs pay for,
+not skew. A clock gate ahead of a memory that made its pin 40 to 130 ps earlier would take the
+same amount off every one of these hold checks.
+
+Memory enables
+~~~~~~~~~~~~~~
+
+The cell census session also takes the worst setup path at SS in ``func`` into each memory's
+``ce_in`` and ``we_in``, or ``wen_in`` and ``ren_in`` on the register files. The levels count
+the logic cells between the launching register and the pin, with buffers, hold cells and
+inverters counted apart. The time runs from the register's clock pin (late arrival) to the
+memory pin. The last column moves the capture clock 130 ps earlier, for a clock gate beside the
+memory whose clock pin is that much ahead of the macro's. It assumes the gate's setup equals the
+memory's 50 ps. The slow library gives the ICG's enable 55 to 80 ps for slews up to 80 ps, so a
+further 5 to 30 ps comes off.
+
+.. list-table:: Memory enables, worst setup path at SS, make census on DEF 880753db (memory_enable_paths.csv)
+   :header-rows: 1
+
+   * - memories and pin
+     - launching register
+     - slack (ps)
+     - logic levels, buffers
+     - register to pin (ps)
+     - slack with the clock 130 ps earlier (ps)
+   * - luma RAMs 0 to 5, ``ce_in`` / ``we_in``
+     - ``u_rematch.u_luma_writer.write_busy``
+     - 317.7 to 358.0 / 303.0 to 362.7
+     - 1, 2 / 0, 3 to 4
+     - 389 to 428 / 386 to 444
+     - 187.7 / 173.0
+   * - candidate RAMs 0 and 1, ``ce_in`` / ``we_in``
+     - ``u_rematch.u_cand_writer.write_list``
+     - 235.4 to 363.7 / 399.4 to 458.5
+     - 2, 2 to 6 / 1, 2 to 3
+     - 379 to 510 / 285 to 346
+     - 105.4 / 269.4
+   * - peak RAMs 0 and 1, ``ce_in`` / ``we_in``
+     - ``u_peaks.u_table.ram_ce``, ``ram_we``
+     - 453.8 to 473.7 / 445.8 to 511.4
+     - 0, 3 / 0, 2 to 4
+     - 285 to 291 / 249 to 301
+     - 323.8 / 315.8
+   * - corner RAMs 0 to 3, ``ce_in``
+     - ``u_transform.u_control.advance``, ``result_write``, ``u_input.beat_valid``
+     - 205.6 to 286.8
+     - 3 to 6, 2 to 5
+     - 468 to 555
+     - 75.6
+   * - corner RAMs 0 to 3, ``we_in``
+     - ``u_transform.result_write``, ``u_input.beat_valid``
+     - 288.4 to 435.8
+     - 2 to 5, 2 to 3
+     - 323 to 455
+     - 158.4
+   * - cross RAMs 0 and 1, ``ce_in`` / ``we_in``
+     - ``u_input.beat_valid``, ``u_transform.u_control.advance``, ``expect_beat``
+     - 242.4, 306.7 / 383.4, 445.2
+     - 8 and 4, 3 and 4 / 7 and 4, 1 and 2
+     - 516, 445 / 375, 307
+     - 112.4 / 253.4
+   * - FIFO register files, ``wen_in``
+     - FIFO state registers and ``u_transform.u_spectrum_out.spo_push``
+     - 438.7 to 598.0
+     - 2 to 3, 2 to 3
+     - 259 to 358
+     - 308.7
+   * - ``u_lsi_fifo`` and ``u_cand_fifo`` register files, ``ren_in``
+     - write pointer synchronizer, ``read_bin``
+     - 222.8 to 320.4
+     - 2 to 8, 2 to 5
+     - 444 to 524
+     - 92.8
+   * - ``u_spo_fifo`` register file, ``ren_in``
+     - port ``spo_tready``
+     - 36.1
+     - 4, 9
+     - 1,097 from the port's budget edge
+     - -93.9
+   * - ``u_vec_fifo`` register file, ``ren_in``
+     - port ``vec_ready``
+     - 101.9
+     - 3, 7
+     - 1,034 from the port's budget edge
+     - -28.1
+
+Every enable that starts at a register keeps at least 75 ps at a gate clocked 130 ps ahead, and
+at least 165 ps at 40 ps ahead, before the gate's own extra setup. The read enables of the
+``u_spo_fifo`` and ``u_vec_fifo`` register files start at ports with 500 and 400 ps budgets.
+``spo_tready`` would miss a gate clocked even 40 ps ahead (-3.9 ps), and ``vec_ready`` one
+clocked 130 ps ahead (-28.1 ps).
+
+What the measurements do not cover
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The duty covers the workload only, and a bank's grouping by enable net is structural: two
+  enables that are different functions stay apart even when the workload drives them alike.
+* The enable of 316 registers is a net that must be on for them to change, and of 832 a function
+  of several nets. Both cover every load seen in the run, but only the 8,885 with a single enable
+  net are proven to be gated by that net alone.
+* Five registers with more than 17 inputs to their mux logic, and the 7 whose own output reaches
+  D without ever holding them, are not in the bank tables.
+* Memory hold times and setup times are those of the typical-only views.
+* The input port test excludes ``test_mode`` and ``test_se``. It counts the reset ports, so the
+  seven core banks that see ``core_rst_n`` through logic are listed even though that reset is
+  asserted asynchronously.

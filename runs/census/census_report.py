@@ -67,6 +67,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("folder", help="the census scripts' output folder")
 parser.add_argument("--census-log", required=True, help="log of the RTL census run")
 parser.add_argument("--stages", required=True, help="folder of the hold cells of each stage database")
+parser.add_argument("--liberty-dir", required=True, help="folder of the memories' Liberty views")
 args = parser.parse_args()
 folder = args.folder
 report = []
@@ -505,6 +506,224 @@ write_table(folder, "vt_setup_slack", ["flavour", "cells", "untimed", "worst_ps"
 report.append(text_table("Setup slack at SS in func of the fast-threshold cells (worst path through the cell)",
                          ["flavour", "cells", "untimed", "worst ps", "<50", "50-100", "100-200", ">=200",
                           "area >=100 um2"], rows))
+
+# Register banks that hold through a recirculating mux (written by bank_table.py)
+bank_rows = read_csv(os.path.join(folder, "register_banks_full.csv"),
+                     ["module", "bank", "width", "enable_net", "duty", "setup_slack_ss_ps", "enable_from_input_port",
+                      "clocks", "changes_outside_enable"])
+class_rows = read_csv(os.path.join(folder, "register_bank_classes.csv"), ["width", "duty", "banks", "registers"])
+held_registers = sum(int(row["width"]) for row in bank_rows)
+report.append("Registers that hold through a recirculating mux: %d of %d in %d banks, %d banks (%d registers) with an "
+              "enable from an input port\n" % (
+                  held_registers, len(registers), len(bank_rows),
+                  sum(1 for row in bank_rows if row["enable_from_input_port"] == "yes"),
+                  sum(int(row["width"]) for row in bank_rows if row["enable_from_input_port"] == "yes")))
+widths = []
+for row in class_rows:
+    if row["width"] not in widths:
+        widths.append(row["width"])
+duties = []
+for row in class_rows:
+    if row["duty"] not in duties:
+        duties.append(row["duty"])
+registers_in = {(row["width"], row["duty"]): row["registers"] for row in class_rows}
+rows = [[width] + [registers_in[(width, duty)] for duty in duties] for width in widths]
+report.append(text_table("Registers by bank width (rows) and enable duty on the workload (columns)",
+                         ["width"] + duties, rows))
+widest = sorted(bank_rows, key=lambda row: -int(row["width"]))[:25]
+report.append(text_table("The 25 widest banks", ["module", "bank", "width", "duty", "slack ps", "from port", "clock"],
+                         [[row["module"], row["bank"], row["width"], row["duty"], row["setup_slack_ss_ps"],
+                           row["enable_from_input_port"], row["clocks"]] for row in widest]))
+
+
+# Leakage at TT by threshold flavour and group
+def flavour_of(cell):
+    match = re.search(r"_ASAP7_75t_(R|L|SL)$", cell)
+    return {"R": "RVT", "L": "LVT", "SL": "SLVT"}[match.group(1)] if match else "macro"
+
+
+leakage = collections.defaultdict(float)
+for row in power_rows:
+    name = plain(row["instance"])
+    if MEMORY.match(row["cell"]) or row["cell"] == "frc_pll":
+        group = "macros"
+    elif row["clock_network"] == "1":
+        group = "clock tree"
+    elif row["sequential"] == "1":
+        group = "registers"
+    elif hold_pattern.match(name):
+        group = "hold cells"
+    else:
+        group = "combinational"
+    leakage[(group, flavour_of(row["cell"]))] += number(row["leakage_w"], "power_instances.csv")
+leakage_groups = ["registers", "combinational", "clock tree", "hold cells", "macros"]
+leakage_flavours = ["RVT", "LVT", "SLVT", "macro"]
+rows = []
+for group in leakage_groups + ["all"]:
+    values = [sum(leakage[(g, f)] for g in (leakage_groups if group == "all" else [group])) for f in leakage_flavours]
+    rows.append([group] + ["%.4f" % (value * 1e3) for value in values] + ["%.4f" % (sum(values) * 1e3)])
+timer_leakage = sum(number(row["leakage_w"], "power_groups.csv") for row in timer if row["group"] == "Total")
+if abs(sum(leakage.values()) - timer_leakage) > 1e-3 * timer_leakage + 1e-9:
+    fail("instance leakage adds up to %.6g W, the timer's total is %.6g W" % (sum(leakage.values()), timer_leakage))
+write_table(folder, "leakage", ["group"] + [f"{f}_mw" for f in leakage_flavours] + ["total_mw"], rows)
+report.append(text_table("Leakage at TT by group and threshold flavour (mW)",
+                         ["group"] + leakage_flavours + ["total"], rows))
+
+
+# Test clock arrival by functional domain in the test modes
+def mid(row):
+    return (number(row["early_ps"], "test clock") + number(row["late_ps"], "test clock")) / 2.0
+
+
+domain_of = {}
+for row in registers:
+    clocks = row["clocks"].split()
+    domain_of[plain(row["instance"])] = clocks[0] if len(clocks) == 1 else "-"
+arrival_rows = []
+for mode in ("bypass", "shift"):
+    arrivals = read_csv(os.path.join(folder, f"test_clock_{mode}.csv"),
+                        ["instance", "scene", "early_ps", "late_ps", "macro", "clock_output", "port_side"])
+    references = read_csv(os.path.join(folder, f"test_clock_reference_{mode}.csv"),
+                          ["scene", "mean_ps", "reference_pin", "reference_early_ps", "reference_late_ps"])
+    for reference in references:
+        scene = reference["scene"]
+        budget_mean = number(reference["mean_ps"], "reference")
+        reference_early = number(reference["reference_early_ps"], "reference")
+        reference_late = number(reference["reference_late_ps"], "reference")
+        reference_mid = (reference_early + reference_late) / 2.0
+        sinks = [row for row in arrivals if row["scene"] == scene and row["macro"] == "0" and row["clock_output"] == "0"
+                 and plain(row["instance"]) not in memory_instances]
+        if not sinks:
+            fail(f"no register arrivals for {scene}")
+        own_mean = sum(mid(row) for row in sinks) / len(sinks)
+        for domain in ("core_clk", "fab_clk", "ring_clk", "all"):
+            members = [row for row in sinks if domain == "all" or domain_of.get(plain(row["instance"])) == domain]
+            if not members:
+                fail(f"no {domain} registers in {scene}")
+            times = [mid(row) for row in members]
+            inputs = [mid(row) for row in members if "input" in row["port_side"]]
+            input_early = [number(row["early_ps"], "test clock") for row in members if "input" in row["port_side"]]
+            input_late = [number(row["late_ps"], "test clock") for row in members if "input" in row["port_side"]]
+            outputs = [mid(row) for row in members if "output" in row["port_side"]]
+            arrival_rows.append([scene, domain, len(members), "%.1f" % (sum(times) / len(times)), "%.1f" % min(times),
+                                 "%.1f" % max(times), len(inputs),
+                                 "%.1f" % (sum(inputs) / len(inputs)) if inputs else "",
+                                 "%.1f" % min(inputs) if inputs else "", "%.1f" % max(inputs) if inputs else "",
+                                 len(outputs), "%.1f" % (sum(outputs) / len(outputs)) if outputs else "",
+                                 "%.1f" % budget_mean, "%.1f" % reference_mid,
+                                 "%.1f" % (sum(times) / len(times) - budget_mean),
+                                 "%.1f" % (sum(inputs) / len(inputs) - budget_mean) if inputs else "",
+                                 "%.1f" % (sum(outputs) / len(outputs) - budget_mean) if outputs else "",
+                                 "%.2f" % (own_mean - budget_mean), plain(reference["reference_pin"]),
+                                 "%.1f" % (sum(input_early) / len(input_early) - reference_early) if inputs else "",
+                                 "%.1f" % (sum(input_late) / len(input_late) - reference_late) if inputs else ""])
+header = ["scene", "domain", "registers", "mean_ps", "min_ps", "max_ps", "input_port_registers", "input_port_mean_ps",
+          "input_port_min_ps", "input_port_max_ps", "output_port_registers", "output_port_mean_ps", "budget_mean_ps",
+          "reference_ps", "mean_offset_ps", "input_port_offset_ps", "output_port_offset_ps", "census_mean_offset_ps",
+          "reference_pin", "input_port_early_offset_ps", "input_port_late_offset_ps"]
+write_table(folder, "test_clock_domains", header, arrival_rows)
+report.append(text_table("test_clk arrival by functional domain (midway early and late, ps), offsets from the mean "
+                         "that the port budgets count from",
+                         ["scene", "domain", "regs", "mean", "min", "max", "in regs", "in mean", "out regs", "out mean",
+                          "budget mean", "offset", "in offset", "out offset"],
+                         [[row[0], row[1], row[2], row[3], row[4], row[5], row[6], row[7], row[10], row[11], row[12],
+                           row[14], row[15], row[16]] for row in arrival_rows]))
+
+
+# Hold times of the memories' input pins from their typical views, and the related clock
+def liberty_holds(cell):
+    path = os.path.join(args.liberty_dir, cell + ".lib")
+    if not os.path.isfile(path):
+        fail(f"no Liberty file {path}")
+    with open(path) as source:
+        text = source.read()
+    holds = {}
+    for match in re.finditer(r"\b(pin|bus)\s*\(\s*(\w+)\s*\)\s*\{", text):
+        name = match.group(2)
+        following = re.search(r"\b(pin|bus)\s*\(\s*\w+\s*\)\s*\{", text[match.end():])
+        body = text[match.end():match.end() + following.start()] if following else text[match.end():]
+        for timing in re.finditer(r"related_pin\s*:\s*\"?(\w+)\"?\s*;\s*timing_type\s*:\s*hold_rising\s*;(.*?)\}\s*\}",
+                                  body, re.S):
+            values = [float(value) for value in re.findall(r"-?\d+\.\d+",
+                                                           " ".join(re.findall(r"values\s*\((.*?)\)", timing.group(2),
+                                                                               re.S)))]
+            if values:
+                holds[name] = (timing.group(1), min(values) * 1e3, max(values) * 1e3)
+    if not holds:
+        fail(f"no hold checks in {path}")
+    return holds
+
+
+def clock_pin_of(cell, pin):
+    if cell.startswith("fakeram"):
+        return "clk"
+    return "rclk" if pin.startswith("r") else "wclk"
+
+
+sram_hold_cells = collections.Counter()
+for row in detail_rows:
+    if row[10] != "SRAM pins":
+        continue
+    end = row[6]
+    instance = instance_of(end)
+    if instance in memory_instances and "/" in end:
+        pin = re.sub(r"\[\d+\]$", "", end.rsplit("/", 1)[1])
+        sram_hold_cells[(instance, clock_pin_of(memories[instance][0], pin))] += 1
+clock_rows = read_csv(os.path.join(folder, "sram_clocks.csv"),
+                      ["macro", "cell", "clock_pin", "clock", "scene", "early_ps", "late_ps", "launching_registers",
+                       "launch_mean_ps", "launch_min_ps", "launch_max_ps"])
+holds_of = {}
+sram_rows = []
+by_pin = collections.OrderedDict()
+for row in clock_rows:
+    by_pin.setdefault((plain(row["macro"]), row["cell"], row["clock_pin"], row["clock"]), {})[row["scene"]] = row
+for (macro, cell, clock_pin, clock), scenes in by_pin.items():
+    if cell not in holds_of:
+        holds_of[cell] = liberty_holds(cell)
+    pin_holds = [(low, high) for pin, (related, low, high) in holds_of[cell].items() if related == clock_pin]
+    if not pin_holds:
+        fail(f"{cell}: no hold check related to {clock_pin}")
+    values = []
+    for scene in ("func_ff", "func_ss"):
+        if scene not in scenes:
+            fail(f"{macro}/{clock_pin}: no {scene} row")
+        row = scenes[scene]
+        pin_time = (number(row["early_ps"], "sram clocks") + number(row["late_ps"], "sram clocks")) / 2.0
+        launch = number(row["launch_mean_ps"], "sram clocks")
+        values += ["%.1f" % pin_time, "%.1f" % launch, "%.1f" % (pin_time - launch),
+                   "%.1f" % number(row["launch_min_ps"], "sram clocks"), "%.1f" % number(row["launch_max_ps"], "sram clocks")]
+    sram_rows.append([macro, cell, clock_pin, clock, scenes["func_ff"]["launching_registers"]] + values +
+                     ["%.0f to %.0f" % (min(low for low, high in pin_holds), max(high for low, high in pin_holds)),
+                      sram_hold_cells.get((macro, clock_pin), 0)])
+if len({row[0] for row in sram_rows}) != 21:
+    fail("%d memories in sram_clocks.csv, not 21" % len({row[0] for row in sram_rows}))
+header = ["macro", "cell", "clock_pin", "clock", "launching_registers", "ff_pin_ps", "ff_launch_mean_ps",
+          "ff_pin_minus_launch_ps", "ff_launch_min_ps", "ff_launch_max_ps", "ss_pin_ps", "ss_launch_mean_ps",
+          "ss_pin_minus_launch_ps", "ss_launch_min_ps", "ss_launch_max_ps", "hold_time_ps", "hold_cells"]
+write_table(folder, "sram_input_hold", header, sram_rows)
+report.append(text_table("SRAM clock pins against the registers launching into their inputs, func (ps)",
+                         ["macro", "clock", "regs", "FF pin", "FF launch", "FF diff", "SS pin", "SS launch", "SS diff",
+                          "hold", "hold cells"],
+                         [[row[0], row[2], row[4], row[5], row[6], row[7], row[10], row[11], row[12], row[15], row[16]]
+                          for row in sram_rows]))
+
+# Memory chip enables at SS
+enables = read_csv(os.path.join(folder, "memory_enables.csv"),
+                   ["macro", "cell", "pin", "startpoint", "slack_ss_ps", "logic_levels", "buffers", "data_ps",
+                    "macro_clock_ps", "launch_clock_ps"])
+rows = []
+for row in enables:
+    slack = number(row["slack_ss_ps"], "memory_enables.csv")
+    rows.append([plain(row["macro"]), row["pin"], plain(row["startpoint"]), "%.1f" % slack, row["logic_levels"],
+                 row["buffers"], "%.1f" % number(row["data_ps"], "memory_enables.csv"),
+                 "%.1f" % number(row["macro_clock_ps"], "memory_enables.csv"),
+                 "%.1f" % number(row["launch_clock_ps"], "memory_enables.csv"), "%.1f" % (slack - 40), "%.1f" % (slack - 130)])
+header = ["macro", "pin", "startpoint", "slack_ss_ps", "logic_levels", "buffers", "data_ps", "macro_clock_ps",
+          "launch_clock_ps", "slack_clock_40ps_earlier", "slack_clock_130ps_earlier"]
+write_table(folder, "memory_enable_paths", header, rows)
+report.append(text_table("Memory enables, worst setup path at SS in func (ps)",
+                         ["macro", "pin", "slack", "levels", "buffers", "data", "macro clock", "-40", "-130"],
+                         [[row[0], row[1], row[3], row[4], row[5], row[6], row[7], row[9], row[10]] for row in rows]))
 
 summary = os.path.join(folder, "summary.txt")
 with open(summary, "w") as target:
