@@ -23,7 +23,11 @@ MACRO_LIBS = $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeram7_64x28 faker
 
 # Cells that neither synthesis nor layout may use
 # DFFHQx4 has no scan twin; the platform bars the smallest cells and the scan cells.
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The platform bars the integrated clock gates as well, which would stop synthesis from gating
+# any register bank, so only the DC gates stay barred: they have the same pins and function at
+# 0.70 um2 against 0.26 to 0.32 for ICGx1 to ICGx5. Layout may size a gate up to ICGx5, which
+# it needs to drive a macro clock pin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFFHQx4* DFFLQx4*
 
 # Synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth
