@@ -13,6 +13,9 @@ namespace eval scan_swap {
     DFFHQNx3 SDFHx3
   }
 
+  # Clock gates instantiated in the RTL, whose test enable the RTL sets
+  variable rtl_gate {(^|[./])u_(pll|clock|write_clock|read_clock)_gate[./]}
+
   proc kept {name} {
     variable keep_patterns
     foreach pattern $keep_patterns {
@@ -78,6 +81,51 @@ namespace eval scan_swap {
     [$scan_inst findITerm SI] connect $output_net
   }
 
+  # Synthesis ties the test enable of the clock gates it infers low, so shift would not clock the
+  # registers behind a closed gate. Each such gate takes test_se instead, and a tie cell that is
+  # left without a load goes.
+  proc connect_gate_enables {block enable_net} {
+    variable rtl_gate
+    set count 0
+    set ties {}
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]] || [regexp $rtl_gate [$inst getName]]} {
+        continue
+      }
+      set pin [$inst findITerm SE]
+      set net [$pin getNet]
+      if {$net eq $enable_net} {
+        continue
+      }
+      if {$net ne "NULL"} {
+        set tie ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "OUTPUT" && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} {
+            set tie [$iterm getInst]
+          }
+        }
+        if {$tie eq "" || [llength [$net getBTerms]]} {
+          error "scan swap: clock gate [$inst getName] has its test enable on [$net getName], which no tie cell holds low"
+        }
+        $pin disconnect
+        dict set ties [$net getName] [list $net $tie]
+      }
+      $pin connect $enable_net
+      incr count
+    }
+
+    set removed 0
+    dict for {name entry} $ties {
+      lassign $entry net tie
+      if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr removed
+      }
+    }
+    puts "scan swap: $count inferred clock gates take test_se, $removed tie cells removed"
+  }
+
   proc run {} {
     variable reset_stage
     set db [ord::get_db]
@@ -131,6 +179,8 @@ namespace eval scan_swap {
       puts "scan swap:   $count x $name"
     }
     puts "scan swap: $asynchronous reset synchronizer stages kept"
+
+    connect_gate_enables $block $enable_net
   }
 }
 

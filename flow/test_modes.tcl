@@ -18,5 +18,12 @@ foreach sdc $::env(TEST_MODE_SDC) {
   read_sdc -mode $mode $sdc
   set_propagated_clock [all_clocks]
 }
+
+# In shift, test_se is held high, and the timer passes no rising edge through a clock gate
+# whose test enable is held at 1, which would leave every register behind a gate untimed here
+# and without hold repair. The flow's shift scenes therefore leave test_se free; sign-off
+# times the gated registers with it held.
+set_mode shift
+unset_case_analysis [get_ports test_se]
 set_mode func
 set_propagated_clock [all_clocks]
