@@ -1,11 +1,21 @@
 # Routed timing repair with laypnr's own command, run after detailed routing
 
-# The clock trees and the test clock's balance were built on estimated wires, so after routing a
-# few port and scan paths lose their hold margin, mostly in the test modes at the fast corner.
-# All three modes are loaded, and laypnr repairs them on extracted parasitics, routing again
-# only what changes.
+set flow_dir [file join [file dirname [info script]] .. flow]
+
+# All three modes are loaded, so that the balance, the repair and the trim see the test modes.
+source [file join $flow_dir test_modes.tcl]
+
+# Test clock legs balanced again on the routed wires, so that the repair sees only the skew
+# that is left
+source [file join $flow_dir route_test_clock.tcl]
+
+# The clock trees were built on estimated wires, so after routing a few port and scan paths
+# lose their hold margin, mostly in the test modes at the fast corner. laypnr repairs them on
+# extracted parasitics, routing again only what changes.
 # The flow clears HOLD_SLACK_MARGIN before this stage, so its value (ps) is repeated here.
-source [file join [file dirname [info script]] .. flow test_modes.tcl]
 repair_routed_timing -hold_margin 10 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] \
   -route_args $::all_args
+
+# Hold cells that no check needs go last, since the repair would put them back.
+source [file join $flow_dir route_hold_trim.tcl]
