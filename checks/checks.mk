@@ -37,7 +37,8 @@ HANDOFF_CHECK_RUNS ?= $(BENCH_RUNS)
 # Each prints its own lines and ends on its result line. A layout check runs in a fresh
 # OpenROAD session.
 SIMULATION_CHECKS = scan_shift reset_four_state handoff_cycles
-LAYOUT_CHECKS = slvt_share pll_rail_drop ref_clk_transition keep_out utilization clock_tree
+LAYOUT_CHECKS = slvt_share pll_rail_drop ref_clk_transition keep_out utilization clock_tree test_clock_offset \
+	hold_cells
 OWN_CHECKS = $(SIMULATION_CHECKS) $(LAYOUT_CHECKS)
 
 VERDICT_scan_shift = checks/scan_shift/verdict.sh $(SCAN_CHECK_DIR)
@@ -73,6 +74,12 @@ check-utilization:
 check-clock-tree:
 	@$(VERDICT_clock_tree)
 
+check-test-clock-offset:
+	@$(VERDICT_test_clock_offset)
+
+check-hold-cells:
+	@$(VERDICT_hold_cells)
+
 # Every check runs even after one fails. The result lines are gathered for the README's table,
 # and a check that printed none gets a failing line.
 own-checks: scan-shift-sim reset-four-state-sim handoff-sim
@@ -89,4 +96,5 @@ own-checks: scan-shift-sim reset-four-state-sim handoff-sim
 	exit $$failed
 
 .PHONY: scan-shift-inputs check-scan-shift check-reset-four-state check-handoff-cycles check-slvt-share \
-	check-pll-rail-drop check-ref-clk-transition check-keep-out check-utilization check-clock-tree own-checks
+	check-pll-rail-drop check-ref-clk-transition check-keep-out check-utilization check-clock-tree \
+	check-test-clock-offset check-hold-cells own-checks

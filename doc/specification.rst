@@ -205,6 +205,14 @@ All clocks are asynchronous to each other. Each domain's root is a clock mux tha
 own clock. Behind the roots, each memory clock pin has a clock gate of its own, 26 in all, which
 are listed under Memories.
 
+In the test modes ``test_clk`` reaches every domain through its root mux, and the port budgets
+count from its mean arrival at the registers, which the core domain sets. A domain whose
+registers are clocked later than that needs the difference as added hold delay on every port
+input and every crossing into it. The mean ``test_clk`` arrivals of the three domains must
+therefore lie within 10 ps of each other at SS and at FF on the extracted layout. The smallest
+hold cell (``BUFx2_ASAP7_75t_R``) adds 12.8 ps at FF, so within that bound such a path needs at
+most one more hold cell than a balanced one.
+
 .. list-table::
    :header-rows: 1
 
@@ -629,8 +637,9 @@ Test
 
 Every flop but the synchronizers is a scan flop. There are eight chains, each inside one clock
 domain, stitched by location after global placement, with ``test_se`` as scan enable. No chain
-ends on a synchronizer's first stage. The PLL clock gate takes ``test_se`` on its test enable, so
-the core clock runs in shift. The memory clock gates tie their test enable low and take
+ends on a synchronizer's first stage. The PLL clock gate and the register clock gates that
+synthesis infers take ``test_se`` on their test enable, so every scan register is clocked in
+shift. The memory clock gates tie their test enable low and take
 ``test_se`` inverted into their enable, so no memory is clocked in shift and every memory keeps
 its contents.
 
@@ -670,6 +679,15 @@ Targets
    * - cells or signal wires in the PLL keep-out
      - none
      - own script
+   * - offset between the domains' mean ``test_clk`` arrivals, routed
+     - at most 10 ps at SS and FF
+     - own script
+
+Release 1.3 has goals of its own beside these targets: power on the workload at TT at most
+115 mW with the declared macro power, standard-cell area at most 9,900 um2, leakage below the
+1.2 figure (5.31 mW), at most 2,200 hold cells and an SLVT share of at most 12%. Every power
+figure rests on the memories' typical-only views, and the saving of the memory clock gates most
+of all, because the views give no standby clock power of a real macro.
 
 Releases
 --------

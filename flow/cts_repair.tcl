@@ -240,8 +240,13 @@ clock_net::report_trees {core_clk fab_clk ring_clk}
 source [file join [file dirname [info script]] test_modes.tcl]
 estimate_parasitics -placement
 
-# Setup and hold repair
-repair_timing_helper
+# Setup repair
+# Hold is left to global routing and the routed layout. Repaired here on placement estimates, it
+# put in 868 cells that the extracted 1.2 layout did not need (657 on SRAM inputs, 211 on port
+# outputs), and the test clock's legs are balanced again once routed. The setup repair still
+# mends some hold on its own (260 cells on the first 1.3 layout); the routed trim judges those
+# with the rest.
+repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
 clock_net::report_scenes

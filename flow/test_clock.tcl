@@ -12,6 +12,7 @@ namespace eval test_clock {
   variable leg_rise 8.0
   variable tolerance 3.0
   variable most_delay_cells 40
+  variable directory [file dirname [file normalize [info script]]]
 
   proc sta_pin {iterm} {
     get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -49,6 +50,49 @@ namespace eval test_clock {
       }
     }
     return $plan
+  }
+
+  # Counts of each flavour, from least to most cells in all, whose summed delays come nearest
+  # the wanted delay at the worse of the two corners
+  proc plan_chain {wanted delays least most} {
+    lassign $delays delay_a delay_b delay_c
+    set best ""
+    for {set a 0} {$a <= $most} {incr a} {
+      for {set b 0} {$a + $b <= $most} {incr b} {
+        for {set c [expr {max(0, $least - $a - $b)}]} {$a + $b + $c <= $most} {incr c} {
+          set worst 0.0
+          foreach index {0 1} {
+            set sum [expr {$a * [lindex $delay_a $index] + $b * [lindex $delay_b $index] \
+              + $c * [lindex $delay_c $index]}]
+            set worst [expr {max($worst, abs($sum - [lindex $wanted $index]))}]
+          }
+          if {$best eq "" || $worst < $best - 1e-9} {
+            set best $worst
+            set plan [list $a $b $c]
+          }
+        }
+      }
+    }
+    return $plan
+  }
+
+  # Delay cells ahead of a mux's test input, the one beside the mux first
+  proc leg_cells {test_input} {
+    set cells {}
+    set net [$test_input getNet]
+    while {1} {
+      set source [clock_net::driver $net]
+      if {$source eq "NULL" || ![string match test_clock_delay* [[$source getInst] getName]]} {
+        return $cells
+      }
+      lappend cells [$source getInst]
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+  }
+
+  # Middle arrival of test_clk at a pin in the given scenes of a test mode
+  proc test_arrivals {iterm scenes} {
+    lmap scene $scenes {clock_net::middle_arrival [sta_pin $iterm] test_clk $scene}
   }
 
   # Repeaters from the mux back towards the port, the first beside the mux. The way runs up
@@ -95,6 +139,7 @@ namespace eval test_clock {
     variable delay_cells
     variable tolerance
     variable most_delay_cells
+    variable directory
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set term [$block findBTerm test_clk]
@@ -120,6 +165,13 @@ namespace eval test_clock {
         }
       }
     }
+
+    # Parasitics for balancing
+    # On the flow's layer values the core domain of the 1.2 layout read 617 ps of mean test_clk
+    # arrival at the slow corner against 571 ps extracted, and the other domains lost less, so
+    # that they came 38 to 47 ps after it once routed. The legs are therefore balanced on the
+    # estimates from the extraction rules, as the memory buffers are.
+    source [file join $directory .. tools clock_parasitics.tcl]
 
     # Tree behind each root, as the functional clock sees it
     foreach name $roots {
@@ -207,6 +259,11 @@ namespace eval test_clock {
       dict set inputs $name $test_pin($name)
     }
     report_balance $inputs
+
+    # The flow's own estimates again
+    source $::env(LAYER_PARASITICS_FILE)
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
   }
 
   # Root muxes that test_clk reaches through repeaters, by the functional clock at their
