@@ -71,10 +71,10 @@ STAGE_INPUTS_floorplan = $(SYNTH_NETLIST) constraints/func.sdc flow/config.mk fl
 	flow/pins.tcl flow/macros.tcl flow/ref_clk.tcl flow/taps.tcl flow/pdn.tcl flow/rail_lines.tcl flow/supply_pins.tcl flow/set_rc.tcl \
 	flow/scan_swap.tcl macros/frc_pll.lef macros/frc_pll_ss.lib macros/frc_pll_ff.lib
 STAGE_INPUTS_place = tools/repair_options.tcl flow/scan_stitch.tcl flow/test_port_buffers.tcl \
-	flow/place_repair.tcl
-STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl flow/clock_net.tcl tools/clock_parasitics.tcl \
-	flow/test_clock.tcl flow/test_modes.tcl constraints/bypass.sdc constraints/shift.sdc
-STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl tools/route_repair.tcl
+	flow/place_repair.tcl flow/clock_net.tcl
+STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl tools/clock_parasitics.tcl \
+	flow/test_clock.tcl flow/test_modes.tcl flow/test_mode_tree.tcl constraints/bypass.sdc constraints/shift.sdc
+STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl flow/power_recovery.tcl tools/route_repair.tcl
 STAGE_INPUTS_finish = $(wildcard flow/final_*.tcl)
 STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS)
 STAGE_STAMPS = $(FLOW_BUILD)/stamps
