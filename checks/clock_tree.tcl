@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set skew_limit [check::setting CORE_SKEW_LIMIT_PS 40]
+set memory_expected [check::setting MEMORY_CLOCK_PINS 26]
 
 check::run clock_tree ${skew_limit}ps {
   set corners {ss tt ff}
@@ -44,7 +45,9 @@ check::run clock_tree ${skew_limit}ps {
     return ""
   }
 
-  # Sinks of each clock: register clock pins, and the clock pins of the memories
+  # Sinks of each clock: register clock pins, and the clock pins of the memories, directly on
+  # the tree or behind a clock gate. A memory pin that no clock reaches would drop out of the
+  # skew figures unseen, so every one of them must be found.
   set memory_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock] || [$inst getName] eq "u_pll"} {
@@ -56,7 +59,11 @@ check::run clock_tree ${skew_limit}ps {
       }
     }
   }
-  puts "memory clock pins: [llength $memory_pins]"
+  puts "memory clock pins: [llength $memory_pins], $memory_expected expected"
+  if {[llength $memory_pins] < $memory_expected} {
+    error "[llength $memory_pins] memory clock pins carry a clock, $memory_expected expected"
+  }
+  set memory_timed 0
 
   set core_skew 0.0
   foreach clock $clocks {
@@ -72,6 +79,7 @@ check::run clock_tree ${skew_limit}ps {
         lappend memories $pin
       }
     }
+    incr memory_timed [llength $memories]
     foreach corner $corners {
       set values {}
       set earliest ""
@@ -117,6 +125,10 @@ check::run clock_tree ${skew_limit}ps {
         set core_skew [expr {max($core_skew, $skew)}]
       }
     }
+  }
+
+  if {$memory_timed < [llength $memory_pins]} {
+    error "$memory_timed of [llength $memory_pins] memory clock pins have an arrival of [join $clocks {, }]"
   }
 
   # OpenSTA's skew between launch and capture on timed paths, clock uncertainty included

@@ -2,7 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-check::run slvt_share 32% {
+# The specification allows 32%. Release 1.3 recovers power down to a goal of 12%, which
+# SLVT_GOAL_PCT can set otherwise.
+set goal [check::setting SLVT_GOAL_PCT 12]
+
+check::run slvt_share ${goal}%/32% {
   set limit 32.0
   set block [check::read_layout [check::setting CHECK_DEF]]
 
@@ -34,5 +38,6 @@ check::run slvt_share 32% {
   }
   puts "cells in all $total; taps, fill and decap left out: $left_out"
   set share [expr {100.0 * [dict get $counts SL] / $total}]
-  check::result [expr {$share <= $limit}] [format "%.1f%%" $share]
+  puts [format "SLVT share %.1f%%: the specification's limit %.1f%%, the release goal %.1f%%" $share $limit $goal]
+  check::result [expr {$share <= $limit && $share <= $goal}] [format "%.1f%%" $share]
 }

@@ -201,61 +201,138 @@ namespace eval clock_net {
     expr {$sum / [llength $pins]}
   }
 
-  # Arrival at a load pin less a mean, for balancing
-  proc offset {iterm clock scene mean} {
-    expr {[middle_arrival [sta_pin $iterm] $clock $scene] - $mean}
+  # Clock pins of memories behind a clock gate, or nothing where the gate also clocks other cells
+  proc memory_pins_behind {gate} {
+    set net [output_net $gate]
+    if {$net eq "NULL"} {
+      return {}
+    }
+    set pins [loads $net]
+    foreach iterm $pins {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        return {}
+      }
+    }
+    return $pins
   }
 
-  # Each buffer of a list of {buffer load clock} takes the master that brings its load pin
-  # nearest its clock's mean with the pin's slew within the limit. All buffers change at once,
-  # since a buffer's size hardly changes the load on its feed. Returns the buffers that no
-  # master keeps within the limit, which are left with the fastest edge.
-  proc best_sizes {buffers masters scene means limit} {
-    foreach entry $buffers {
+  # A memory entry is {buffer load clock gate pins}: the buffer from the tree, the pin that it
+  # drives (a memory clock pin, or the clock input of the memory's gate), the clock, the gate
+  # or nothing, and the memory clock pins behind it. Its figures are the mean arrival at the
+  # memory pins less a mean, and the slowest edge at any of its pins.
+  proc entry_figures {entry scene mean} {
+    lassign $entry buffer load clock gate pins
+    set sum 0.0
+    set slew [get_property [sta_pin $load] slew_max_rise]
+    foreach iterm $pins {
+      set pin [sta_pin $iterm]
+      set sum [expr {$sum + [middle_arrival $pin $clock $scene]}]
+      set slew [expr {max($slew, [get_property $pin slew_max_rise])}]
+    }
+    list [expr {$sum / [llength $pins] - $mean}] $slew
+  }
+
+  proc offset {entry scene mean} {
+    lindex [entry_figures $entry $scene $mean] 0
+  }
+
+  # Sizes to try: {buffer_master gate_size}, every buffer master with every gate size
+  proc sizes {masters gate_sizes} {
+    set found {}
+    foreach size $gate_sizes {
+      foreach master $masters {
+        lappend found [list $master $size]
+      }
+    }
+    return $found
+  }
+
+  proc apply_size {entry size} {
+    lassign $entry buffer load clock gate
+    lassign $size master gate_size
+    $buffer swapMaster $master
+    if {$gate ne ""} {
+      set name [regsub {^ICGx[0-9]+} [[$gate getMaster] getName] ICGx$gate_size]
+      set gate_master [[ord::get_db] findMaster $name]
+      if {$gate_master eq "NULL"} {
+        error "no clock gate $name"
+      }
+      $gate swapMaster $gate_master
+    }
+  }
+
+  proc current_size {entry} {
+    lassign $entry buffer load clock gate
+    set gate_size ""
+    if {$gate ne ""} {
+      regexp {^ICGx([0-9]+)} [[$gate getMaster] getName] -> gate_size
+    }
+    list [$buffer getMaster] $gate_size
+  }
+
+  # Each entry takes the size that brings its memory pins nearest its clock's mean with every
+  # edge within the limit. All entries change at once, since a buffer's size hardly changes
+  # the load on its feed. Returns the entries that no size keeps within the limit, which are
+  # left with the fastest edge.
+  proc best_sizes {entries sizes scene means limit} {
+    foreach entry $entries {
       set best($entry) ""
       set sharpest($entry) ""
     }
-    foreach master $masters {
-      foreach entry $buffers {
-        [lindex $entry 0] swapMaster $master
+    foreach size $sizes {
+      foreach entry $entries {
+        apply_size $entry $size
       }
       estimate_parasitics -placement
-      foreach entry $buffers {
-        lassign $entry buffer iterm clock
-        set value [offset $iterm $clock $scene [dict get $means $clock]]
-        set slew [get_property [sta_pin $iterm] slew_max_rise]
+      foreach entry $entries {
+        lassign [entry_figures $entry $scene [dict get $means [lindex $entry 2]]] value slew
         if {$slew <= $limit && ($best($entry) eq "" || abs($value) < abs([lindex $best($entry) 1]))} {
-          set best($entry) [list $master $value]
+          set best($entry) [list $size $value]
         }
         if {$sharpest($entry) eq "" || $slew < [lindex $sharpest($entry) 1]} {
-          set sharpest($entry) [list $master $slew]
+          set sharpest($entry) [list $size $slew]
         }
       }
     }
     set too_slow {}
-    foreach entry $buffers {
+    foreach entry $entries {
       if {$best($entry) eq ""} {
-        [lindex $entry 0] swapMaster [lindex $sharpest($entry) 0]
+        apply_size $entry [lindex $sharpest($entry) 0]
         lappend too_slow $entry
       } else {
-        [lindex $entry 0] swapMaster [lindex $best($entry) 0]
+        apply_size $entry [lindex $best($entry) 0]
       }
     }
     estimate_parasitics -placement
     return $too_slow
   }
 
-  # The same for one buffer alone: the best master and its offset, or nothing, with the last
-  # master tried left in place
-  proc best_size {entry masters scene mean limit} {
-    lassign $entry buffer iterm clock
+  # The same for one entry alone: the best size and its offset, or nothing, with the last
+  # size tried left in place. The buffer masters are tried with the gate as it is, and then the
+  # gate sizes with the best of them.
+  proc best_size {entry masters gate_sizes scene mean limit} {
+    lassign [current_size $entry] master gate_size
     set best ""
-    foreach master $masters {
-      $buffer swapMaster $master
-      estimate_parasitics -placement
-      set value [offset $iterm $clock $scene $mean]
-      if {[get_property [sta_pin $iterm] slew_max_rise] <= $limit && ($best eq "" || abs($value) < abs([lindex $best 1]))} {
-        set best [list $master $value]
+    set sharpest ""
+    foreach stage {buffer gate} {
+      if {$stage eq "buffer"} {
+        set sizes [lmap master $masters {list $master $gate_size}]
+      } elseif {$gate_size ne ""} {
+        set master [lindex [expr {$best ne "" ? $best : $sharpest} ] 0 0]
+        set sizes [lmap size $gate_sizes {list $master $size}]
+      } else {
+        break
+      }
+      foreach size $sizes {
+        apply_size $entry $size
+        estimate_parasitics -placement
+        lassign [entry_figures $entry $scene $mean] value slew
+        if {$slew <= $limit && ($best eq "" || abs($value) < abs([lindex $best 1]))} {
+          set best [list $size $value]
+        }
+        if {$sharpest eq "" || $slew < [lindex $sharpest 1]} {
+          set sharpest [list $size $slew]
+        }
       }
     }
     return $best

@@ -69,21 +69,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/test_port_buffers.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
-# Slew repairs keep a tenth of each limit in hand. The routed repair did not judge the slew of
-# the test_mode distribution, which every mode holds constant, and on the estimates of earlier
-# stages one of its inverters came out 17 ps over the 320 ps limit once extracted.
-export SLEW_MARGIN = 10
 
 # Clock trees
-# Trees grow from the three root muxes. The memories' clock pins are taken off before the
-# trees are built and joined to them after, and test_clk gets its own balanced way to the
-# muxes. Timing is repaired once the constraints have been read again with port budgets
-# taken from the trees. CTS_TOOL_ARGS holds the router's own options, from the tool include.
+# Trees grow from the three root muxes. The memories' clock pins, or the clock gates in front
+# of them, are taken off before the trees are built and joined to them after. test_mode gets
+# its distribution once the muxes stand beside their sources, and test_clk its own balanced
+# way to the muxes. Timing is repaired once the constraints have been read again with port
+# budgets taken from the trees. CTS_TOOL_ARGS holds the router's own options, from the tool
+# include.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_roots.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
 export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
 export TEST_MODE_SDC = $(PROJECT_DIR)/constraints/bypass.sdc $(PROJECT_DIR)/constraints/shift.sdc
 export CLOCK_SLEW_LIMIT = 75
+# 21 memories, five of them register files with a write and a read clock
+export MEMORY_CLOCK_PINS = 26
 export CTS_ARGS = -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 24 \
   -sink_clustering_max_diameter 30 -repair_clock_nets $(CTS_TOOL_ARGS)
@@ -92,6 +92,10 @@ export HOLD_SLACK_MARGIN = 10
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Power recovery after the global-route repair keeps this much setup slack (ps) at every
+# endpoint whose paths it slows, for the routing still to come.
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/power_recovery.tcl
+export RECOVERY_SETUP_MARGIN = 25
 
 # Detailed routing
 # The last hold misses are mended on the routed design by a hook of the tool include.

@@ -9,7 +9,8 @@ set block [ord::get_db_block]
 # own, like the leaf buffer nearest to it and fed from the same net, which gives it about the
 # latency of the registers there. The buffer stands beside the driver of that net, so that the
 # wire to the macro hangs on the buffer and not on the tree: hung on one trunk, the wires of
-# six memory buffers made the registers below it 10 ps late.
+# six memory buffers made the registers below it 10 ps late. A pin behind a clock gate has the
+# gate beside it, and the buffer drives the gate's clock input.
 set dbu [$block getDbUnitsPerMicron]
 foreach name {core_clk fab_clk ring_clk} {
   set leaves($name) [clock_net::leaf_nets [clock_net::output_net $::clock_roots($name)]]
@@ -17,8 +18,8 @@ foreach name {core_clk fab_clk ring_clk} {
 set index 0
 set memory_buffers {}
 foreach entry $::memory_clock_pins {
-  lassign $entry iterm name
-  lassign [clock_net::pin_center $iterm] x y
+  lassign $entry load name gate pins
+  lassign [clock_net::pin_center [lindex $pins 0]] x y
   set nearest ""
   foreach net $leaves($name) {
     lassign [clock_net::pin_center [clock_net::driver $net]] driver_x driver_y
@@ -28,11 +29,15 @@ foreach entry $::memory_clock_pins {
       set nearest_distance $distance
     }
   }
+  if {$gate ne ""} {
+    $gate setLocation {*}[clock_net::beside_pin [lindex $pins 0]]
+    $gate setPlacementStatus PLACED
+  }
   set leaf_buffer [[clock_net::driver $nearest] getInst]
   set feed [[$leaf_buffer findITerm A] getNet]
-  set buffer [clock_net::add_buffer [$leaf_buffer getMaster] $feed $iterm clkbuf_memory_$index]
+  set buffer [clock_net::add_buffer [$leaf_buffer getMaster] $feed $load clkbuf_memory_$index]
   clock_net::place_by_driver $buffer
-  lappend memory_buffers [list $buffer $iterm $name]
+  lappend memory_buffers [list $buffer $load $name $gate $pins]
   incr index
 }
 global_connect
@@ -141,9 +146,44 @@ estimate_parasitics -placement
 puts [format "clock repair: %d registers ahead of the clock gate, %+d stages, %+.1f ps from the mean of core_clk (%+.1f ps before)" \
   [llength $early_pins] $stage_count $offset $first_offset]
 
+# Gates away from their pins
+# Some memory pins face a channel kept clear of cells, or the die's edge, and the legalizer
+# puts their gates 40 um away at the nearest free row. Even ICGx5 in SLVT drives such a wire
+# at over 100 ps, so a buffer of the trees' largest size stands beside the gate and drives
+# the pin.
+set strongest [lindex [lsort -integer -index 1 [lmap master $masters {list $master [$master getWidth]}]] end 0]
+set pin_buffers {}
+foreach entry $memory_buffers {
+  lassign $entry buffer load name gate pins
+  if {$gate eq ""} {
+    continue
+  }
+  lassign [clock_net::pin_center [$gate findITerm GCLK]] gate_x gate_y
+  lassign [clock_net::pin_center [lindex $pins 0]] pin_x pin_y
+  if {abs($gate_x - $pin_x) + abs($gate_y - $pin_y) <= 10 * $dbu} {
+    continue
+  }
+  set gated [clock_net::output_net $gate]
+  foreach iterm $pins {
+    $iterm disconnect
+  }
+  set pin_buffer [clock_net::add_buffer $strongest $gated [lindex $pins 0] clkbuf_memory_pin_[llength $pin_buffers]]
+  foreach iterm [lrange $pins 1 end] {
+    $iterm connect [clock_net::output_net $pin_buffer]
+  }
+  clock_net::place_by_driver $pin_buffer
+  lappend pin_buffers $pin_buffer
+}
+if {[llength $pin_buffers]} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock repair: [llength $pin_buffers] memory pins driven by a buffer behind their gate"
+
 # Memory buffers
-# Each buffer takes the size from the tree's buffers that brings its pin nearest the mean of
-# its clock's registers, with the edge at the pin within the clock slew limit. A buffer that
+# Each buffer, and the gate behind it, takes the size that brings its pin nearest the mean of
+# its clock's registers, with every edge on the way within the clock slew limit. A buffer that
 # no size keeps within the limit stands beside its pin instead, or at the end of the channel
 # that the pin faces where the channel is kept clear of cells.
 # A pin still further from the mean than the tolerance is fed from higher up the tree, as long
@@ -154,32 +194,42 @@ puts [format "clock repair: %d registers ahead of the clock gate, %+d stages, %+
 # each pass over the pins, and the passes repeat while a pin moves, three at most.
 set memory_tolerance 10.0
 set slew_limit $::env(CLOCK_SLEW_LIMIT)
+# Clock gates take ICGx1 to ICGx5, the sizes that the cell list leaves free.
+set gate_sizes {1 2 3 4 5}
 foreach name {fab_clk ring_clk} {
   set pins [clock_net::register_pins $name]
   if {[llength $pins]} {
     set mean($name) [clock_net::mean_middle $pins $name $slow_scene]
   }
 }
+set all_sizes [clock_net::sizes $masters [list ""]]
+if {[llength [lsearch -all -not -index 3 $memory_buffers ""]]} {
+  set all_sizes [clock_net::sizes $masters $gate_sizes]
+}
 set beside_pins {}
-foreach entry [clock_net::best_sizes $memory_buffers $masters $slow_scene [array get mean] $slew_limit] {
-  lassign $entry buffer iterm
-  $buffer setLocation {*}[clock_net::beside_pin $iterm]
+foreach entry [clock_net::best_sizes $memory_buffers $all_sizes $slow_scene [array get mean] $slew_limit] {
+  lassign $entry buffer load name gate pins
+  if {$gate eq ""} {
+    $buffer setLocation {*}[clock_net::beside_pin $load]
+  } else {
+    $buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
+  }
   lappend beside_pins $buffer
 }
 if {[llength $beside_pins]} {
   detailed_placement
-  clock_net::best_sizes $memory_buffers $masters $slow_scene [array get mean] $slew_limit
+  clock_net::best_sizes $memory_buffers $all_sizes $slow_scene [array get mean] $slew_limit
 }
 set moved 1
 for {set pass 0} {$pass < 3 && $moved} {incr pass} {
   set moved 0
   foreach entry $memory_buffers {
-    lassign $entry buffer iterm name
+    lassign $entry buffer load name gate pins
     set input [$buffer findITerm A]
-    set offset [clock_net::offset $iterm $name $slow_scene $mean($name)]
+    set offset [clock_net::offset $entry $slow_scene $mean($name)]
     while {abs($offset) > $memory_tolerance} {
       set feed [$input getNet]
-      set master [$buffer getMaster]
+      set size [clock_net::current_size $entry]
       set location [list [[$buffer getBBox] xMin] [[$buffer getBBox] yMin]]
       set source [clock_net::driver $feed]
       if {$source eq "NULL" || ![clock_net::is_repeater [$source getInst]] || [clock_net::is_inverter [$source getInst]]} {
@@ -187,10 +237,10 @@ for {set pass 0} {$pass < 3 && $moved} {incr pass} {
       }
       $input disconnect
       $input connect [[[$source getInst] findITerm A] getNet]
-      set higher [clock_net::best_size $entry $masters $slow_scene $mean($name) $slew_limit]
+      set higher [clock_net::best_size $entry $masters $gate_sizes $slow_scene $mean($name) $slew_limit]
       if {$buffer ni $beside_pins} {
         clock_net::place_by_driver $buffer
-        set moved_up [clock_net::best_size $entry $masters $slow_scene $mean($name) $slew_limit]
+        set moved_up [clock_net::best_size $entry $masters $gate_sizes $slow_scene $mean($name) $slew_limit]
         if {$moved_up ne "" && ($higher eq "" || abs([lindex $moved_up 1]) < abs([lindex $higher 1]))} {
           set higher $moved_up
         } else {
@@ -201,25 +251,30 @@ for {set pass 0} {$pass < 3 && $moved} {incr pass} {
         $input disconnect
         $input connect $feed
         $buffer setLocation {*}$location
-        $buffer swapMaster $master
+        clock_net::apply_size $entry $size
         estimate_parasitics -placement
         break
       }
-      $buffer swapMaster [lindex $higher 0]
+      clock_net::apply_size $entry [lindex $higher 0]
       estimate_parasitics -placement
       set offset [lindex $higher 1]
       set moved 1
     }
   }
-  clock_net::best_sizes $memory_buffers $masters $slow_scene [array get mean] $slew_limit
+  clock_net::best_sizes $memory_buffers $all_sizes $slow_scene [array get mean] $slew_limit
 }
 foreach entry $memory_buffers {
-  lassign $entry buffer iterm name
-  puts [format "clock repair: %s by %s %s from %s%s, %+.1f ps from the mean of %s, slew %.1f ps" \
-    [get_full_name [clock_net::sta_pin $iterm]] [$buffer getName] [[$buffer getMaster] getName] \
-    [[[$buffer findITerm A] getNet] getName] [expr {$buffer in $beside_pins ? " beside the pin" : ""}] \
-    [clock_net::offset $iterm $name $slow_scene $mean($name)] $name \
-    [get_property [clock_net::sta_pin $iterm] slew_max_rise]]
+  lassign $entry buffer load name gate pins
+  lassign [clock_net::entry_figures $entry $slow_scene $mean($name)] offset slew
+  set through [expr {$gate eq "" ? "" : " and [$gate getName] [[$gate getMaster] getName]"}]
+  set last [[clock_net::driver [[lindex $pins 0] getNet]] getInst]
+  if {$last in $pin_buffers} {
+    append through " and [$last getName] [[$last getMaster] getName]"
+  }
+  puts [format "clock repair: %s by %s %s%s from %s%s, %+.1f ps from the mean of %s, slowest edge %.1f ps" \
+    [join [lmap iterm $pins {get_full_name [clock_net::sta_pin $iterm]}] ", "] [$buffer getName] \
+    [[$buffer getMaster] getName] $through [[[$buffer findITerm A] getNet] getName] \
+    [expr {$buffer in $beside_pins ? " beside the pin" : ""}] $offset $name $slew]
 }
 detailed_placement
 

@@ -61,21 +61,49 @@ foreach name {core_clk fab_clk ring_clk} {
   puts "clock roots: $name mux [$::clock_roots($name) getName] at [clock_net::location $::clock_roots($name)]"
 }
 
+# test_mode distribution
+# Its loads are the selects of the three root muxes, which only now stand at their sources, and
+# a few reset gates. The net behind the port buffer is left whole until here.
+source [file join [file dirname [info script]] test_mode_tree.tcl]
+test_mode_tree::build
+
 # Memory clock pins
 # The tree builder gives the SRAMs and register files a macro tree of their own, which
-# clocks them well ahead of the registers around them. Their clock pins are taken off the
-# root nets here and joined to leaf nets of the register trees once these are built.
+# clocks them well ahead of the registers around them. Each memory clock pin hangs on a root
+# net either directly or behind a clock gate of its own. The pin, or the gate's clock input,
+# is taken off the root net here and joined to a leaf net of the register trees once these
+# are built. Left on the root net, a gate would be a sink of the tree, and its small cell would
+# drive the macro pin alone with an edge several times the clock slew limit.
 set ::memory_clock_pins {}
+set memory_pin_count 0
 foreach name {core_clk fab_clk ring_clk} {
   set root_net [clock_net::output_net $::clock_roots($name)]
   foreach iterm [clock_net::loads $root_net] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lappend ::memory_clock_pins [list $iterm $name]
-      $iterm disconnect
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set gate ""
+      set pins [list $iterm]
+    } elseif {[clock_net::is_gate $inst] && [llength [clock_net::memory_pins_behind $inst]]} {
+      set gate $inst
+      set pins [clock_net::memory_pins_behind $inst]
+    } else {
+      continue
     }
+    lappend ::memory_clock_pins [list $iterm $name $gate $pins]
+    incr memory_pin_count [llength $pins]
+    $iterm disconnect
   }
 }
-puts "clock roots: [llength $::memory_clock_pins] memory clock pins taken off their nets"
+set gated_count 0
+foreach entry $::memory_clock_pins {
+  if {[lindex $entry 2] ne ""} {
+    incr gated_count [llength [lindex $entry 3]]
+  }
+}
+puts "clock roots: $memory_pin_count memory clock pins taken off their nets, $gated_count of them behind clock gates"
+if {$memory_pin_count < $::env(MEMORY_CLOCK_PINS)} {
+  error "clock roots: $memory_pin_count memory clock pins found, $::env(MEMORY_CLOCK_PINS) expected"
+}
 
 # Reference clock
 # ref_clk reaches only the PLL, through the buffer placed with the macros, and gets no tree.

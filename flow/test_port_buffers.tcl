@@ -21,6 +21,13 @@ foreach port $test_inputs {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   set location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
     [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location -buffer_name port_buffer
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -location $location \
+    -buffer_name port_buffer -net_name port_net]
+  # test_mode selects the root muxes, which the clock tree step moves beside their sources, and
+  # it builds the distribution then. Buffers that repairs put in before would stand at the
+  # muxes' old places, and no later repair sees this constant net's edges.
+  if {$port eq "test_mode"} {
+    [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet] setDoNotTouch 1
+  }
 }
 puts "test port buffers: [llength $test_inputs] inserted"
