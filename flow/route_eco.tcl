@@ -84,10 +84,55 @@ namespace eval route_eco {
     if {[llength [unwired]]} {
       detailed_route {*}$::all_args
     }
+
+    # A violation that the router leaves on signal wires alone has its nets routed once more
+    # from scratch. A hold trim left one V6 cut spacing marker this way, which the router's
+    # own passes did not mend. Markers against a port or fixed metal at the die's notch are
+    # known and no wire mends them.
+    for {set pass 0} {$pass < 3} {incr pass} {
+      set nets [drc_nets]
+      if {![llength $nets]} {
+        break
+      }
+      puts "route eco: [llength $nets] nets with violations routed again: [lrange $nets 0 9]"
+      foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      detailed_route {*}$::all_args
+    }
+    if {[llength [drc_nets]]} {
+      error "route eco: violations left on nets [lrange [drc_nets] 0 9]"
+    }
     if {[llength [unwired]]} {
       error "route eco: nets left without wires: [lrange [unwired] 0 9]"
     }
     set placed {}
+  }
+
+  # Nets of the router's violations that involve signal wires only, from its report
+  proc drc_nets {} {
+    set index [lsearch -exact $::all_args -output_drc]
+    if {$index < 0} {
+      error "route eco: the router writes no violation report"
+    }
+    set report [lindex $::all_args [expr {$index + 1}]]
+    set found {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources] && [string first "obstruction" $sources] < 0
+          && [string first "PIN/" $sources] < 0} {
+        foreach source $sources {
+          if {[regexp {^net:(.+)$} $source -> name]} {
+            dict set found $name 1
+          }
+        }
+      }
+    }
+    close $channel
+    dict keys $found
   }
 
   # Signal nets with pins on two or more cells or ports and no wires
