@@ -7,6 +7,18 @@ estimator and the register ring. These notes give what the chip needs to place, 
 reset and test the block. Ports, registers and stream formats are in the Matapedia-FRC interface
 specification. All coordinates are in um from the block's lower-left corner.
 
+Release 1.3
+-----------
+
+Release 1.3 keeps the function, outline, pins, power grid and PLL place of 1.2 and takes power
+and area back (record Release 1.3 layout). Each memory clock pin now has a clock gate inside the
+block, and in ``shift`` the memories are not clocked, so scan shifting leaves their contents as
+they were. Synthesis gates 3,401 register bits behind 231 clock gates, whose test enable is
+``test_se``, so ``shift`` still clocks every scan register. The ports, their budgets and the
+register map do not change. The hand-off views are rebuilt from the 1.3 database by ``make
+signoff``, but the integrator's try (record Integration try of the hand-off views) was not repeated on them, so the
+figures below that come from that try are those of 1.2.
+
 Release 1.2
 -----------
 

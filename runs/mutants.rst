@@ -1,5 +1,65 @@
-Mutant runs of the top-level bench, release 1.2
-===============================================
+Mutant runs of the top-level bench
+==================================
+
+Release 1.3
+-----------
+
+Release 1.3 adds clock gates in the memory wrappers and per-RAM luma read enables, and its bench
+is the locked bench of release 1.2, unchanged. We ran the default draw on the 1.3 sources of
+commit bc997ac and the draws of seeds 1, 2 and 3 on commit 09eb594 (the same RTL), with
+``signoff run signoff/matapedia_frc.toml --only mutants [--seed N] -j 4 --out build/mut13/seedN``.
+They came as follows, and no test was added, since the bench is locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - result
+   * - default
+     - 28 of 30 (93%)
+     - 20 of 20
+     - both bars met
+   * - seed 1
+     - 28 of 30 (93%)
+     - 16 of 20
+     - both bars met
+   * - seed 2
+     - 28 of 30 (93%)
+     - 19 of 20
+     - both bars met
+   * - seed 3
+     - 27 of 30 (90%)
+     - 19 of 20
+     - both bars met
+
+Survivors on the gating logic:
+
+* default, ``frc_ram_256x64.sv`` 17, ``u_rematch.u_luma_ram3`` clock enable with ``ce`` stuck at 1.
+  The gate then stays open, and the macro's own chip enable still blocks every access, so only
+  power changes. No bench can see it.
+* seed 1, ``frc_ram_256x34.sv`` 17 (``u_peaks.u_table.u_peak_ram0``), ``frc_regfile_64x64.sv`` 27
+  (``u_spo_fifo`` read clock) and ``frc_regfile_32x46.sv`` 26 (``u_vec_fifo`` write clock):
+  ``~test_se`` stuck at 1. The memory clock is then not held off in ``shift``. The locked bench
+  never shifts with the memories live, and the scan shift check does not read memory contents,
+  so a memory written by the chip enables that shifting puts on its pins would pass unseen. This
+  is a weakness of the checks, listed in the README; outside ``shift`` the mutant changes
+  nothing.
+
+The other survivors repeat those of release 1.2 on the same lines (``frc_input.sv`` 158 and 198,
+``frc_fft_twiddle.sv`` 129, ``frc_spectrum_out.sv`` 148, ``frc_transform_control.sv`` 475,
+``frc_fft_path.sv`` 57, ``frc_ring_node.sv`` 83, ``frc_clock_reset.sv`` 176, ``frc_peak_tests.sv``
+92, whose zero-valued peak still has no test), or are new draws on release 1.2 logic:
+``frc_peak_table.sv`` 86 (seed 2, ``beat_column[3]`` inverted) and ``frc_input.sv`` 296 (seed 3,
+``frame_number[2]`` inverted). Both are left unanswered while the bench is locked and are
+listed as bench weaknesses.
+
+Coverage on the 1.3 sources is 1,783 of 1,786 lines (99.83%) and 785 of 788 branches (99.62%),
+the same three lines and branches uncovered as in 1.2, with no new exclusion.
+
+Release 1.2
+-----------
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic, and the bench
 must catch 26 of the first and 14 of the second. Release 1.2 is the release 1.1 function (the
@@ -13,7 +73,7 @@ on the release 1.2 sources of commit 1031073 in the working tree; the final benc
 committed as 9156494. The RTL was not changed.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +135,7 @@ passed all four checks: the twelve runs pass, and coverage is 1,777 of 1,780 lin
 ``make cases-check`` passes.
 
 Bench changes
--------------
+~~~~~~~~~~~~~
 
 * ``periodic``: ``vec_ready`` stays low for 6,000 cycles from the fifth record of tile 1, then
   takes one record every 150 cycles, twenty times. The vec FIFO fills with records that all
@@ -93,7 +153,7 @@ Bench changes
   row 1's first peak, gives it that vector. The case generator checks that this block takes it.
 
 Survivors and their answers
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -233,7 +293,7 @@ flagged tile whose second, third or fourth peak is 0, lies on the lattice and wi
 case has such a tile, the port traces are identical in all runs, and we did not build one.
 
 Not checked
------------
+~~~~~~~~~~~
 
 Sign-off's prover left the equivalent mutants above undecided. Their arguments rest on
 simulation and on reading the RTL, not on a proof. The hand-made RTL copies applied the change to

@@ -1119,3 +1119,125 @@ What the measurements do not cover
 * The input port test excludes ``test_mode`` and ``test_se``. It counts the reset ports, so the
   seven core banks that see ``core_rst_n`` through logic are listed even though that reset is
   asserted asynchronously.
+
+Release 1.3 against release 1.2
+-------------------------------
+
+The same ``make census`` ran on the recorded 1.3 layout, with ``CENSUS_DIR=build/census13`` and
+``CENSUS_JOBS=3`` on the sources and views of commit 09eb594, whose DEF (SHA-256
+``746f4f683576``) is byte-identical to the one that the clean-checkout record run built and
+signed off. Every memory figure rests on the typical-only views, and the saving of the memory
+clock gates most of all: the views charge each clock edge a fixed energy and say nothing of a
+real macro's standby clock power, so the 64 mW that the gates take off is an estimate.
+
+.. list-table:: Power on the workload at TT (mW), make census on both layouts
+   :header-rows: 1
+
+   * - group
+     - 1.2
+     - 1.3
+   * - SRAMs and register files
+     - 79.38
+     - 15.35
+   * - PLL
+     - 2.50
+     - 2.50
+   * - clock tree
+     - 7.82
+     - 6.90
+   * - registers
+     - 18.71
+     - 14.76
+   * - combinational
+     - 9.94
+     - 9.64
+   * - hold cells
+     - 0.29
+     - 0.12
+   * - total from Liberty
+     - 118.64
+     - 49.26
+   * - with the declared macro power (sign-off's power check)
+     - 174.1
+     - 104.0
+
+Each memory is now clocked only in cycles with an access, so its enabled share is its clock
+share. The luma RAMs are enabled 19.6 to 22.3% of cycles and every read is used (67 to 80% of
+reads were used in 1.2). The corner-turn RAMs run 13.3% and 32.8%, the cross-power RAMs 25.0%
+and 28.9%, the register files 0.8 to 30.2% and the peak RAMs 0.2%.
+
+.. list-table:: Clock gates and the registers behind them
+   :header-rows: 1
+
+   * - gates
+     - 1.2
+     - 1.3
+   * - PLL clock gate, enable duty 94.9%
+     - ahead of 11,070 core registers
+     - ahead of 7,683 core registers directly
+   * - register clock gates inferred by synthesis
+     - none
+     - 231, ahead of 3,401 registers; the census lists no duty for each of them yet
+   * - memory clock gates, enable duty 0.2 to 32.8%
+     - none
+     - 26, one for each macro clock pin
+   * - registers behind any gate
+     - 93.8%
+     - 94.0%
+   * - registers holding through a mux
+     - 10,033 in 991 banks
+     - 6,724 in 913 banks
+
+.. list-table:: Hold cells by class (cells), make census on both layouts
+   :header-rows: 1
+
+   * - class
+     - 1.2
+     - 1.3
+   * - SRAM input pins
+     - 2,144
+     - 516
+   * - port inputs
+     - 1,334
+     - 741
+   * - registers of one functional clock
+     - 372
+     - 899
+   * - registers of different functional clocks
+     - 387
+     - 176
+   * - port outputs
+     - 211
+     - 31
+   * - all (area)
+     - 4,448 (374.6 um2), 1,081 not needed
+     - 2,363 (194.4 um2), 105 not needed
+
+The one-clock class grew by 527 cells, all added at global routing. It is the only class that
+grew, and the 231 register clock gates are the change that could cause it, since they put a
+gate's delay into the clock of some registers and not of the others. This was not traced.
+
+.. list-table:: Standard cells by threshold flavour
+   :header-rows: 1
+
+   * - flavour
+     - 1.2 cells, area
+     - 1.3 cells, area
+   * - RVT
+     - 69.2%, 7,519.6 um2
+     - 78.0%, 7,840.7 um2
+   * - LVT
+     - 16.5%, 1,576.7 um2
+     - 13.5%, 1,234.2 um2
+   * - SLVT
+     - 14.3%, 1,138.5 um2
+     - 8.5%, 674.8 um2
+   * - all
+     - 10,234.8 um2
+     - 9,749.6 um2
+
+Standard-cell leakage at TT fell from 0.104 to 0.067 mW (SLVT 0.086 to 0.051 mW). The macros'
+5.207 mW of leakage is unchanged, so sign-off's leakage figure moves only from 5.311 to
+5.276 mW. In ``bypass`` and ``shift`` the domains' mean ``test_clk`` arrivals now lie within
+2.6 ps of the budgets' mean at FF and SS (1.2: fabric port registers +24 ps at FF and +38 ps at
+SS, ring +33 and +47 ps).

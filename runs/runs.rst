@@ -149,3 +149,23 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 0
      - 10,235
      - Release 1.2 layout
+   * - release 1.3: memory and register clock gates, routed test clock balance and hold trim,
+       power recovery (whole sign-off run, clean checkout of commit 09eb594)
+     - GDS
+     - +23.7
+     - 0
+     - +5.2
+     - 0
+     - 0 (1 router violation)
+     - 9,750
+     - Release 1.3 layout
+   * - release 1.3: the routed ECO reroutes nets left with a violation (whole sign-off run with
+       ``--record``, clean checkout of commit 9b3a35c)
+     - GDS
+     - +23.7
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 9,750
+     - Release 1.3 layout
