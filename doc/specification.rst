@@ -636,8 +636,10 @@ Test
 ----
 
 Every flop but the synchronizers is a scan flop. There are eight chains, each inside one clock
-domain, stitched by location after global placement, with ``test_se`` as scan enable. No chain
-ends on a synchronizer's first stage. The PLL clock gate and the register clock gates that
+domain, stitched by location after global placement, with ``test_se`` as scan enable. The
+registers behind one clock gate follow each other in their chain, since a scan hop between two
+gates' registers sees the skew between their branches. No chain ends on a synchronizer's first
+stage. The PLL clock gate and the register clock gates that
 synthesis infers take ``test_se`` on their test enable, so every scan register is clocked in
 shift. The memory clock gates tie their test enable low and take
 ``test_se`` inverted into their enable, so no memory is clocked in shift and every memory keeps

@@ -8,6 +8,7 @@ namespace eval scan_stitch {
   variable first_stage_pattern {*.first_stage$_*}
   variable repeater {^(BUF|HB|INV|CKINV)}
   variable inverter {^(INV|CKINV)}
+  variable bank_limit 64
 
   proc driver_of {net} {
     foreach iterm [$net getITerms] {
@@ -74,6 +75,27 @@ namespace eval scan_stitch {
     return $root
   }
 
+  # First clock gate up a register's clock net, or empty
+  proc clock_gate {net} {
+    variable repeater
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        return ""
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        return [$inst getName]
+      }
+      if {![regexp $repeater $master]} {
+        return ""
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    return ""
+  }
+
   # Chains per domain in proportion to its registers, at least one each (largest remainder)
   proc share_chains {sizes total_chains} {
     set domain_count [dict size $sizes]
@@ -117,30 +139,54 @@ namespace eval scan_stitch {
 
   # Serpentine through bands of equal height, upwards or downwards. The band height balances
   # the wire inside a band against the wire between bands.
+  # The registers of one bank, behind one clock gate, stay together in the chain. A scan hop
+  # from one gate's registers to another's sees the skew between the two branches, and in
+  # release 1.3 about a quarter of such hops needed hold cells, against none inside a bank.
   proc serpentine {flops upwards} {
     if {[llength $flops] < 2} {
       return $flops
     }
-    set xs [lmap flop $flops {lindex $flop 1}]
-    set ys [lmap flop $flops {lindex $flop 2}]
+    set banks {}
+    foreach flop $flops {
+      dict lappend banks [lindex $flop 3] $flop
+    }
+    set units {}
+    dict for {bank members} $banks {
+      set sum_x 0
+      set sum_y 0
+      foreach flop $members {
+        incr sum_x [lindex $flop 1]
+        incr sum_y [lindex $flop 2]
+      }
+      set count [llength $members]
+      lappend units [list $members [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+
+    set xs [lmap unit $units {lindex $unit 1}]
+    set ys [lmap unit $units {lindex $unit 2}]
     set x0 [tcl::mathfunc::min {*}$xs]
     set y0 [tcl::mathfunc::min {*}$ys]
     set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x0)}]
     set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y0)}]
-    set band [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $flops]))}]
+    set band [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $units]))}]
     set keyed {}
-    foreach flop $flops {
-      lassign $flop name x y
+    foreach unit $units {
+      lassign $unit members x y
       set index [expr {int(($y - $y0) / $band)}]
       if {!$upwards} {
         set index [expr {-$index}]
       }
-      set along [expr {($index % 2) ? -$x : $x}]
-      lappend keyed [list $index $along $flop]
+      set backwards [expr {$index % 2}]
+      set along [expr {$backwards ? -$x : $x}]
+      set members [lsort -integer -index 1 $members]
+      if {$backwards} {
+        set members [lreverse $members]
+      }
+      lappend keyed [list $index $along $members]
     }
     set ordered [lsort -integer -index 1 $keyed]
     set ordered [lsort -integer -index 0 $ordered]
-    return [lmap entry $ordered {lindex $entry 2}]
+    concat {*}[lmap entry $ordered {lindex $entry 2}]
   }
 
   # One chain of one stripe: up its left half and down its right half, so both of its ends
@@ -394,11 +440,13 @@ namespace eval scan_stitch {
   proc run {} {
     variable chain_count
     variable first_stage_pattern
+    variable bank_limit
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
 
     # Scan registers by clock domain
     set domains {}
+    set registers {}
     foreach inst [$block getInsts] {
       if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -414,10 +462,27 @@ namespace eval scan_stitch {
       if {[string match undriven* $root]} {
         error "scan stitch: clock of [$inst getName] is $root"
       }
-      dict lappend domains $root [list $inst {*}[center $inst]]
+      lappend registers [list $inst $root [clock_gate $clock_net]]
     }
-    if {[dict size $domains] == 0} {
+    if {[llength $registers] == 0} {
       error "scan stitch: no scan registers; the swap must run first"
+    }
+
+    # Banks: registers behind one clock gate. A gate ahead of more registers than a bank holds
+    # is a whole domain's gate, and its registers are placed in the chain one by one.
+    set gate_size {}
+    foreach register $registers {
+      set gate [lindex $register 2]
+      if {$gate ne ""} {
+        dict incr gate_size $gate
+      }
+    }
+    foreach register $registers {
+      lassign $register inst root gate
+      if {$gate eq "" || [dict get $gate_size $gate] > $bank_limit} {
+        set gate [$inst getName]
+      }
+      dict lappend domains $root [list $inst {*}[center $inst] $gate]
     }
     set sizes [dict map {root flops} $domains {llength $flops}]
     set shares [share_chains $sizes $chain_count]
@@ -447,8 +512,16 @@ namespace eval scan_stitch {
       set previous [input_net $block "test_si\[$index\]"]
       set wire 0
       set last_x ""
+      set last_bank ""
+      set crossings 0
       foreach flop $flops {
-        lassign $flop inst x y
+        lassign $flop inst x y bank
+        if {$last_bank ne "" && $bank ne $last_bank && \
+              ($bank ne [$inst getName] || $last_bank ne [$last_inst getName])} {
+          incr crossings
+        }
+        set last_bank $bank
+        set last_inst $inst
         set scan_in [$inst findITerm SI]
         $scan_in disconnect
         $scan_in connect $previous
@@ -470,7 +543,8 @@ namespace eval scan_stitch {
         puts $out [string map {\\ {}} [[lindex $flop 0] getName]]
       }
       puts "scan stitch: chain $index, $root, [llength $flops] registers,\
-        [format %.0f [expr {double($wire) / $dbu}]] um between them"
+        [format %.0f [expr {double($wire) / $dbu}]] um between them, $crossings hops into or out\
+        of a bank"
       incr index
     }
     close $out
