@@ -9,6 +9,9 @@ source [file join $flow_dir test_modes.tcl]
 # that is left
 source [file join $flow_dir route_test_clock.tcl]
 
+# Core clock spread narrowed on the routed wires, for the same reason
+source [file join $flow_dir route_core_clock.tcl]
+
 # The clock trees were built on estimated wires, so after routing a few port and scan paths
 # lose their hold margin, mostly in the test modes at the fast corner. laypnr repairs them on
 # extracted parasitics, routing again only what changes.
