@@ -15,6 +15,7 @@ include flow/report.mk
 include checks/checks.mk
 -include tools/views.mk
 include tools/census.mk
+include tools/experiments.mk
 -include tests/unit/fft/unit.mk
 -include tests/unit/engine/unit.mk
 -include tests/unit/peaks/unit.mk
@@ -31,6 +32,7 @@ help:
 	@echo "make placement-figures  utilization, threshold flavours and congestion of the placement"
 	@echo "make signoff       the layout to GDS, hand-off views, sign-off and the project's own checks"
 	@echo "make own-checks    the project's own target checks on the newest layout"
+	@echo "make test-mode-slew  the routed repair on a weakened test_mode net, held and free"
 	@echo "make ci            the checks that run on every landing"
 
 # PLL views, rebuilt so that sign-off can compare them with the committed ones
