@@ -726,12 +726,43 @@ def main():
                              f"(.clock({verilog_name(entry['clock'])} ), .enable({entry['expression']}), "
                              f".change({entry['change']}), .state({verilog_name(entry['state'])} ));\n")
 
+    # Clock gate cells, counted in the same run
+    # The RTL's own gates are the u_cell of each frc_clock_gate. Every other gate cell was
+    # inferred by synthesis and carries a name of its own.
+    gates = sorted(name for name, (cell, nets) in instances.items() if family(cell) == "ICG")
+    if ports.get("lsi_tvalid") != "input":
+        fail("no input port lsi_tvalid, which marks the end of the start-up for the gate counters")
+    gate_rows = []
+    with open(args.bind, "a") as target:
+        target.write("\n// Edge counters of the clock gate cells\n\n")
+        for gate_id, name in enumerate(gates):
+            cell, nets = instances[name]
+            missing = [pin for pin in ("CLK", "ENA", "SE", "GCLK") if pin not in nets]
+            if missing:
+                fail(f"clock gate {name} has no {' '.join(missing)} pin")
+            kind = "instantiated" if name.lstrip("\\").endswith(".u_cell") else "inferred"
+            pins = {pin: nets[pin] if nets[pin] in constants else verilog_name(nets[pin])
+                    for pin in ("CLK", "ENA", "SE", "GCLK")}
+            target.write(f"bind matapedia_frc census_gate_cell #(.ID({gate_id})) u_census_gate_cell_{gate_id} "
+                         f"(.clock({pins['CLK']} ), .enable({pins['ENA']} ), .test_enable({pins['SE']} ), "
+                         f".gated_clock({pins['GCLK']} ), .start(lsi_tvalid));\n")
+            gate_rows.append([gate_id, name.lstrip("\\"), cell, kind, nets["CLK"], nets["ENA"], nets["SE"], nets["GCLK"]])
+    if not gate_rows:
+        fail("no clock gate cells")
+    with open(os.path.join(args.out, "clock_gate_cells.csv"), "w", newline="") as target:
+        writer = csv.writer(target)
+        writer.writerow(["gate_id", "instance", "cell", "kind", "clock_net", "enable_net", "test_enable_net",
+                         "gated_clock_net"])
+        writer.writerows(gate_rows)
+
     print("banks: %d registers, %d hold through a mux or toggle in %d banks (%d before copies of an enable were joined)"
           % (len(registers), len(held), len(merged), len(banks)))
     for kind, number in kinds.most_common():
         print(f"banks: {kind}: {number}")
     for method, number in collections.Counter(entry["method"] for entry in held).most_common():
         print(f"banks: enable found as {method}: {number} registers")
+    print("banks: %d clock gate cells, %d inferred by synthesis" % (
+        len(gate_rows), sum(1 for row in gate_rows if row[3] == "inferred")))
 
 
 if __name__ == "__main__":

@@ -462,6 +462,33 @@ report.append(text_table("Clock gates (%d of %d registers behind a gate, %.1f%%)
     len(gated), len(registers), 100.0 * len(gated) / len(registers)),
     ["gate", "clock edges", "enable duty %", "edges passed", "registers"], rows))
 
+# Register clock gates inferred by synthesis (written by gate_table.py)
+inferred_gates = read_csv(os.path.join(folder, "register_clock_gates.csv"),
+                          ["gate", "module", "register_names", "registers_behind", "clock", "clock_edges",
+                           "edges_passed", "duty", "startup_edges", "startup_passed"])
+gate_classes = read_csv(os.path.join(folder, "register_clock_gate_classes.csv"),
+                        ["duty", "gates", "registers", "mean_duty_by_registers"])
+rows = [[row["duty"], row["gates"], row["registers"],
+         "%.2f" % (100.0 * number(row["mean_duty_by_registers"], "gate classes")) if row["mean_duty_by_registers"] else "-"]
+        for row in gate_classes]
+report.append(text_table("Register clock gates inferred by synthesis by duty on the workload (edges passed of their "
+                         "clock's edges)", ["duty", "gates", "registers", "mean duty % by registers"], rows))
+startup = [row for row in inferred_gates if int(row["startup_passed"])]
+idle = [row for row in inferred_gates if int(row["edges_passed"]) == int(row["startup_passed"])]
+report.append("Register clock gates: %d of them passed %d edges before the first input beat, which depend on the start "
+              "values of registers without a reset; %d passed no edge after it\n" % (
+                  len(startup), sum(int(row["startup_passed"]) for row in startup), len(idle)))
+ranked = sorted(inferred_gates, key=lambda row: (number(row["duty"], "register_clock_gates.csv"),
+                                                  int(re.sub(r"\D", "", row["gate"]) or 0)))
+for title, chosen in (("highest", list(reversed(ranked[-5:]))), ("lowest", ranked[:5])):
+    report.append(text_table(f"The five register clock gates of {title} duty",
+                             ["gate", "module", "registers", "behind", "clock", "passed", "of edges", "duty %",
+                              "at start-up"],
+                             [[row["gate"], row["module"], row["register_names"], row["registers_behind"], row["clock"],
+                               row["edges_passed"], row["clock_edges"],
+                               "%.2f" % (100.0 * number(row["duty"], "register_clock_gates.csv")),
+                               row["startup_passed"]] for row in chosen]))
+
 # Threshold flavours and drive
 flavour_names = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 by_flavour = collections.defaultdict(lambda: [0, 0.0])
