@@ -73,7 +73,8 @@ $(CENSUS_BANK_DIR)/bank_registers.csv: $(CENSUS_NETLIST) runs/census/banks.py
 	  --out $(CENSUS_BANK_DIR) --bind $(CENSUS_BANK_DIR)/register_binds.sv > $(CENSUS_BANK_DIR)/banks.log 2>&1 \
 	  || { tail -n 5 $(CENSUS_BANK_DIR)/banks.log; rm -f $@; exit 1; }
 
-# Gate-level workload run with a counter on every such register, without the activity dump
+# Gate-level workload run with a counter on every such register and clock gate cell, without the
+# activity dump
 CENSUS_ENABLE_DIR = $(CENSUS_DIR)/enables
 
 $(CENSUS_ENABLE_DIR)/obj/bench: $(CENSUS_BANK_DIR)/bank_registers.csv $(CENSUS_GATE_DIR)/matapedia_frc.v runs/census/register_counts.sv \
@@ -92,6 +93,7 @@ $(CENSUS_ENABLE_DIR)/workload.log: $(CENSUS_ENABLE_DIR)/obj/bench
 	timeout $(CENSUS_TIMEOUT) $(CENSUS_ENABLE_DIR)/obj/bench +verilator+rand+reset+2 $(CENSUS_RUN) > $@.partial 2>&1; \
 	  status=$$?; \
 	  [ $$status = 0 ] && grep -q '^BENCH PASS$$' $@.partial && grep -q '^CENSUS register ' $@.partial \
+	  && grep -q '^CENSUS clock_gate ' $@.partial \
 	  && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '^Error' $@.partial \
 	  || { echo "census: the gate-level enable run failed, see $@.partial"; exit 1; }
 	mv $@.partial $@
@@ -147,8 +149,15 @@ $(CENSUS_DIR)/register_banks.csv: $(CENSUS_BANK_DIR)/bank_registers.csv $(CENSUS
 	$(CENSUS_DIR)/cells.csv runs/census/bank_table.py
 	python3 runs/census/bank_table.py $(CENSUS_DIR) --banks $(CENSUS_BANK_DIR) --counts $(CENSUS_ENABLE_DIR)/workload.log
 
+# Clock gate cells with the edges they pass and the registers behind them
+$(CENSUS_DIR)/register_clock_gates.csv: $(CENSUS_BANK_DIR)/bank_registers.csv $(CENSUS_ENABLE_DIR)/workload.log \
+	$(CENSUS_DIR)/cells.csv $(CENSUS_RTL_DIR)/workload.log runs/census/gate_table.py runs/census/bank_table.py
+	python3 runs/census/gate_table.py $(CENSUS_DIR) --gates $(CENSUS_BANK_DIR)/clock_gate_cells.csv \
+	  --counts $(CENSUS_ENABLE_DIR)/workload.log --rtl-counts $(CENSUS_RTL_DIR)/workload.log
+
 CENSUS_TABLES = $(foreach stage,$(CENSUS_STAGES),$(CENSUS_DIR)/stages/$(stage).csv) $(foreach mode,$(CENSUS_MODES),$(CENSUS_DIR)/hold_paths_$(mode).csv) $(CENSUS_DIR)/cells.csv \
-	$(CENSUS_DIR)/power_instances.csv $(CENSUS_RTL_DIR)/workload.log $(CENSUS_DIR)/register_banks.csv
+	$(CENSUS_DIR)/power_instances.csv $(CENSUS_RTL_DIR)/workload.log $(CENSUS_DIR)/register_banks.csv \
+	$(CENSUS_DIR)/register_clock_gates.csv
 
 $(CENSUS_DIR)/summary.txt: $(CENSUS_TABLES) runs/census/census_report.py
 	python3 runs/census/census_report.py $(CENSUS_DIR) --census-log $(CENSUS_RTL_DIR)/workload.log \
