@@ -15,9 +15,11 @@ and area back (record Release 1.3 layout). Each memory clock pin now has a clock
 block, and in ``shift`` the memories are not clocked, so scan shifting leaves their contents as
 they were. Synthesis gates 3,401 register bits behind 231 clock gates, whose test enable is
 ``test_se``, so ``shift`` still clocks every scan register. The ports, their budgets and the
-register map do not change. The hand-off views are rebuilt from the 1.3 database by ``make
-signoff``, but the integrator's try (record Integration try of the hand-off views) was not repeated on them, so the
-figures below that come from that try are those of 1.2.
+register map do not change. The abstract is the very file of 1.0 and 1.2, and the models, the
+netlist and the SDC are new. They come from ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of commit c1a70ea, and the integrator's try was repeated on them (Integration try of the
+hand-off views, section Fifth try). Figures below that come from a try are those of 1.3 unless
+the text compares them with an earlier release.
 
 Release 1.2
 -----------
@@ -30,7 +32,7 @@ other configuration registers, PEAK_FLOOR may be written only while no tile is i
 Release 1.2 was laid out afresh from the sources with the outline, pins, power grid and clock
 plan of 1.0. Its abstract is byte for byte that of 1.0, and no pin moved, so a chip floorplan for
 1.0 takes 1.2 as it is. The models, the netlist and the timing figures are new. A figure that
-was not measured again on 1.2 names the release it comes from.
+was not measured again on 1.2 or 1.3 names the release it comes from.
 
 Outline
 -------
@@ -54,8 +56,9 @@ and row grid.
 Placers take the whole bounding box as blocked. In the integration try the legalizer moved a flop
 out of the notch to the top of the box, and the placement check then reported the flop, fixed
 back in the notch by hand, as an overlap with the block (Integration try of the hand-off views,
-section Placement and routing). Cells and macros in the notch must be placed and fixed by hand.
-An overlap report against the block should be judged by the obstructions.
+section Placement and routing). Every later try, the one on the 1.3 views included, saw the
+same. Cells and macros in the notch must be placed and fixed by hand. An overlap report against
+the block should be judged by the obstructions.
 
 Pins
 ----
@@ -162,9 +165,9 @@ Power
      - ``VDD_PLL``
      - source
    * - ``func``
-     - 174.1 mW at TT, the PLL's 2.5 mW included
+     - 104.2 mW at TT, the PLL's 2.5 mW included
      - 2.5 mW, the PLL's assumed figure
-     - sign-off power check on the workload run (the 1.2 sign-off run of Hand-off figures)
+     - sign-off power check on the workload run (the 1.3 record run of Hand-off figures)
    * - ``bypass``, ``shift``
      - not measured
      - none, the PLL enable pin is held low
@@ -219,8 +222,8 @@ port driven by a ``BUFx2_ASAP7_75t_R`` at the pin, so the chip should drive ``re
 that sharply at the pin.
 
 The Liberty models carry each clock's insertion delay into the block as clock tree path arcs.
-For a 20 ps edge at the pin the views of release 1.2 give these latencies to the earliest and
-the latest register:
+For a 20 ps edge at the pin the views of release 1.3 give these latencies to the earliest and
+the latest register (Integration try of the hand-off views, section Fifth try):
 
 .. list-table::
    :header-rows: 1
@@ -230,25 +233,28 @@ the latest register:
      - TT (ps)
      - FF (ps)
    * - ``fab_clk``
-     - 213 to 231
-     - 161 to 175
-     - 131 to 143
+     - 206 to 261
+     - 154 to 202
+     - 125 to 168
    * - ``ring_clk``
-     - 185 to 198
-     - 140 to 151
-     - 113 to 123
+     - 201 to 213
+     - 152 to 161
+     - 124 to 131
 
-Against release 1.0 the latest ``fab_clk`` register comes 7 ps earlier at SS (238 ps in 1.0) and
-within 3 ps at TT and FF. The ring clock now also drives the 15 PEAK_FLOOR registers, and its
-latencies are 6 to 9 ps later than the 1.0 figures of 176 to 193, 131 to 143 and 105 to
-115 ps. The ring's 5 ns budgets leave room for that.
+Against release 1.2 the earliest ``fab_clk`` arc comes 7 ps earlier at SS and the latest 30 ps
+later (213 to 231 ps in 1.2), so the spread grew from 18 to 55 ps. In flat timing the earliest
+``fab_clk`` clock pin is the read clock of the ``spo`` register file, 36 ps ahead of the first
+flop at SS, so the earliest arc most likely stands for that pin. The port registers lie at the
+latest arc. The record run's sign-off clock check puts the mean of the 413 ``fab_clk`` port
+registers at 260.9 ps at SS. The ``ring_clk`` latencies are 15 to 16 ps later than the 1.2
+figures of 185 to 198 ps at SS, which the ring's 5 ns budgets leave room for.
 
-A chip tree should bring its registers at the ports to this latency, because the port budgets
+A chip tree should bring its registers at the ports to the latest arc, because the port budgets
 count from the block's port registers. OpenROAD's tree builder reads these arcs. In the
-integration try it delayed a top flop on ``fab_clk`` to 39.8, 18.4 and 24.5 ps before the
-block's port registers at SS, TT and FF. It adds whole delay buffers, and at SS it used one
-fewer than on the 1.0 views (Integration try of the hand-off views, section Fourth try), so check
-the balance that the tree reaches.
+integration try on the 1.3 views it delayed a top flop on ``fab_clk`` to 10.0, 28.1 and 22.4 ps
+before the block's port registers at SS, TT and FF, taken as the pin's arrival plus the latest
+arc. It adds whole delay buffers, 6, 6 and 7 there, so check the balance that the tree
+reaches.
 
 Port budgets
 ------------
@@ -289,20 +295,23 @@ In ``bypass`` and ``shift`` every data port keeps its budget, counted against ``
 What sets the margin of the ``lsi_tdata`` inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the integration try on the 1.2 views the slow model left ``lsi_tdata[0]`` 84.5 ps of its
-500 ps budget, about what it left in release 1.0 (Integration try of the hand-off views, sections
-Third try and Fourth try). The margin is set by hold buffers, not by the clock. Each bit runs
-from its pin through a port buffer and the enable mux (an ``AO32x1``) into its port register
-``u_lsi_fifo.beat_word[b]``. At SS these take 69 to 81 ps with their wires, and the hold repair
-has added five to eight buffers to every bit, another 172 to 272 ps. The ``fab_clk`` registers
-are clocked within 5.6 ps of each other at SS, so the clock side hardly differs between bits.
+In the integration try on the 1.3 views the slow model left ``lsi_tdata[0]`` 224.4 ps of its
+500 ps budget, against 84.6 ps on the 1.2 views (Integration try of the hand-off views, section
+Fifth try). The margin is set by hold buffers, not by the clock. Each bit runs from its pin
+through a port buffer and the enable mux (an ``AO32x1``) into its port register
+``u_lsi_fifo.beat_word[b]``. At SS these take 70 to 83 ps with their wires, and the hold repair
+has added two to eight buffers to every bit, another 83 to 236 ps. The 128 port registers are
+clocked within 4.3 ps of each other at SS, so the clock side hardly differs between bits.
 
 The buffers answer the hold checks of ``bypass`` and ``shift``. There the port budgets count
 from the mean ``test_clk`` arrival over every register, which the core domain sets, while the
 fabric registers hang on the test clock's fabric root. In release 1.0 that root came 65.5 ps
 later at FF, and with the repair's 10 ps margin the bits needed 53 to 63 ps of added delay at FF
 in ``shift``, against 7 to 17 ps in ``func``. These test-mode figures come from the router's
-timing of the release 1.0 database and were not measured again on 1.2. The added buffers' delay
+timing of the release 1.0 database and were not measured again. Release 1.3 balances the test
+clock roots again after routing and takes out the hold cells that no check needs (record Release
+1.3 layout, section Test clock and hold cells). A bit now carries 4.8 added buffers on average,
+against 6.6 in 1.2. Which of the two steps removed them was not traced. The added buffers' delay
 at SS is what the port loses, so the bits order by their count of added buffers:
 
 .. list-table::
@@ -311,25 +320,75 @@ at SS is what the port loses, so the bits order by their count of added buffers:
    * - added buffers
      - bits
      - margin left by the slow model (ps)
-   * - 5
-     - 18
-     - 156.7 to 172.6
+   * - 2
+     - 2
+     - 286.4 to 287.9
+   * - 3
+     - 7
+     - 258.6 to 288.5
+   * - 4
+     - 45
+     - 218.4 to 272.0
+   * - 5 (bit 0)
+     - 46
+     - 187.8 to 232.4
    * - 6
-     - 27
-     - 117.5 to 169.9
-   * - 7 (bit 0)
-     - 65
-     - 75.9 to 128.9
+     - 10
+     - 150.5 to 202.0
+   * - 7
+     - 8
+     - 142.3 to 146.6
    * - 8
-     - 12
-     - 80.4 to 91.4
+     - 4
+     - 138.8 to 150.6
 
-Bit 0 is not the worst bit. Its pin-to-register delay is 339.0 ps at SS, 262.8 ps of it in its
-seven added buffers, and the model leaves it 84.5 ps at the try's edges (20 ps on the clock,
-43.2 ps on the data). The worst bit is ``lsi_tdata[7]`` with 75.9 ps, and the mean over the bus
-is 114.6 ps. In release 1.0 the repair gave six to nine buffers a bit, and the worst bit kept
-72.2 ps. The delays come from flat timing of the 1.2 netlist with the sign-off extraction at SS,
-and the margins from the 1.2 slow model.
+Bit 0 is not the worst bit. Its pin-to-register delay is 231.4 ps at SS, 157.0 ps of it in its
+five added buffers, and the model leaves it 224.4 ps at the try's edges (20 ps on the clock,
+43.1 ps on the data). The worst bit is ``lsi_tdata[11]`` with 138.8 ps, whose eight added
+buffers take 235.1 ps of 315.5 ps, and the mean over the bus is 231.8 ps. Thirteen bits keep
+less than 151 ps (bits 6, 10, 11, 28, 35, 36, 40, 47, 49, 52, 53, 82 and 94), and every other
+bit keeps at least 187.8 ps. In release 1.2 the repair gave five to eight buffers a bit, the
+worst bit kept 76.0 ps and the mean was 114.6 ps. The delays come from flat timing of the 1.3
+netlist with the sign-off extraction at SS, and the margins from the 1.3 slow model. The
+bits ``lsi_tdata[127:122]`` are not read and have no arcs.
+
+.. list-table:: Margin of each ``lsi_tdata`` bit left by the 1.3 slow model
+   :header-rows: 1
+
+   * - bits
+     - margin (ps), from the lowest bit up
+   * - 0 to 7
+     - 224.4, 265.5, 224.7, 223.0, 220.3, 223.6, 143.0, 187.8
+   * - 8 to 15
+     - 220.6, 261.3, 142.1, 138.8, 217.7, 201.3, 199.4, 197.6
+   * - 16 to 23
+     - 200.5, 200.3, 268.4, 198.1, 286.4, 260.6, 200.7, 287.9
+   * - 24 to 31
+     - 228.0, 225.7, 225.0, 224.6, 142.3, 220.8, 222.5, 227.4
+   * - 32 to 39
+     - 226.1, 227.9, 201.8, 146.6, 143.5, 227.5, 226.8, 225.9
+   * - 40 to 47
+     - 144.3, 227.3, 227.0, 225.1, 228.6, 227.2, 266.8, 143.8
+   * - 48 to 55
+     - 270.7, 145.3, 270.4, 267.1, 143.8, 145.0, 269.3, 268.8
+   * - 56 to 63
+     - 268.4, 270.2, 269.3, 271.6, 266.8, 271.6, 269.9, 269.1
+   * - 64 to 71
+     - 272.0, 268.5, 271.5, 270.1, 269.6, 271.9, 271.2, 267.7
+   * - 72 to 79
+     - 218.4, 270.8, 268.2, 270.9, 227.9, 270.7, 268.8, 265.6
+   * - 80 to 87
+     - 269.1, 268.3, 150.5, 268.0, 268.6, 268.6, 265.2, 280.1
+   * - 88 to 95
+     - 192.6, 226.8, 268.8, 263.7, 223.4, 197.2, 150.6, 197.8
+   * - 96 to 103
+     - 223.8, 224.6, 223.7, 202.0, 226.3, 258.6, 224.4, 287.1
+   * - 104 to 111
+     - 200.3, 231.2, 223.9, 260.0, 203.5, 220.1, 201.5, 288.5
+   * - 112 to 119
+     - 227.6, 263.6, 262.2, 271.1, 232.4, 203.8, 204.6, 266.8
+   * - 120 to 121
+     - 267.4, 234.6
 
 A larger margin would have to come from the test modes' budgets or the test clock's balance, not
 from placement. In release 1.0 the functional mode alone needed one or two buffers a bit.
@@ -409,10 +468,12 @@ modes the PLL enable pin is held low, and the core is held only by ``core_rst_n`
 must stay low in ``func``, as the functional constraints assume.
 
 Eight scan chains run from ``test_si[k]`` to ``test_so[k]``, each inside one clock domain, with
-``test_se`` as scan enable. In release 1.2 they hold 11,607 registers. The flow stitches them by
-location after the first global placement and writes the chain list beside its database
-(``scan_chains.txt``), which the scan shift check reads. The 15 PEAK_FLOOR registers are on
-chain 7 with the other ``ring_clk`` registers. The lengths are those of the 1.2 list:
+``test_se`` as scan enable. In release 1.3 they hold 11,607 registers, as in 1.2. The flow
+stitches them by location after the first global placement, keeps the registers behind one clock
+gate next to each other, and writes the chain list beside its database (``scan_chains.txt``),
+which the scan shift check reads. The 15 PEAK_FLOOR registers are on chain 7 with the other
+``ring_clk`` registers. The lengths are those of the list that the record run at c1a70ea wrote,
+the same as in 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -449,13 +510,10 @@ running PLL.
 Hand-off figures
 ----------------
 
-This table holds the figures of the last recorded layout, release 1.2, and is replaced with each
-sign-off run. The layout and views come from
-``make signoff SIGNOFF_FLAGS='--release --record'`` in a clean checkout of commit d503e59. Its
-sign-off command stopped at its start, since a release run compares its figures with the record
-and may not also write it, so ``make signoff SIGNOFF_FLAGS=--record`` was run again in the same
-checkout. That run left the LEF, the models, the netlist and the SDC unchanged (same SHA-256),
-passed sign-off and every own check, and its figures are given here.
+This table holds the figures of the last recorded layout, release 1.3, and is replaced with each
+sign-off run. The layout, the views and the figures come from
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` in a clean checkout of commit
+c1a70ea (DEF SHA-256 ``50ead4270435``). That run passed sign-off and every own check.
 
 .. list-table::
    :header-rows: 1
@@ -470,29 +528,29 @@ passed sign-off and every own check, and its figures are given here.
      - own check ``keep_out``
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
-     - 0.09% (own check); 0.11% in sign-off's analysis at 5 mW
+     - 0.09% (own check), 0.11% in sign-off's ir check
      - own check ``pll_rail_drop``, sign-off ir check
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
-     - 17.6 ps at SS, 11.2 ps at TT, 8.1 ps at FF (extracted)
+     - 17.8 ps at SS, 11.3 ps at TT, 8.2 ps at FF (extracted)
      - own check ``ref_clk_transition``
    * - ``core_clk`` skew at SS, registers and memory clock pins
      - at most 40 ps
-     - 21.0 ps
+     - 32.0 ps
      - own check ``clock_tree``
    * - worst setup and hold slack over every mode and corner
      - at least 0
-     - 6.1 ps setup (``func`` at SS), 9.5 ps hold (``bypass`` and ``shift`` at FF)
+     - 27.2 ps setup (``func`` at SS), 4.9 ps hold (``func`` and ``bypass`` at FF)
      - sign-off slack check
    * - static drop on ``VDD`` and ``VSS``
      - at most 3%
-     - 1.87% and 2.09%
+     - 0.82% and 2.06%
      - sign-off ir check
 
 Hand-off views
 --------------
 
-``make views`` writes the views of release 1.2 into ``build/flow/views`` from the final
+``make views`` writes the views of release 1.3 into ``build/flow/views`` from the final
 database.
 
 .. list-table::
@@ -529,16 +587,21 @@ The views have these limits:
 * The models map ``VDD_PLL`` to the corner's core voltage, although the PLL supply is 0.7 V at
   every corner.
 * At the ports the models are more optimistic than flat timing of the netlist. In the integration
-  try on the 1.2 views they gave up to 15 ps more setup margin and up to 44 ps more hold margin, the
-  most on input hold. Time the hold of port paths on the netlist and SPEF, or keep 50 ps of margin
-  there.
-* The hand-off SDC counts its port delays from the clock pin of one register inside the block,
-  so it works with the netlist only, not with the models. It has no port drivers and no derates,
-  which makes flat timing with it a little optimistic (27.0 ps of worst setup slack at SS with
-  the sign-off extraction, where sign-off reported 6.1 ps).
+  try on the 1.3 views they gave up to 44.8 ps more setup margin, the most on inputs, and up to
+  51.2 ps more hold margin, the most on outputs, both at SS with the sign-off extraction (48.7 and
+  46.9 ps with the views' SPEF). On the 1.2 views the figures were 15 and 44 ps. Time the port
+  paths on the netlist and SPEF, or keep 60 ps of margin beyond what the models give, on setup as
+  well as on hold.
+* The hand-off SDC counts its port delays from the clock pin of one register inside the block
+  for each clock, so it works with the netlist only, not with the models. It carries the derates
+  of the functional constraints (5% on every delay, 10% on the memories) but no port drivers. In
+  the integration try on the 1.3 views, flat timing with it and the sign-off extraction gave the
+  record run's worst slacks in ``func`` exactly, 27.2 ps setup at SS and 4.9 ps hold at FF, both
+  inside the block. On inputs it is a little optimistic, for example by 11.7 ps of setup slack on
+  ``spo_tready`` at TT (169.3 against sign-off's 157.6 ps).
 * The netlist instantiates the PLL, whose LEF and Liberty are not in the views folder. The
   project writes them from the PLL's figures in the specification, and they stand in for the
   analog team's views until those arrive. The memories' views come from the kit.
-* The static drop of 1.87% on ``VDD`` and 2.09% on ``VSS`` is the block's own, with ideal
+* The static drop of 0.82% on ``VDD`` and 2.06% on ``VSS`` is the block's own, with ideal
   supplies at the bumps (Hand-off figures). The chip's grid above the bumps must fit within what
   is left of the chip's budget.

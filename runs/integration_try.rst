@@ -1,11 +1,11 @@
 Integration try of the hand-off views
 =====================================
 
-We read the hand-off views once as a chip integrator would, in fresh OpenROAD sessions outside
-the team's flow, placed the block as a macro in a small top and timed one input and one output
-port against their budgets. The views were those of the recorded layout (First routed block and
-first whole sign-off run, section Recorded run). This is a one-time try, and its scripts are kept
-outside the repository.
+We read the hand-off views as a chip integrator would, in fresh OpenROAD sessions outside the
+team's flow, placed the block as a macro in a small top and timed one input and one output port
+against their budgets. The first try read the views of the recorded layout (First routed block
+and first whole sign-off run, section Recorded run). The try was repeated on later views, and
+since the fifth try its scripts stand in ``runs/integration_try/``.
 
 What was read
 -------------
@@ -727,3 +727,445 @@ under Not checked above still holds. The port budgets cover the functional
 mode only, so the 3 ns budgets of ``test_si`` and ``test_so`` and the resets' bounds were not
 tried, and neither were the test modes' hold needs that set the ``lsi_tdata`` buffers. The
 hand-off SDC has no port drivers and no derates, so the flat figures are a little optimistic.
+
+Fifth try, on the release 1.3 views
+-----------------------------------
+
+The release 1.3 layout was built by
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` in a clean checkout of commit
+c1a70ea (DEF SHA-256 ``50ead4270435``). This try reads the views of that run. Flat timing read
+the run's sign-off extraction, and a second run read the views' own SPEF. The scripts now stand
+in ``runs/integration_try/``, with the same top, origin, flops and steps as before, and a run
+prints every figure of this section unless another source is named::
+
+   runs/integration_try/run_try.sh build/flow/views OUT_DIR build/signoff/full/parasitics
+
+The two runs took 3.7 and 3.3 minutes on three threads, one session a thread. The scripts were
+first run on the views of the first 1.3 layout (commit 9b3a35c, record Release 1.3 layout,
+section Recorded run). Against those views the ``fab_clk`` tree arcs at SS moved from 230.4 to
+281.5 ps to 206.0 to 260.9 ps, the worst ``lsi_tdata`` bit on the slow model fell from 185.6 ps
+(bit 0) to 138.8 ps (bit 11), and ``vec_data[0]`` became valid 189.4 ps after the edge instead of
+143.3 ps. Every other check came out as it does here.
+
+Before using the scripts we ran them on the 1.2 views, rebuilt by ``make views`` from the 1.2
+layout's database into a folder of their own, where the LEF, the three models, the netlist and
+the SDC came out with the SHA-256 of the fourth try's table. The extraction came from a sign-off
+power run on the same 1.2 layout. Every port group of the fourth try's table and the
+``lsi_tdata`` table by added buffers came out within 0.1 ps, and the flat figures exactly
+(27.0 ps setup at SS and 10.0 ps hold at FF, 22.3 and 10.1 ps with the views' SPEF). The two
+ports in the top came within 1.7 ps. The tree builder put 5, 5 and 6 delay buffers before
+``u_lsi_flop``, against 5, 6 and 6 in the fourth try. The places of the top's ports in the
+earlier scripts were not recorded, and ours may differ. The 1.2 figures below come from this
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file in ``build/flow/views``
+     - bytes
+     - SHA-256, first 12 digits
+   * - ``matapedia_frc.lef``
+     - 110,997
+     - ``2968656bad05``
+   * - ``matapedia_frc_slow.lib``
+     - 857,812
+     - ``3aad3c8634d3``
+   * - ``matapedia_frc_typical.lib``
+     - 835,522
+     - ``1f075e00d8bc``
+   * - ``matapedia_frc_fast.lib``
+     - 866,256
+     - ``b2f86ddbb56d``
+   * - ``matapedia_frc.v``
+     - 8,691,426
+     - ``8e14431661ee``
+   * - ``matapedia_frc.sdc``
+     - 120,813
+     - ``554e01bb1fc9``
+   * - ``matapedia_frc.gds``
+     - 110,322,766
+     - ``3b7baa126a64``
+   * - ``matapedia_frc_{slow,typical,fast}.spef``
+     - 70,208,389 each
+     - ``5045dc700173``, identical
+   * - sign-off extraction, ``{SS,TT,FF}.spef``
+     - 102,273,369 each
+     - ``9df6512915c4``, identical
+
+Every file check passed. The LEF is once more the very file of 1.0 and 1.2, and the netlist, the
+models and the SDC are new. All three models and the netlist carry the LEF's 333 signal pins with
+the same directions, the corners are SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C, and every
+M5 and M6 pin lies on the kit's tracks at the try's origin. ``VDD`` has 755 shapes, ``VSS`` 558
+and ``VDD_PLL`` 3, all on M9. The SDC has 812 commands, still 638 references to internal pins,
+and port delays against three registers inside the block. Each of its 308 port budgets is the one
+that the sign-off configuration gives. The SDC carries the derates of the functional constraints
+in 12 ``set_timing_derate`` lines, 5% on every delay and 10% on the memories. The 1.2 SDC
+(``70a7f3ca4899``) holds the same 12 lines, so the fourth try was wrong to say that it had no
+derates. The SDC has no port drivers.
+
+Since the first 1.3 layout the try also compares each model's clock-to-output across the corners.
+Each corner's model is written in a session of its own, and a fast model written with the slow
+libraries loaded would hide hold misses at the top. At a 20 ps clock edge and 4 fF on the pin,
+``vec_data[0]`` from ``fab_clk`` reads (earliest to latest arc, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - SS
+     - TT
+     - FF
+   * - 1.2
+     - 426.5 to 449.1
+     - 303.2 to 318.3
+     - 233.4 to 244.6
+   * - 1.3
+     - 436.5 to 464.6
+     - 316.1 to 333.9
+     - 247.2 to 259.7
+
+Fast is below typical and typical below slow, so ``TRY clock_to_output`` passes. On a copy of the
+first 1.3 layout's views whose fast model was the slow model under the fast corner's header the
+check failed::
+
+   TRY clock_to_output FAIL vec_data[0] from fab_clk at 20 ps and 4 fF, SS 406.1 to 435.1 ps, TT 300.4 to 317.8 ps, FF 406.1 to 435.1 ps
+
+Clock tree
+~~~~~~~~~~
+
+At a 20 ps edge the clock tree path arcs read (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``fab_clk``, 1.3
+     - 206.0 to 260.9
+     - 154.1 to 202.1
+     - 124.7 to 168.1
+   * - ``fab_clk``, 1.2
+     - 213.1 to 231.2
+     - 161.0 to 175.0
+     - 131.4 to 142.9
+   * - ``ring_clk``, 1.3
+     - 200.9 to 213.3
+     - 152.0 to 161.2
+     - 123.7 to 130.9
+   * - ``ring_clk``, 1.2
+     - 184.8 to 198.4
+     - 139.5 to 150.7
+     - 112.9 to 123.3
+
+On ``fab_clk`` the spread grew from 18 to 55 ps at SS. The earliest arc starts 7 ps before that of
+1.2 and the latest ends 30 ps after it. In flat timing with the hand-off SDC the earliest of the
+553 ``fab_clk`` clock pins is the read clock of the ``spo`` register file, at 218.8 ps at SS, and
+the read clock of the ``vec`` register file follows at 244.5 ps. The flops lie between 254.6 and
+267.5 ps, so the earliest arc most likely stands for the ``spo`` read clock, not for a port
+register. With ideal clocks the timer takes the earliest arc out of the input setup and the
+output's earliest change, and the latest arc out of the input hold and the output's valid time.
+With 55 ps between them the two arcs no longer both stand for the port registers. The slow model,
+for example, makes ``vec_data[0]`` valid 189.4 ps after the edge but lets it change no earlier
+than 228.3 ps. The ``ring_clk`` arcs are 15 to 16 ps later than in 1.2 at SS.
+
+The top behaved as before. The legalizer moved the notch flop to the top edge of the box
+(``TRY notch_placement FAIL`` at every corner, then ``DPL-0033``), and global routing had no
+overflow. At SS the detailed router reached every block pin:
+
+.. code-block:: text
+
+   TRY global_route_SS PASS overflow on no net
+   TRY pin_access PASS block pins that the router can't reach: none
+   TRY detailed_route PASS 0 violations, unrouted: none
+
+The tree builder put 6, 6 and 7 delay buffers before ``u_lsi_flop`` (11, 11 and 12 tree buffers
+in all). The flop's clock came 10.0, 28.1 and 22.4 ps before the block pin's arrival plus the
+model's latest internal latency, against 13.4, 23.7 and 13.6 ps on the 1.2 views.
+
+Ports
+~~~~~
+
+The two ports in the top with ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - SS
+     - TT
+     - FF
+   * - ``lsi_tdata[0]``: the block needs the data by (budget 500 ps)
+     - 724.1 ps
+     - 819.2 ps
+     - 871.1 ps
+   * - ``lsi_tdata[0]``: held until, against a hold budget of 0
+     - -179.1 ps
+     - -112.9 ps
+     - -77.9 ps
+   * - ``vec_data[0]``: valid after the edge (budget 400 ps)
+     - 189.4 ps
+     - 124.9 ps
+     - 87.9 ps
+   * - ``vec_data[0]``: earliest change, against 0 plus 8 ps
+     - 228.3 ps
+     - 161.0 ps
+     - 121.9 ps
+   * - flat timing from the netlist and SPEF: input setup, input hold slack
+     - 180.9, 131.6 ps
+     - 279.8, 78.3 ps
+     - 334.1, 50.0 ps
+
+Every budgeted port was timed on each model alone in a wrapper, at the data edges that the top's
+flop gives at the pin (43.1, 27.4 and 19.5 ps), and flat. The same 301 of the 308 budgeted ports
+have arcs, and every timed port holds its budget at every corner by both measures. The worst port
+of each group, as setup / hold margin in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - SS model
+     - TT model
+     - FF model
+     - flat SS setup, FF hold
+   * - ``lsi_tdata`` (122 timed)
+     - 138.8 / 125.2
+     - 261.5 / 79.2
+     - 328.9 / 55.7
+     - 96.8, 25.3
+   * - ``lsi_tvalid``
+     - 130.2 / 94.5
+     - 244.4 / 67.4
+     - 306.1 / 53.2
+     - 85.9, 27.7
+   * - ``lsi_tlast``
+     - 252.6 / 107.5
+     - 333.4 / 67.8
+     - 376.9 / 47.9
+     - 211.2, 18.3
+   * - ``lsi_tuser``
+     - 195.9 / 141.9
+     - 298.4 / 89.5
+     - 353.6 / 62.5
+     - 152.7, 32.9
+   * - ``lsi_tready``
+     - 303.7 / 186.2
+     - 364.3 / 128.2
+     - 398.4 / 94.9
+     - 290.6, 62.9
+   * - ``spo_tdata`` (63 timed)
+     - 247.2 / 170.1
+     - 327.5 / 117.9
+     - 371.7 / 87.9
+     - 231.6, 56.6
+   * - ``spo_tvalid, spo_tlast``
+     - 292.1 / 187.0
+     - 357.6 / 128.7
+     - 393.9 / 95.6
+     - 278.1, 63.8
+   * - ``spo_tready``
+     - 105.6 / 169.7
+     - 206.2 / 112.0
+     - 259.7 / 81.3
+     - 62.6, 54.0
+   * - ``cand_data`` (28 timed)
+     - 250.3 / 124.3
+     - 353.4 / 76.3
+     - 408.6 / 51.3
+     - 208.3, 22.3
+   * - ``cand_valid``
+     - 186.0 / 120.1
+     - 301.4 / 75.3
+     - 363.8 / 52.4
+     - 145.3, 25.6
+   * - ``cand_ready``
+     - 341.7 / 202.7
+     - 403.1 / 141.8
+     - 438.2 / 106.7
+     - 328.4, 73.9
+   * - ``vec_data`` (40 timed)
+     - 322.1 / 181.0
+     - 409.7 / 125.4
+     - 458.7 / 93.4
+     - 306.2, 61.1
+   * - ``vec_valid``
+     - 391.4 / 200.9
+     - 455.5 / 137.4
+     - 491.7 / 101.5
+     - 379.4, 68.2
+   * - ``vec_ready``
+     - 148.5 / 188.8
+     - 294.5 / 126.8
+     - 360.1 / 94.1
+     - 108.5, 64.7
+   * - ``ring_in_*``
+     - 3802.7 / 126.2
+     - 4108.7 / 79.7
+     - 4280.4 / 53.6
+     - 3819.6, 32.1
+   * - ``ring_out_*``
+     - 4467.1 / 158.1
+     - 4548.7 / 102.8
+     - 4594.7 / 71.5
+     - 4459.5, 66.0
+
+Against 1.2 every input group gained setup margin on the slow model, and the smallest margin is
+now ``spo_tready`` with 105.6 ps (45.7 ps on ``cand_valid`` in 1.2). Three output groups lost
+some, ``spo_tdata`` 7.4 ps, ``vec_data`` 13.8 ps and ``ring_out_*`` 17.2 ps. The flat hold
+slack at FF fell on every group. The smallest is ``lsi_tlast`` with 18.3 ps (56.2 ps on
+``cand_data[14]`` in 1.2), which the fast model puts at 47.9 ps.
+
+The models are further from flat timing than in 1.2. On the ``fab_clk`` ports at SS they give
+10.0 to 44.8 ps more setup margin, the most on the inputs (40.0 to 44.8 ps), and 36.3 to 51.2 ps
+more hold margin, the most on the outputs. At TT the differences are 10.9 to 39.1 and 29.5 to
+40.8 ps, and at FF 11.2 to 36.4 and 25.5 to 34.6 ps. With the views' SPEF they are 14.8 to 48.7
+and 35.3 to 46.9 ps at SS. On the 1.2 views the same scripts gave 6.3 to 14.9 and 14.3 to
+43.9 ps at SS. The 1.3 figures exceed what the integration notes stated for 1.2 (15 ps setup,
+44 ps hold) and the 50 ps of margin that they advised on hold.
+
+The ``lsi_tdata`` inputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slow model leaves ``lsi_tdata[0]`` 224.4 ps of its budget. The worst bit is
+``lsi_tdata[11]`` with 138.8 ps, and the bus keeps 231.8 ps on average (84.6 ps, 76.0 ps on
+``lsi_tdata[7]`` and 114.6 ps on the 1.2 views). The bits still order by the buffers that the hold
+repair added between the pin and the port register, now two to eight a bit against five to eight
+in 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - added buffers
+     - bits
+     - margin left by the slow model (ps)
+     - their delay at SS (ps)
+   * - 2
+     - 2
+     - 286.4 to 287.9
+     - 83.2 to 83.8
+   * - 3
+     - 7
+     - 258.6 to 288.5
+     - 90.0 to 124.7
+   * - 4
+     - 45
+     - 218.4 to 272.0
+     - 112.9 to 164.4
+   * - 5 (bit 0)
+     - 46
+     - 187.8 to 232.4
+     - 153.9 to 188.5
+   * - 6
+     - 10
+     - 150.5 to 202.0
+     - 174.2 to 229.2
+   * - 7
+     - 8
+     - 142.3 to 146.6
+     - 233.5 to 235.3
+   * - 8
+     - 4
+     - 138.8 to 150.6
+     - 227.2 to 235.8
+
+Bit 0 has 157.0 ps of added buffers in its 231.4 ps pin-to-register path at SS, and
+``lsi_tdata[11]`` 235.1 ps of 315.5 ps. Without the added buffers the paths take 69.9 to
+83.1 ps. A separate ``sta`` session on the same netlist, SDC and extraction put the clock pins of
+the 128 port registers ``u_lsi_fifo.beat_word[b]`` between 261.1 and 265.4 ps at SS, so the clock
+side hardly differs between bits. The run writes every bit's margin into ``summary.txt`` in its
+output folder.
+
+Whole block
+~~~~~~~~~~~
+
+Flat timing of the whole block with the hand-off SDC gave 27.2 ps worst setup at SS (on a
+register of the spectrum normalizer) and 4.9 ps worst hold at FF (on
+``u_rematch.u_luma_ram5.u_macro/wd_in[59]``). With the views' SPEF it gave 20.4 and 6.8 ps.
+The record run's sign-off reported the same 27.2 ps setup (``func`` at SS) and 4.9 ps hold
+(``func`` and ``bypass`` at FF) on the same paths. It also agreed on hold at TT (17.1 ps) and,
+port by port, on the outputs' worst setup and hold to within 2.5 ps. The missing port drivers
+show on inputs only. At TT and FF the worst setup path starts at ``spo_tready``, where flat
+timing gave 169.3 and 225.8 ps and sign-off 157.6 and 216.8 ps.
+
+.. list-table:: Release 1.2 against 1.3, same scripts
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3
+   * - abstract
+     - ``2968656bad05``
+     - the same file
+   * - ``fab_clk`` tree arcs at SS
+     - 213.1 to 231.2 ps
+     - 206.0 to 260.9 ps
+   * - ``ring_clk`` tree arcs at SS
+     - 184.8 to 198.4 ps
+     - 200.9 to 213.3 ps
+   * - delay buffers before ``u_lsi_flop``, SS / TT / FF
+     - 5 / 5 / 6
+     - 6 / 6 / 7
+   * - ``lsi_tdata[0]`` margin at SS, model
+     - 84.6 ps
+     - 224.4 ps
+   * - worst ``lsi_tdata`` bit at SS, model
+     - 76.0 ps, ``lsi_tdata[7]``
+     - 138.8 ps, ``lsi_tdata[11]``
+   * - mean over the 122 ``lsi_tdata`` bits at SS, model
+     - 114.6 ps
+     - 231.8 ps
+   * - smallest port margin at SS, model
+     - 45.7 ps, ``cand_valid``
+     - 105.6 ps, ``spo_tready``
+   * - smallest port hold slack at FF, flat
+     - 56.2 ps, ``cand_data[14]``
+     - 18.3 ps, ``lsi_tlast``
+   * - models against flat on ``fab_clk`` ports at SS, setup / hold
+     - up to 14.9 / 43.9 ps
+     - up to 44.8 / 51.2 ps
+   * - flat worst setup at SS, worst hold at FF
+     - 27.0, 10.0 ps
+     - 27.2, 4.9 ps
+   * - notch flop after legalization
+     - fail
+     - fail
+
+The checks were seen to fail on bad inputs, each in a copy of the first 1.3 layout's views. They
+were not repeated on the release views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - no fast model
+     - ``TRY files FAIL 9 of 10``, and the run stops
+   * - ``vec_valid`` renamed and ``fab_rst_n`` moved 24 nm off its track in the LEF
+     - ``TRY pins ... FAIL`` against the netlist and each model, ``TRY tracks FAIL fab_rst_n at
+       75.192 lies between the M6 tracks at 75.152 and 75.216``
+   * - an unknown statement in a LEF pin, an attribute without its colon in a model, an unknown
+       command in the SDC
+     - ``TRY views_check FAIL``, each naming its file and line
+   * - a budget of 450 ps on ``lsi_tdata[5]`` in the SDC
+     - ``TRY budgets FAIL lsi_tdata[5] 0.0/450.0 ps against [0.0, 500.0]``
+   * - setup arcs of ``lsi_tdata[0]`` raised by 400 ps in the slow model
+     - ``TRY input_setup_block_SS FAIL lsi_tdata[0] needed by 285.3 ps after the edge, so 500 ps
+       leaves -214.7 ps`` and ``TRY budget FAIL``
+   * - the final congestion report cut from one top's log, the router's counts of violations
+       cut from the SS log, the end line cut from one result
+     - ``TRY global_route_TT FAIL no final congestion report in the log``, ``TRY
+       route_violations_SS FAIL the router's last count: none in the log``, ``TRY summary FAIL``
+   * - ``fab_rst_n`` moved off its track alone
+     - ``TRY tracks FAIL`` as above, and at SS ``[ERROR DRT-0073] No access point for
+       u_frc/fab_rst_n (matapedia_frc).``, ``TRY pin_access FAIL`` and ``TRY detailed_route FAIL``
+   * - a PATH without OpenROAD, a limit of 2 s on each session
+     - ``TRY tools FAIL openroad not found``, each session ``FAIL exit 124``
+
+Overflow in global routing and violations left by the detailed router were not met, so those two
+checks were seen to fail only on logs without their reports.
+
+On the release views the notch flop's placement is the only step that failed, at every corner,
+so both runs ended with ``TRY done: 3 failed steps`` and exit 1. Everything under Not checked
+above still holds.

@@ -169,3 +169,33 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 0
      - 9,750
      - Release 1.3 layout
+   * - release 1.3: scan chains keep each clock gate's registers together (flow to GDS, own
+       checks only); ``clock_tree`` failed at 47.6 ps
+     - GDS
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - Release 1.3 layout
+   * - release 1.3: core clock spread trimmed on the routed layout (sign-off structure,
+       crossings, electrical, slack, power and clocks on the flow's views)
+     - GDS
+     - +27.2
+     - 0
+     - +4.9
+     - 0
+     - not run
+     - not read
+     - Release 1.3 layout
+   * - release 1.3: the same layout (whole sign-off run with ``--record``, clean checkout of
+       commit c1a70ea)
+     - GDS
+     - +27.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 9,767
+     - Release 1.3 layout
