@@ -1,6 +1,70 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is the 1.2 function with memory and register clock gates, a trimmed hold repair and
+power recovery, laid out afresh on the 1.2 outline, pins, PLL place and power grid (record
+Release 1.3 layout). The tag ``v1.3`` stands on commit 62d960f, whose README gives the figures of
+the recorded run; its layout inputs are those of commit c1a70ea, on which the record run was made.
+
+The release run cloned commit 62d960f into an empty folder beside the project and ran ``make
+signoff SIGNOFF_FLAGS=--release SIGNOFF_FULL_THREADS=8``: synthesis, the whole flow at the
+default eight layout threads, the GDS and views, every sign-off check and the own checks.
+It took 44 minutes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  slack        69 of 69 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  ir           3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        6 of 6 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS matapedia_frc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed with the figures of the recorded run (``clock_tree`` 32.0 ps,
+``utilization`` 56.0%, ``slvt_share`` 7.9%, ``ref_clk_transition`` 17.8 ps,
+``test_clock_offset`` 2.5 ps, ``hold_cells`` 1,864, ``scan_shift`` through eight chains). The
+final DEF had the same SHA-256 sum as that of the recorded run (``50ead4270435``), and the record
+check found all 17 recorded figures within its bounds. A first release run of the same commit, in
+a folder away from the project, gave the same checks, figures and DEF sum, except that the lock
+check did not apply there (it compares the project only from its own place); the run above was
+made to have the lock compared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3
+   * - worst setup and hold slack, every mode and corner
+     - +6.1 ps, +9.5 ps
+     - +27.2 ps, +4.9 ps
+   * - static drop on ``VDD``, ``VSS``
+     - 1.87%, 2.09%
+     - 0.82%, 2.06%
+   * - power on the workload, TT (release goal at most 115 mW)
+     - 174.1 mW
+     - 104.2 mW
+   * - leakage on the workload, TT (release goal below 5.311 mW)
+     - 5.311 mW
+     - 5.277 mW
+   * - cells after synthesis
+     - 60,701
+     - 57,213
+   * - cell area (release goal at most 9,900 um2)
+     - 10,235 um2
+     - 9,767 um2
+   * - hold cells (release goal at most 2,200)
+     - 4,448
+     - 1,864
+   * - SLVT share of cells (release goal at most 12%)
+     - 14.3%
+     - 7.9%
+
 Release 1.2
 -----------
 
