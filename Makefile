@@ -6,6 +6,10 @@ export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG = signoff/matapedia_frc.toml
 
+# Core clock period in ps, read by the functional constraints from the environment
+CORE_PERIOD ?= 841.75
+export CORE_PERIOD
+
 include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk

@@ -7,8 +7,14 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports test_se]
 
 # Core clock
-# The PLL has no arc to clk_out, so the clock is created on the macro pin itself.
-create_clock -name core_clk -period 841.75 [get_pins u_pll/clk_out]
+# The PLL has no arc to clk_out, so the clock is created on the macro pin itself. Its period
+# comes from CORE_PERIOD (ps) in the environment, which the flow and a speed grade's sign-off
+# mode set, and is 841.75 ps (44 x 27 MHz) without it.
+set core_period 841.75
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_pins u_pll/clk_out]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 
 # Fabric clock
@@ -100,22 +106,22 @@ set_false_path -hold -from [get_pins u_pll/lock]
 # Crossings between core_clk and fab_clk
 # The two-clock FIFOs pass Gray pointers and reset handshakes through synchronizers, so each
 # crossing is held to one core period to keep the pointer bits together.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # The synchronizers retime the crossing, so it has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 # Fabric to core pointers and handshakes, held to one core period for the same reason.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks core_clk]
 # The synchronizers retime the crossing, so it has no hold requirement.
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 
 # Crossings between core_clk and ring_clk
 # Configuration registers are static while tiles are in flight and counter events cross as
 # toggles through synchronizers, so a bound of one core period is enough.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The synchronizers retime the crossing, so it has no hold requirement.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # Core event toggles to the ring counters, held to one core period.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # The synchronizers retime the crossing, so it has no hold requirement.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
