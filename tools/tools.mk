@@ -36,7 +36,17 @@ SYNTH_EFFORT ?= medium
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc tools/synth.tcl macros/frc_pll_ss.lib macros/frc_pll.lef
+# The core period reaches every step through the environment. Its stamp is rewritten only when
+# the value changes, so synthesis and the layout are redone only then.
+CORE_PERIOD_STAMP = $(FLOW_BUILD)/stamps/core_period
+
+$(CORE_PERIOD_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo $(CORE_PERIOD) | cmp -s - $@ || echo $(CORE_PERIOD) > $@
+
+FORCE:
+
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc $(CORE_PERIOD_STAMP) tools/synth.tcl macros/frc_pll_ss.lib macros/frc_pll.lef
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_FILES="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
@@ -76,7 +86,7 @@ STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl tools/clock_parasitics
 	flow/test_clock.tcl flow/test_modes.tcl flow/test_mode_tree.tcl constraints/bypass.sdc constraints/shift.sdc
 STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl flow/power_recovery.tcl tools/route_repair.tcl
 STAGE_INPUTS_finish = $(wildcard flow/final_*.tcl)
-STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS)
+STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS) $(CORE_PERIOD)
 STAGE_STAMPS = $(FLOW_BUILD)/stamps
 STAGED_SCRIPTS = $(foreach stage,$(FLOW_STAGES),$(filter flow/%.tcl,$(STAGE_INPUTS_$(stage))))
 REPORT_SCRIPTS = flow/picture.py flow/placement_figures.tcl flow/write_views.tcl
