@@ -333,3 +333,64 @@ findings are R6 to R10, each checked against those sources before the plan was f
      - The chosen gate sizes come off the list with a reason, and the count of inferred gates
        is recorded at the first synthesis.
      - the first synthesis's gate count, the census's registers behind gates
+
+The plan of release 1.4, the 1350 MHz speed grade, was reviewed against the requirements, both
+sets of limits and the released 1.3 sources, constraints, testbench and records, by one reviewer
+who had no part in it. Its findings are R11 to R14. Release 1.3.1 renews the testbench and
+measures the 1.3 layout at 740.74 ps, and release 1.4 closes the grade, so some rows are
+covered now and the rest name the release that will cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The crossing bounds stay at the 1188 MHz period. The Gray pointer, admit and event
+       buses between ``core_clk`` and ``fab_clk`` or ``ring_clk`` are bounded by
+       ``set_max_delay 841.75``. At 1350 MHz a new code starts every 740.74 ps, so a bit that
+       is allowed 841.75 ps can still be on its way and a synchronizer can catch a code two
+       steps off. Both sets of limits allow bounds up to 1.0 ns, so sign-off would not see it.
+     - high
+     - The functional constraints take the core period from ``CORE_PERIOD`` (841.75 ps by
+       default), the four bounds follow it, and make passes it to synthesis, every layout
+       stage and the checks.
+     - 1.3.1: the functional constraints at both periods, the 1.3.1 release run's DEF equal
+       to 1.3's, the bounds' slack at 740.74 ps in the speed grade record. 1.4: sign-off's
+       slack check on the bounds under both configurations
+   * - R12
+     - The locked bench can't run the core at 1350 MHz. It programs ``mult`` 44 and fixes its
+       core period at 37.04/44 ns, while sign-off's power check wants the clock with the most
+       registers at the constraints' period within 1%. The grade's power, IR drop and cycle
+       figures can't be measured, and the design description already holds twelve runs.
+     - high
+     - Release 1.3.1 renews the bench first: ``+mult`` (default 44) sets the multiplier, the
+       core period and the time limits, and the grade's own design description runs at
+       ``mult`` 50. That bench is locked before the grade's work starts.
+     - 1.3.1: the bench at both multipliers and the 1.3.1 release run on the 1.3 layout.
+       1.4: sign-off's power check under the grade's configuration
+   * - R13
+     - The 1.3 goals contradict the 1.4 goals. The configuration holds ``cell_area_um2`` at
+       most 9,900 and ``leakage_power_mw`` below 5.311, and ``slvt_share`` defaults to a 12%
+       goal. Pipeline registers use up the 133 um2 in hand, and about 3,000 more SLVT cells
+       use up the leakage margin, so the 1188 MHz configuration would fail on the plan's path.
+     - medium
+     - The 1.4 goals replace the 1.3 goals in both configurations (cell area at most
+       10,235 um2, power at 1188 MHz at most 115 mW, hold cells at most 2,200), leakage is
+       recorded with no goal, and ``slvt_share`` holds the specification's 32%.
+     - 1.4: sign-off's goals check under both configurations and the own checks. 1.3.1
+       keeps the 1.3 goals, since its layout is the 1.3 layout
+   * - R14
+     - A pipeline stage can't fix the peak list's loop. The four-peak list takes two samples
+       a cycle in a one-cycle loop with +74 ps at 841.75 ps on the 1.0 placement, so about
+       -27 ps at 740.74 ps, and a register inside a recurrence changes its function and rate.
+     - medium
+     - The loop is its own item: its compare and insert logic is restructured within the
+       cycle, or it takes one sample a cycle with the tile cycle cost recorded against 2,048
+       first.
+     - 1.3.1: the loop's paths at 740.74 ps in the speed grade record. 1.4: the bench's tile
+       cycles and the peak unit's own bench
