@@ -27,12 +27,10 @@ module matapedia_frc_tb;
   localparam logic [7:0] KNOWN_ADDRESSES [11] = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h08, 8'h09, 8'h0A,
                                                   8'h0B};
 
-  localparam logic [15:0] PLL_OFF  = 16'h2C00;
-  localparam logic [15:0] PLL_ON   = 16'h2C01;
   localparam logic [15:0] PLL_SLOW = 16'h0801;
 
-  // core clock from the PLL: 44 times the reference
-  localparam real CORE_PERIOD = 37.04 / 44.0;
+  // The run limits below were set for the core at mult 44 (1188 MHz).
+  localparam int DEFAULT_MULT = 44;
 
   // After a raw reset request the fabric side still completes what it has begun: three edges
   // to see the request and a few more to stop the output pointers.
@@ -84,6 +82,12 @@ module matapedia_frc_tb;
   // the bench's side of the ports runs on test_clk in the test modes
   wire fabric_clk = test_mode ? test_clk : fab_clk;
   wire ring_side_clk = test_mode ? test_clk : ring_clk;
+
+  // PLL multiplier of the run (+mult), and the core clock it gives
+  int          mult;
+  logic [15:0] pll_off;
+  logic [15:0] pll_on;
+  realtime     core_period;
 
   // run state
   string   test_name;
@@ -339,6 +343,13 @@ module matapedia_frc_tb;
     finish_run();
   endtask
 
+  // Run limits are given for the core at the default multiplier and follow the core period.
+  // The quiet limit and the wait for the core to start guard waits on the fabric, the ring and
+  // the reference clock, so they stay as they are.
+  function automatic realtime core_limit(realtime at_default);
+    return at_default * (real'(DEFAULT_MULT) / mult);
+  endfunction
+
   // watchdog: a limit on the whole run and on time without any transfer
   initial begin
     realtime last;
@@ -482,7 +493,7 @@ module matapedia_frc_tb;
   endtask
 
   task automatic enable_pll();
-    expect_write(ADDR_PLL_CTRL, PLL_ON, 1'b0, PLL_ON, "PLL enable");
+    expect_write(ADDR_PLL_CTRL, pll_on, 1'b0, pll_on, "PLL enable");
     if (!test_mode) begin
       wait_running();
     end
@@ -692,10 +703,10 @@ module matapedia_frc_tb;
     // the first two tiles fill the pipeline
     spacing_out = (last_out[tiles - 1] - last_out[2]) / (tiles - 3);
     spacing_in = (first_in[tiles - 1] - first_in[2]) / (tiles - 3);
-    latency_cycles = int'($ceil(worst / CORE_PERIOD));
-    tile_cycles = int'($ceil((spacing_out > spacing_in ? spacing_out : spacing_in) / CORE_PERIOD));
+    latency_cycles = int'($ceil(worst / core_period));
+    tile_cycles = int'($ceil((spacing_out > spacing_in ? spacing_out : spacing_in) / core_period));
     $display("BENCH tiles %0d: tile spacing in %0.1f ns, out %0.1f ns; worst latency %0.1f ns; core period %0.4f ns",
-             tiles, spacing_in, spacing_out, worst, CORE_PERIOD);
+             tiles, spacing_in, spacing_out, worst, core_period);
     $display("BENCH handoffs %0d, each held to 12 core cycles by the design's own assertion", tiles);
     $display("FIGURE tile_cycles %0d", tile_cycles);
     $display("FIGURE latency_cycles %0d", latency_cycles);
@@ -978,7 +989,7 @@ module matapedia_frc_tb;
     responses = u_ring.responses;
     u_ring.idle(2);
     u_ring.push(1'b1, u_ring.header(1'b1, ADDR_PLL_CTRL));
-    u_ring.push(1'b1, PLL_ON);
+    u_ring.push(1'b1, pll_on);
     u_ring.idle(1);
     #(ring_period / 2.0 - 0.1);
     ring_rst_n = 1'b1;
@@ -987,8 +998,8 @@ module matapedia_frc_tb;
     if (u_ring.responses == responses) begin
       // Enabled again so that the recovery of the traffic is still checked.
       fail_soft("PLL enable in the first ring cycle after the reset ends got no response");
-      expect_write(ADDR_PLL_CTRL, PLL_ON, 1'b0, PLL_ON, "PLL enable");
-    end else if (u_ring.done_header[9] !== 1'b0 || u_ring.done_data !== PLL_ON) begin
+      expect_write(ADDR_PLL_CTRL, pll_on, 1'b0, pll_on, "PLL enable");
+    end else if (u_ring.done_header[9] !== 1'b0 || u_ring.done_data !== pll_on) begin
       fail_soft($sformatf("PLL enable in the first cycle after the reset ends answered %04h %04h",
                           u_ring.done_header, u_ring.done_data));
     end
@@ -1013,13 +1024,13 @@ module matapedia_frc_tb;
     catch_spo_waiting();
     u_spo.cut(5.0 * ring_period + RESET_GRACE);
     u_vec.cut(5.0 * ring_period + RESET_GRACE);
-    expect_write(ADDR_PLL_CTRL, PLL_OFF, 1'b0, PLL_OFF, "PLL disable");
+    expect_write(ADDR_PLL_CTRL, pll_off, 1'b0, pll_off, "PLL disable");
     block_inputs();
     repeat (300) @(posedge fabric_clk);
     release_outputs();
     #2000.0;
     expect_read(ADDR_STATUS, 16'h0000, "STATUS with the PLL disabled");
-    expect_write(ADDR_PLL_CTRL, PLL_ON, 1'b0, PLL_ON, "PLL enable");
+    expect_write(ADDR_PLL_CTRL, pll_on, 1'b0, pll_on, "PLL enable");
     unblock_inputs();
     wait_running();
     resolve_resume();
@@ -1130,7 +1141,7 @@ module matapedia_frc_tb;
 
     // values after power-up
     expect_read(ADDR_ID, 16'hF2C7, "ID");
-    expect_read(ADDR_PLL_CTRL, PLL_ON, "PLL_CTRL");
+    expect_read(ADDR_PLL_CTRL, pll_on, "PLL_CTRL");
     expect_read(ADDR_STATUS, 16'h0003, "STATUS");
     expect_read(ADDR_PEAK_RATIO, 16'd10, "PEAK_RATIO");
     expect_read(ADDR_AGREE_TOL, 16'd1, "AGREE_TOL");
@@ -1185,16 +1196,18 @@ module matapedia_frc_tb;
     expect_read(ADDR_RING_ERRORS, u_ring.ring_errors[15:0], "RING_ERRORS");
 
     // mult is refused while the PLL is enabled, taken while it is not
-    expect_write(ADDR_PLL_CTRL, 16'h2D01, 1'b1, PLL_ON, "mult change while enabled");
-    expect_write(ADDR_PLL_CTRL, 16'h2B00, 1'b1, PLL_ON, "mult change with disable");
-    expect_write(ADDR_PLL_CTRL, 16'hC0FF | PLL_ON, 1'b0, PLL_ON, "same mult, unused bits set");
+    // The other multipliers are the run's own plus and minus one, modulo 64.
+    expect_write(ADDR_PLL_CTRL, {2'b00, 6'(mult + 1), 8'h01}, 1'b1, pll_on, "mult change while enabled");
+    expect_write(ADDR_PLL_CTRL, {2'b00, 6'(mult - 1), 8'h00}, 1'b1, pll_on, "mult change with disable");
+    expect_write(ADDR_PLL_CTRL, 16'hC0FF | pll_on, 1'b0, pll_on, "same mult, unused bits set");
     expect_read(ADDR_STATUS, 16'h0003, "STATUS");
-    expect_write(ADDR_PLL_CTRL, PLL_OFF, 1'b0, PLL_OFF, "PLL disable");
+    expect_write(ADDR_PLL_CTRL, pll_off, 1'b0, pll_off, "PLL disable");
     #1000.0;
     expect_read(ADDR_STATUS, 16'h0000, "STATUS with the PLL disabled");
-    expect_write(ADDR_PLL_CTRL, 16'h2D00, 1'b0, 16'h2D00, "mult change while disabled");
+    expect_write(ADDR_PLL_CTRL, {2'b00, 6'(mult + 1), 8'h00}, 1'b0, {2'b00, 6'(mult + 1), 8'h00},
+                 "mult change while disabled");
     expect_write(ADDR_PLL_CTRL, 16'hFFFE, 1'b0, 16'h3F00, "unused bits masked");
-    expect_write(ADDR_PLL_CTRL, PLL_OFF, 1'b0, PLL_OFF, "mult restored");
+    expect_write(ADDR_PLL_CTRL, pll_off, 1'b0, pll_off, "mult restored");
     enable_pll();
     expect_read(ADDR_RING_ERRORS, u_ring.ring_errors[15:0], "RING_ERRORS");
 
@@ -1408,73 +1421,89 @@ module matapedia_frc_tb;
         fab_period = period;
       end
     end
+
+    // PLL multiplier
+    // PLL_CTRL comes out of reset with the enable clear, so one write sets the new mult and the
+    // enable together, as the integration notes (section PLL configuration) describe.
+    if (!$value$plusargs("mult=%d", mult)) begin
+      mult = DEFAULT_MULT;
+    end
+    if (mult < 1 || mult > 63) begin
+      fail_now($sformatf("mult %0d outside the PLL's 6-bit range", mult));
+    end
+    pll_off = {2'b00, 6'(mult), 8'h00};
+    pll_on = pll_off | 16'h0001;
+    core_period = ref_period / mult;
+
     u_lsi.seed(seed);
     u_cand.seed(seed);
     u_spo.seed(seed);
     u_vec.seed(seed);
-    $display("BENCH test %s seed %0d fab_clk %0.3f ns", test_name, seed, fab_period);
+    $display("BENCH test %s seed %0d fab_clk %0.3f ns mult %0d core_clk %0.4f ns", test_name, seed, fab_period,
+             mult, core_period);
 
     case (test_name)
       "workload": begin
         load_case("workload");
-        time_limit = 60000.0;
+        time_limit = core_limit(60000.0);
         run_plain(1'b1, 1'b1);
       end
       "periodic": begin
         load_case("periodic");
-        time_limit = 80000.0;
+        time_limit = core_limit(80000.0);
         run_periodic();
       end
       "stalls": begin
         load_case("stalls");
-        time_limit = 150000.0;
+        time_limit = core_limit(150000.0);
         run_stalls();
       end
       "reset_core": begin
         load_case("resets");
         repeat_case();
-        time_limit = 120000.0;
+        time_limit = core_limit(120000.0);
         run_reset_core();
       end
       "reset_fab": begin
         load_case("resets");
-        time_limit = 80000.0;
+        time_limit = core_limit(80000.0);
         run_reset_fab();
       end
       "reset_ring": begin
         load_case("resets");
-        time_limit = 80000.0;
+        time_limit = core_limit(80000.0);
         run_reset_ring();
       end
       "pll_relock": begin
         load_case("resets");
-        time_limit = 80000.0;
+        time_limit = core_limit(80000.0);
         run_pll_relock();
       end
       "malformed": begin
         load_case("malformed");
-        time_limit = 80000.0;
+        time_limit = core_limit(80000.0);
         run_malformed();
       end
       "frames": begin
         load_case("frames");
-        time_limit = 80000.0;
+        time_limit = core_limit(80000.0);
         run_frames();
       end
       "ring": begin
         load_case("peak_floor");
         load_floors();
-        time_limit = 200000.0;
+        time_limit = core_limit(200000.0);
         run_ring();
       end
       "peak_floor": begin
         load_case("peak_floor");
         load_floors();
-        time_limit = 150000.0;
+        time_limit = core_limit(150000.0);
         run_peak_floor();
       end
       "bypass": begin
         load_case("workload");
+        // the core runs on test_clk
         time_limit = 600000.0;
         quiet_limit = 200000.0;
         run_bypass();
@@ -1482,6 +1511,7 @@ module matapedia_frc_tb;
       "slow_core": begin
         load_case("above");
         repeat_case();
+        // mult 8 whatever the run's multiplier
         time_limit = 300000.0;
         run_slow_core();
       end
