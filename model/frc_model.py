@@ -173,8 +173,8 @@ def is_flagged(peaks, config):
             and max(abs(step[0]), abs(step[1])) >= 2)
 
 
-def agrees(peak, dominant, step, config):
-    if peak.value <= 0:
+def agrees(peak, dominant, step, config, zero_agrees=False):
+    if peak.value < 0 or (peak.value == 0 and not zero_agrees):
         return False
     px, py = peak.displacement
     dx, dy = dominant.displacement
@@ -186,13 +186,14 @@ def agrees(peak, dominant, step, config):
     return False
 
 
-def peaks_ok(peaks, above, config):
+def peaks_ok(peaks, above, config, options=None):
     """Eight agreement bits: this tile's ranks 1..4, then the above tile's; above is None when unused."""
+    options = options or StreamOptions()
     step = lattice(peaks)
-    own = [agrees(peak, peaks[0], step, config) for peak in peaks]
+    own = [agrees(peak, peaks[0], step, config, options.zero_peaks_agree) for peak in peaks]
     if above is None:
         return own + [False] * PEAKS
-    return own + [agrees(peak, peaks[0], step, config) for peak in above]
+    return own + [agrees(peak, peaks[0], step, config, options.zero_above_peaks_agree) for peak in above]
 
 
 def match_peaks_word(peaks, above):
@@ -316,7 +317,7 @@ def cand_word(vector, frame_start=False, frame_number=0):
     return (vx & 0x3FF) | ((vy & 0x3FF) << 10) | ((frame_number & 7) << 24) | ((1 if frame_start else 0) << 27)
 
 
-def process_tile(data, above, config):
+def process_tile(data, above, config, options=None):
     """above: the four peaks of the tile above, or None when there is none to use."""
     result = TileResult()
     result.row_bins = forward_rows(data.tile)
@@ -333,7 +334,7 @@ def process_tile(data, above, config):
     result.step = lattice(result.peaks)
     result.flagged = is_flagged(result.peaks, config)
     result.above = above
-    result.ok = peaks_ok(result.peaks, above, config)
+    result.ok = peaks_ok(result.peaks, above, config, options)
     result.match_peaks = match_peaks_word(result.peaks, above)
 
     peak_candidates = []
@@ -445,6 +446,8 @@ class StreamOptions:
     """Deliberate faults, used to show that a case tells them apart from the correct behaviour."""
     keep_above_across_frames: bool = False
     above_from_next_tile: bool = False
+    zero_peaks_agree: bool = False
+    zero_above_peaks_agree: bool = False
 
 
 @dataclass
@@ -639,7 +642,7 @@ class StreamModel:
                 above_peaks = last_frame_above[source]
 
             config = self.frame_configs.get(event.frame, self.config)
-            result = process_tile(data, above_peaks, config)
+            result = process_tile(data, above_peaks, config, self.options)
             above[data.column] = result.peaks
             valid[data.column] = True
 

@@ -61,6 +61,11 @@ def dots(period, seed):
     return lambda x, y: (760 if (x % period) < 2 and (y % period) < 2 else 330) + hash_noise(x, y, seed, 3)
 
 
+def dot_grille(across, down, level=512, swing=300):
+    # single bright pixels on a flat ground, without noise
+    return lambda x, y: level + swing if x % across == 0 and y % down == 0 else level
+
+
 @dataclass
 class Layer:
     pattern: object
@@ -381,20 +386,31 @@ def differs_with(case, result, options):
 def periodic_layers(seed):
     # Row 0, column 0 moves by 9 pixels: every peak falls outside the window.
     # Row 1, column 1 likewise, and only its tile above (column 1) has peaks that agree and fit.
+    # Column 3 is a still grille of dots 16 pixels apart across, whose surface is exactly two
+    # peaks of 8,192 at (0, 0) and (16, 0) and zero elsewhere, so the third and fourth peaks are
+    # zeros at (1, 0) and (2, 0). A faint 2x2 patch moves by (1, 0) inside one block, too weak
+    # to change the spectrum, and only the zero-valued third peak would give that block its vector.
     return {
         (0, 0): Layer(row_stripes(8, seed), (9, 0), 2, seed),
         (1, 0): Layer(row_stripes(8, seed + 1), (8, 1), 2, seed + 1),
         (2, 0): Layer(checkerboard(8), (3, 2), 2, seed + 2),
+        (3, 0): [Layer(flat(518), (1, 0), 0, seed + 6, (9, 9, 11, 11)),
+                 Layer(dot_grille(16, 32), (0, 0))],
         (0, 1): Layer(row_stripes(8, seed + 3), (8, 0), 2, seed + 3),
         (1, 1): Layer(row_stripes(8, seed + 4), (9, 2), 2, seed + 4),
         (2, 1): Layer(grid(8), (2, 3), 2, seed + 5),
+        (3, 1): [Layer(flat(518), (1, 0), 0, seed + 7, (17, 17, 19, 19)),
+                 Layer(dot_grille(16, 32), (0, 0))],
     }
 
 
 def case_periodic():
+    # Column 3 comes only in the last frame, so the first two frames keep their content and
+    # candidates.
     scene = TileWorlds(periodic_layers(11))
     far = {(0, 0): (0, 1, 2, 5, 6, 9, 13), (1, 1): (0, 3, 4, 7, 10, 15)}
-    frames = [FramePlan(0, 3, 2, far_blocks=far), FramePlan(1, 3, 2, far_blocks=far)]
+    frames = [FramePlan(0, 3, 2, far_blocks=far), FramePlan(1, 3, 2, far_blocks=far),
+              FramePlan(2, 4, 2, far_blocks=far)]
     return Case("periodic", scene, frames, seed=101)
 
 
@@ -518,6 +534,29 @@ def checks_periodic(case, result):
             "records do not depend on ignoring the previous frame's bottom row")
     flags = [(tile.job.frame, tile.job.data.column, tile.job.row) for tile in result.tiles if tile.result.flagged]
     require((0, 1, 1) in flags and (0, 2, 1) in flags, "row 1 columns 1 and 2 not both flagged")
+    check_zero_peaks(case, result)
+
+
+def check_zero_peaks(case, result):
+    # The zero-valued third peak, own and above, must not agree, and taking it must change a record.
+    for row, block in ((0, 5), (1, 10)):
+        tile = next(tile for tile in result.tiles if tile.job.frame == 2 and tile.job.data.column == 3
+                    and tile.job.row == row)
+        peaks = tile.result.peaks
+        require(tile.result.flagged and peaks[2].value == 0 and peaks[2].displacement == (1, 0),
+                "row %d column 3: not flagged with a zero third peak at (1, 0)" % row)
+        require(not tile.result.ok[2], "row %d column 3: the zero third peak agrees" % row)
+        for options in (StreamOptions(zero_peaks_agree=True), StreamOptions(zero_above_peaks_agree=True)):
+            if row == 0 and options.zero_above_peaks_agree:
+                continue
+            faulty = process_tile(tile.job.data, tile.result.above, case.config, options)
+            best = faulty.blocks[block]
+            require(best.vector == (1, 0) and best.cost == 0 and tile.result.blocks[block].vector != (1, 0),
+                    "row %d column 3, block %d: a zero peak taken as positive does not win" % (row, block))
+    require(differs_with(case, result, StreamOptions(zero_peaks_agree=True)),
+            "records do not depend on refusing a zero-valued peak")
+    require(differs_with(case, result, StreamOptions(zero_above_peaks_agree=True)),
+            "records do not depend on refusing a zero-valued peak of the tile above")
 
 
 def checks_frames(case, result):
