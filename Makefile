@@ -30,6 +30,7 @@ help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make bench         every top-level bench run in the simulator"
 	@echo "make bench-random  every bench run again from three random register states"
+	@echo "make bench-1350    the runs of design_1350.json, the core at mult 50 (1350 MHz)"
 	@echo "make synth         synthesized netlist at the slow corner"
 	@echo "make place         floorplan, power grid and global placement"
 	@echo "make picture       layout picture of the placed design"
@@ -76,7 +77,7 @@ SIGNOFF_THREADS ?= 8
 EARLY_THREADS ?= 6
 CI_DIR = build/ci
 
-ci-function: cases-check signoff-function
+ci-function: cases-check bench-1350 signoff-function
 
 ci-layout: place placed-def equivalence signoff-early floorplan-check
 

@@ -57,6 +57,21 @@ bench: $(BENCH_BINARY) $(BENCH_CASES)
 
 .PHONY: bench
 
+# Runs of the 1350 MHz grade
+# They are read from design_1350.json, each with +mult=50, and share the bench binary and its
+# log folder, where their names keep them apart.
+BENCH_1350_DESIGN = design_1350.json
+BENCH_1350_RUNS = $(shell python3 -c 'import json, sys; \
+	print(" ".join(run[1:].replace(" +", ":") for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	$(BENCH_1350_DESIGN))
+
+bench-1350:
+	@[ -n "$(BENCH_1350_RUNS)" ] || { echo "FAIL bench-1350: no runs read from $(BENCH_1350_DESIGN)"; exit 1; }
+	@$(MAKE) --no-print-directory bench BENCH_RUNS="$(BENCH_1350_RUNS)"
+	@grep '^FIGURE' $(BENCH_DIR)/logs/test=workload,mult=50.log
+
+.PHONY: bench-1350
+
 # Workload at the other legal path counts
 # The bench never overrides the design's parameters, so the top is copied with another default.
 BENCH_OTHER_PATHS ?= 3 4
