@@ -1,6 +1,146 @@
 Mutant runs of the top-level bench
 ==================================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps the 1.3 RTL and renews the bench: it takes the PLL multiplier as ``+mult``
+(default 44), and ``periodic`` gained a last frame whose column 3 answers the zero-valued peak of
+``frc_peak_tests.sv`` 92 (see Bench for release 1.3.1). We ran the four draws on commit 548eb69
+with ``signoff run signoff/matapedia_frc.toml --only mutants [--seed N] -j 6 --out build/mut/<name>``,
+each in 3.6 to 4.5 minutes, and seed 3 once more on the 1.3 bench of commit c6436ee to see the
+survivor before the test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - bench
+     - all modules
+     - control logic
+     - result
+   * - seed 3
+     - 1.3 (c6436ee)
+     - 27 of 30 (90%)
+     - 19 of 20
+     - both bars met
+   * - default
+     - 1.3.1 (548eb69)
+     - 28 of 30 (93%)
+     - 20 of 20
+     - both bars met
+   * - seed 1
+     - 1.3.1
+     - 28 of 30 (93%)
+     - 16 of 20
+     - both bars met
+   * - seed 2
+     - 1.3.1
+     - 28 of 30 (93%)
+     - 19 of 20
+     - both bars met
+   * - seed 3
+     - 1.3.1
+     - 28 of 30 (93%)
+     - 19 of 20
+     - both bars met
+
+The seed 3 draw on the new bench catches ``frc_peak_tests.sv`` 92 in ``test=periodic``::
+
+   14,all,caught,test=periodic,"rtl/frc_peak_tests.sv:92: '|peak_value[k][14:0]' stuck at 1, ..."
+
+The draw's netlist puts this mutant on bit 2 of ``held_positive``, the third peak, which is the
+zero peak of the new tile. A hand-made copy with the change on that bit failed ``periodic`` at
+mult 44 and 50 on the two records that the case was built for::
+
+   BENCH ERROR vec: mismatch at item 245 (packet beat 5), 29732.750 ns: expected 00018ff008 seen 0000000001
+   BENCH ERROR vec: mismatch at item 314 (packet beat 10), 36037.750 ns: expected 00018ffc01 seen 0000000001
+
+The same peak test sits in the peak table for the peaks of the tile above
+(``frc_peak_table.sv`` 163 and 164). A copy with that term stuck at 1 failed ``periodic`` on
+item 314, the block of row 1 whose vector only the zero peak above would give.
+
+Survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - answer
+   * - default
+     - ``frc_input.sv`` 198, ``to_engine`` stuck at 1
+     - timing only (Release 1.2)
+   * - default
+     - ``frc_ram_256x64.sv`` 17, ``u_rematch.u_luma_ram3`` clock enable with ``ce`` stuck at 1
+     - power only (Release 1.3)
+   * - seed 1
+     - ``frc_ram_256x34.sv`` 17 (``u_peaks.u_table.u_peak_ram0``), ``~test_se`` stuck at 1
+     - answered by the own check scan_shift, which watches every memory clock pin through the
+       shift; record Own checks
+   * - seed 1
+     - ``frc_regfile_64x64.sv`` 27 (``u_spo_fifo`` read clock), ``~test_se`` stuck at 1
+     - answered by the own check scan_shift, which watches every memory clock pin through the
+       shift; record Own checks
+   * - seed 1
+     - ``frc_regfile_32x46.sv`` 26 (``u_vec_fifo`` write clock), ``~test_se`` stuck at 1
+     - answered by the own check scan_shift, which watches every memory clock pin through the
+       shift; record Own checks
+   * - seed 1
+     - ``frc_input.sv`` 158, ``lsi_mode == MODE_WAIT`` stuck at 1 in ``align_ready``
+     - timing only (Release 1.2)
+   * - seed 1
+     - ``frc_fft_twiddle.sv`` 129, enable of ``out_side`` stuck at 1, path 0 stage 0
+     - equivalent for every run (Release 1.2)
+   * - seed 1
+     - ``frc_spectrum_out.sv`` 148, advance of ``spo_word`` stuck at 1
+     - equivalent (Release 1.2)
+   * - seed 2
+     - ``frc_transform_control.sv`` 475, bit 16 of ``stage2_address`` (bit 0 of RAM 2's held
+       address) stuck at 0
+     - equivalent (Release 1.2)
+   * - seed 2
+     - ``frc_peak_table.sv`` 86, bit 3 of ``beat_column`` inverted
+     - equivalent, below
+   * - seed 2
+     - ``frc_fft_path.sv`` 57, bit 1 of the input count stuck at 0, path 0
+     - equivalent (Release 1.2)
+   * - seed 3
+     - ``frc_input.sv`` 296, bit 2 of ``frame_number`` inverted
+     - equivalent, below
+   * - seed 3
+     - ``frc_ring_node.sv`` 83, ring reset of ``answer_data`` stuck at 0
+     - equivalent (Release 1.2)
+   * - seed 3
+     - ``frc_clock_reset.sv`` 176, ``~test_mode`` stuck at 0 in ``core_hold_seen``
+     - equivalent (Release 1.2)
+
+Every survivor but the two below repeats one of the earlier releases, on the same line and with
+the same change, and the argument given there still holds, since the RTL is unchanged. The three
+``~test_se`` survivors only let a memory clock run while the chains shift. No bench run shifts
+with the memories live, so the bench cannot see them, and the scan shift check answers them on
+the routed netlist.
+
+The two that release 1.3 left open have these arguments:
+
+* ``frc_peak_table.sv`` 86: ``beat_column`` reaches only the address of the second beat of a table
+  access, ``{beat_column, 1}``, and it is loaded for writes and reads alike. With bit 3 inverted the
+  second beat of column c is written and read at c XOR 8, a one-to-one relabelling of the
+  second-beat words, which no other access uses. A read of an entry that was never written is
+  masked by the column's valid bit, as before. This is the argument for ``frc_peak_table.sv`` 85
+  in release 1.2, on the register instead of the expression.
+* ``frc_input.sv`` 296: the ``frame_number`` register feeds the frame field of the tile
+  information only for a tile that does not start a frame. A frame's first tile takes the frame
+  number from its own beat. The only reader of that field is the spectrum output, and it sends it
+  only on the first beat of a frame's first tile, else zeros. So the register reaches no output.
+
+Both were checked by reading the RTL, not by a proof or a trace comparison.
+
+Coverage on the new bench, from
+``signoff run signoff/matapedia_frc.toml --only coverage -j 6 --out build/mut/coverage``, is
+1,783 of 1,786 lines (99.83%) and 785 of 788 branches (99.62%), the same three lines and branches
+uncovered as in 1.3, with the same two exclusions.
+
 Release 1.3
 -----------
 
