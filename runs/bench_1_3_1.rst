@@ -58,7 +58,7 @@ Figures
      - 2.69 s
      - 3.14 s
 
-"Before" is commit c6436ee, the other columns are commit 548eb69. The tile and latency cycles come
+"Before" is commit c6436ee, the other columns are commit 567849c. The tile and latency cycles come
 from ``test=workload``, the handoffs from the own handoff check. The 8 handoffs more at mult 44 are
 the new tiles of ``periodic`` (below). At mult 50 the workload's tiles come 1,394 ns apart, which
 is 1,882 core cycles against 1,837 at mult 44. We take the difference to be the parts of each tile
@@ -68,7 +68,7 @@ the core period::
    BENCH tiles 12: tile spacing in 1546.0 ns, out 1554.6 ns; worst latency 2388.0 ns; core period 0.8418 ns
    BENCH tiles 12: tile spacing in 1394.1 ns, out 1401.6 ns; worst latency 2136.0 ns; core period 0.7408 ns
 
-At the default every log of ``make bench`` at commit e418021, the bench change alone, was the same
+At the default every log of ``make bench`` at commit f9c936e, the bench change alone, was the same
 as at c6436ee, line for line, apart from its first line, which now gives mult and the core period.
 
 Commands

@@ -6,7 +6,7 @@ Release 1.3.1
 
 Release 1.3.1 keeps the 1.3 RTL and renews the bench: it takes the PLL multiplier as ``+mult``
 (default 44), and ``periodic`` gained a last frame whose column 3 answers the zero-valued peak of
-``frc_peak_tests.sv`` 92 (see Bench for release 1.3.1). We ran the four draws on commit 548eb69
+``frc_peak_tests.sv`` 92 (see Bench for release 1.3.1). We ran the four draws on commit 567849c
 with ``signoff run signoff/matapedia_frc.toml --only mutants [--seed N] -j 6 --out build/mut/<name>``,
 each in 3.6 to 4.5 minutes, and seed 3 once more on the 1.3 bench of commit c6436ee to see the
 survivor before the test.
@@ -25,7 +25,7 @@ survivor before the test.
      - 19 of 20
      - both bars met
    * - default
-     - 1.3.1 (548eb69)
+     - 1.3.1 (567849c)
      - 28 of 30 (93%)
      - 20 of 20
      - both bars met
