@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at SS with 5% derates, 25 ps of setup
-uncertainty on the 841.75 ps core clock and ideal clocks before the tree. Slack figures rest on
-the SRAMs' typical-only views. Rows from the clock tree on give the sign-off slack check's
-worst setup and hold over every mode and corner, on extracted parasitics, and its DRC count
-over the windows that the deck drew (rules that stock blocks also break are not counted).
+uncertainty on the 841.75 ps core clock (unless the row names another period) and ideal clocks
+before the tree. Slack figures rest on the SRAMs' typical-only views. Rows from the clock tree
+on give the sign-off slack check's worst setup and hold over every mode and corner, on extracted
+parasitics, and its DRC count over the windows that the deck drew (rules that stock blocks also
+break are not counted).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,33 @@ over the windows that the deck drew (rules that stock blocks also break are not 
      - 0
      - 9,767
      - Release 1.3 layout
+   * - speed grade: the release 1.3 layout at a core period of 740.74 ps (sign-off slack check,
+       functional mode at SS and FF, commit 291907c)
+     - GDS (1.3 layout)
+     - -73.8
+     - -31,440
+     - +4.9
+     - not run
+     - not run
+     - 9,767
+     - Speed grade at 1350 MHz
+   * - speed grade: the 1.3 RTL synthesized and placed at 740.74 ps (``make place
+       CORE_PERIOD=740.74``, commit c6436ee)
+     - detailed placement
+     - -69.7
+     - -164
+     - not read
+     - not routed
+     - not routed
+     - 9,443
+     - Speed grade at 1350 MHz
+   * - speed grade: the 1.3 RTL placed again at 841.75 ps in a second build folder, database
+       byte-identical to the release build's
+     - detailed placement
+     - +17.2
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 9,409
+     - Speed grade at 1350 MHz
