@@ -19,7 +19,7 @@ routed-picture: final-views
 	  > $(REPORT_DIR)/routed_picture.log 2>&1 || { tail -5 $(REPORT_DIR)/routed_picture.log; exit 1; }
 	tail -1 $(REPORT_DIR)/routed_picture.log
 
-placement-figures:
+placement-figures: placed-def
 	mkdir -p $(REPORT_DIR)
 	PLACED_DEF=$(PLACED_DEF) FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit flow/placement_figures.tcl \
 	  > $(REPORT_DIR)/placement_figures.log 2>&1 || { tail -5 $(REPORT_DIR)/placement_figures.log; exit 1; }

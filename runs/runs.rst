@@ -201,7 +201,7 @@ break are not counted).
      - 9,767
      - Release 1.3 layout
    * - speed grade: the release 1.3 layout at a core period of 740.74 ps (sign-off slack check,
-       functional mode at SS and FF, commit 291907c)
+       functional mode at SS and FF, commit 35ebd1f)
      - GDS (1.3 layout)
      - -73.8
      - -31,440

@@ -526,7 +526,7 @@ their own misses, as the placed feed words show.
 Commands
 --------
 
-The placements ran on commit c6436ee, and the timing on commit 291907c, which adds only the
+The placements ran on commit c6436ee, and the timing on commit 35ebd1f, which adds only the
 scripts and configuration under ``runs/speed_grade/``. The 1.3 release build in
 ``/var/cache/rel13/build`` was read, never written:
 
