@@ -21,12 +21,16 @@ CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(CHECKS_D
 SCAN_CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
 SCAN_CHECK_CHAINS ?= $(ORFS_RESULTS)/scan_chains.txt
 SCAN_CHECK_MODELS = macros/frc_pll_model.sv $(sort $(wildcard macros/models/*.sv))
+# The memories' clock pins are those that the kit's Liberty of each memory model marks as clocks.
+SCAN_CHECK_MEMORY_LIBS = $(foreach model,$(sort $(wildcard macros/models/*.sv)),\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(basename $(notdir $(model))).lib)
 
 scan-shift-inputs:
 	mkdir -p $(SCAN_CHECK_DIR)
 	rm -f $(SCAN_CHECK_DIR)/prepare.log $(SCAN_CHECK_DIR)/prepare.status
 	python3 checks/scan_shift/scan_shift.py --netlist $(SCAN_CHECK_NETLIST) --chains $(SCAN_CHECK_CHAINS) \
-	  --work $(SCAN_CHECK_DIR) --flow-home $(FLOW_HOME) > $(SCAN_CHECK_DIR)/prepare.log 2>&1; \
+	  --work $(SCAN_CHECK_DIR) --flow-home $(FLOW_HOME) --memory-libs $(SCAN_CHECK_MEMORY_LIBS) \
+	  > $(SCAN_CHECK_DIR)/prepare.log 2>&1; \
 	  echo $$? > $(SCAN_CHECK_DIR)/prepare.status
 
 # Handoff count over the bench's runs, from a monitor bound into the peak unit

@@ -6,8 +6,10 @@ module scan_shift_tb;
 
   localparam realtime TEST_PERIOD = 10.0;
 
-  // Chain lengths and the register probes come from the chain list.
+  // Chain lengths and the register probes come from the chain list, the memory clock pins from
+  // the netlist's macros.
   `include "scan_chains.svh"
+  `include "memory_clocks.svh"
 
   // The first pass shifts hashed bits. Each further pass leaves one bit of its position in
   // every register, so the passes together tell each register's place in its chain.
@@ -84,10 +86,12 @@ module scan_shift_tb;
   int compared;
   int enable_samples;
   int enable_high;
+  int memory_clock_edges [MEMORY_CLOCK_COUNT];
+  int memory_clock_high [MEMORY_CLOCK_COUNT];
   logic shifting = 1'b0;
 
   // Reports the first few errors of each kind
-  typedef enum int {PLL_ENABLE, CHAIN_OUTPUT, REGISTER_STATE} error_kind_t;
+  typedef enum int {PLL_ENABLE, MEMORY_CLOCK, CHAIN_OUTPUT, REGISTER_STATE} error_kind_t;
   int kind_errors [error_kind_t];
 
   task automatic report(error_kind_t kind, string message);
@@ -113,8 +117,43 @@ module scan_shift_tb;
         report(PLL_ENABLE,
                $sformatf("u_pll/enable is %b at %0.1f ns", dut.u_pll.enable, $realtime));
       end
+      for (int index = 0; index < MEMORY_CLOCK_COUNT; index++) begin
+        if (memory_clock[index] !== 1'b0) begin
+          memory_clock_high[index]++;
+          report(MEMORY_CLOCK, $sformatf("%s is %b at %0.1f ns", MEMORY_CLOCK_NAME[index],
+                                         memory_clock[index], $realtime));
+        end
+      end
     end
   end
+
+  // Memory clock pins during the shift
+  for (genvar index = 0; index < MEMORY_CLOCK_COUNT; index++) begin : g_memory_clock
+    always @(memory_clock[index]) begin
+      if (shifting) begin
+        memory_clock_edges[index]++;
+        report(MEMORY_CLOCK, $sformatf("%s went to %b at %0.1f ns", MEMORY_CLOCK_NAME[index],
+                                       memory_clock[index], $realtime));
+      end
+    end
+  end
+
+  task automatic report_memory_clocks();
+    int edges;
+    int high;
+    edges = 0;
+    high = 0;
+    for (int index = 0; index < MEMORY_CLOCK_COUNT; index++) begin
+      edges += memory_clock_edges[index];
+      high += memory_clock_high[index];
+      if (memory_clock_edges[index] > 0 || memory_clock_high[index] > 0) begin
+        $display("SCAN memory clock %s: %0d edges, %0d samples not low", MEMORY_CLOCK_NAME[index],
+                 memory_clock_edges[index], memory_clock_high[index]);
+      end
+    end
+    $display("SCAN %0d memory clock pins watched on %0d test_clk edges: %0d edges, %0d samples not low",
+             MEMORY_CLOCK_COUNT, enable_samples, edges, high);
+  endtask
 
   // test_so after shift edge `cycle`: the bit taken in length - 1 edges earlier
   task automatic check_outputs(int pass, int cycle);
@@ -155,12 +194,19 @@ module scan_shift_tb;
     compared = 0;
     enable_samples = 0;
     enable_high = 0;
+    for (int index = 0; index < MEMORY_CLOCK_COUNT; index++) begin
+      memory_clock_edges[index] = 0;
+      memory_clock_high[index] = 0;
+    end
     test_si = '0;
     #1;
-    $display("SCAN shifting %0d chains, longest %0d, %0d passes of %0d cycles", CHAIN_COUNT,
-             LONGEST, PASSES, SHIFT_CYCLES);
+    $display("SCAN shifting %0d chains, longest %0d, %0d passes of %0d cycles, resets released in pass 1",
+             CHAIN_COUNT, LONGEST, PASSES, SHIFT_CYCLES);
     shifting = 1'b1;
     for (int pass = 0; pass < PASSES; pass++) begin
+      // Held resets keep many memory enables low, so one pass shifts with them released. Only one,
+      // because the logic behind the released resets slows the simulation.
+      {core_rst_n, fab_rst_n, ring_rst_n} = {3{logic'(pass == 1)}};
       for (int cycle = 0; cycle <= SHIFT_CYCLES; cycle++) begin
         if (cycle > 0) begin
           check_outputs(pass, cycle - 1);
@@ -177,7 +223,8 @@ module scan_shift_tb;
 
     $display("SCAN u_pll/enable sampled on %0d test_clk edges during the shift, %0d times not low",
              enable_samples, enable_high);
-    if (errors == 0 && compared > 0 && enable_samples > 0) begin
+    report_memory_clocks();
+    if (errors == 0 && compared > 0 && enable_samples > 0 && MEMORY_CLOCK_COUNT > 0) begin
       $display("SCAN SHIFT PASS: %0d chains, %0d bits compared", CHAIN_COUNT, compared);
       $finish;
     end else begin
