@@ -190,9 +190,123 @@ where the earlier run took 97 s, and a Python step only holds the chain list to 
 writes the bench's chain header. The clock tree check no longer compares the registers on port
 paths with the mean arrival, because sign-off's clock check already holds them to that bound.
 
+Memory clocks in shift
+----------------------
+
+The specification holds every memory unclocked in ``shift``, so that scan keeps the memories'
+contents. In each memory wrapper the clock gate's enable is ANDed with ``~test_se`` for this, and
+a memory written during the shift would show in no earlier check. The scan shift check now also
+holds every memory clock pin of the netlist still through the whole shift.
+
+The input step finds the pins in the netlist. Every macro other than the PLL must be one of the
+memories whose views the check reads (the kit's Liberty of each model in ``macros/models/``),
+and every pin that the Liberty marks as a clock must be on a net. The 1.3 netlist has 26 such
+pins on 21 macros: the ``clk`` pins of the 16 SRAMs and the ``wclk`` and ``rclk`` pins of the
+five register files. The bench samples each pin on every ``test_clk`` edge of the shift, where it
+must be a known 0, and counts every change of its value. The verdict passes only if the bench
+watched as many pins as the input step found, with no change and no sample other than 0. A macro
+without a view, an unconnected clock pin, a netlist without memories and a log without the
+watch's line all fail.
+
+The bench held the three resets low through the whole shift. Some memory enables are cleared by
+those resets, so a gate opened by its enable alone can stay shut there. The ``spo`` FIFO's read
+gate, driven by its enable in the copy below, moved only in the first two cycles, while its
+enable was still unknown. The bench now shifts pass 1 of 12 with the resets released. Releasing
+them in every other pass found three times as many edges in that copy, but took 18% longer.
+
+The bad netlists are copies of the 1.3 routed netlist made by
+``checks/scan_shift/force_memory_gate.py``. It ties a memory clock gate's ``ENA`` or ``SE`` pin
+high, or with ``--follow`` drives ``ENA`` from the gated macro's own enable pin (``ce_in``,
+``wen_in`` or ``ren_in``), which is the gate with ``~test_se`` stuck at 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - memory clock line
+     - result line
+   * - 1.3 routed netlist
+     - 26 pins on 45,503 ``test_clk`` edges, 0 edges
+     - ``CHECK scan_shift PASS 0 0``
+   * - ``u_peaks.u_table.u_peak_ram0`` gate, ``ENA`` tied high
+     - ``u_peak_ram0.u_macro/clk``, 45,503 edges
+     - ``CHECK scan_shift FAIL 68255 0``
+   * - ``u_vec_fifo`` read gate, ``SE`` tied high
+     - ``u_vec_fifo...u_macro/rclk``, 45,503 edges
+     - ``CHECK scan_shift FAIL 68255 0``
+   * - ``u_peak_ram0`` gate, ``ENA`` from ``ce_in``
+     - ``u_peak_ram0.u_macro/clk``, 22,331 edges
+     - ``CHECK scan_shift FAIL 33497 0``
+   * - ``u_spo_fifo`` read gate, ``ENA`` from ``ren_in``
+     - ``u_spo_fifo...u_macro/rclk``, 106 edges
+     - ``CHECK scan_shift FAIL 159 0``
+   * - ``u_vec_fifo`` write gate, ``ENA`` from ``wen_in``
+     - ``u_vec_fifo...u_macro/wclk``, 4,306 edges
+     - ``CHECK scan_shift FAIL 6459 0``
+   * - ``clk`` of ``u_peak_ram1`` left unconnected
+     - ``25 memory clock pins found on nets, 26 on the netlist's 21 macros``
+     - ``CHECK scan_shift FAIL - 0``
+   * - 1.3 routed netlist without the memories' Liberty
+     - input step refused
+     - ``CHECK scan_shift FAIL - 0``
+   * - 1.3 routed netlist, ``fakeregfile_64x64`` view left out
+     - ``macro u_lsi_fifo...u_macro (fakeregfile_64x64) has no Liberty among the memories'``
+     - input step refused (run alone)
+   * - 1.3 routed netlist, log of the bench before this change
+     - ``the memory clock watch did not report``
+     - ``CHECK scan_shift FAIL - 0``
+
+Each failing run named the pin, as in::
+
+   SCAN ERROR u_peaks.u_table.u_peak_ram0.u_macro/clk is 1 at 5.0 ns
+   SCAN ERROR u_peaks.u_table.u_peak_ram0.u_macro/clk went to 1 at 5.0 ns
+   SCAN ERROR u_peaks.u_table.u_peak_ram0.u_macro/clk went to 0 at 10.0 ns
+   ...
+   SCAN memory clock u_peaks.u_table.u_peak_ram0.u_macro/clk: 45503 edges, 22752 samples not low
+   SCAN 26 memory clock pins watched on 45503 test_clk edges: 45503 edges, 22752 samples not low
+   CHECK scan_shift FAIL 68255 0
+
+The three ``--follow`` copies are the gates of the three ``~test_se`` survivors of the 1.3 mutant
+draws. Four of the 106 edges of the ``u_spo_fifo`` read clock came in the first two ``test_clk``
+cycles and the others once the resets had been released in pass 1. The error figure counts each
+edge and each sample that was not low.
+
+The passing run took 243 s with three threads, the simulator's build included. With the build
+cached the simulation took 207 s, against 206 s for the bench before this change, one after the
+other on the same netlist. The runs were made on the 1.3 release build (``RELEASE_BUILD``) with::
+
+   make check-scan-shift SCAN_CHECK_NETLIST=$RELEASE_BUILD/flow/final/matapedia_frc.v \
+     SCAN_CHECK_CHAINS=$RELEASE_BUILD/flow/orfs/results/asap7/matapedia_frc/base/scan_chains.txt \
+     SCAN_CHECK_DIR=build/checks/scan_rel13
+   python3 checks/scan_shift/force_memory_gate.py --netlist $RELEASE_BUILD/flow/final/matapedia_frc.v \
+     --out build/checks/bad/forced_memory_gate.v
+   python3 checks/scan_shift/force_memory_gate.py --netlist $RELEASE_BUILD/flow/final/matapedia_frc.v \
+     --out build/checks/bad/forced_read_gate.v --pin SE \
+     --gate 'u_vec_fifo.u_fifo.g_regfile_32.u_regfile.u_read_clock_gate.u_cell'
+   python3 checks/scan_shift/force_memory_gate.py --netlist $RELEASE_BUILD/flow/final/matapedia_frc.v \
+     --out build/checks/bad/enable_ram0.v --follow ce_in
+   python3 checks/scan_shift/force_memory_gate.py --netlist $RELEASE_BUILD/flow/final/matapedia_frc.v \
+     --out build/checks/bad/enable_spo_read.v --follow ren_in \
+     --gate 'u_spo_fifo.u_fifo.g_regfile_64.g_slice[0].u_regfile.u_read_clock_gate.u_cell'
+   python3 checks/scan_shift/force_memory_gate.py --netlist $RELEASE_BUILD/flow/final/matapedia_frc.v \
+     --out build/checks/bad/enable_vec_write.v --follow wen_in \
+     --gate 'u_vec_fifo.u_fifo.g_regfile_32.u_regfile.u_write_clock_gate.u_cell'
+   make check-scan-shift SCAN_CHECK_THREADS=1 SCAN_CHECK_NETLIST=build/checks/bad/forced_memory_gate.v \
+     SCAN_CHECK_CHAINS=$RELEASE_BUILD/flow/orfs/results/asap7/matapedia_frc/base/scan_chains.txt \
+     SCAN_CHECK_DIR=build/checks/bad/scan_forced_gate
+
+and the same ``make`` line for each other copy. The ``--follow`` and bad-input copies ran three
+at a time with one thread each.
+
 Not checked
 -----------
 
 The clock tree check has not been seen to pass, since the only tree so far misses its 40 ps
 bound. The wire part of the keep-out check was seen to fail only on a hand-drawn wire. The
 longest handoff is 8 cycles in every run, so no run has shown a longer one under back-pressure.
+
+The memory clock watch reads the pins, not the memories' contents. It runs on the netlist, so the
+three ``~test_se`` mutants of the RTL still survive sign-off's mutant check, whose bench never
+shifts. A memory enable that stays low with the resets held and in the one released pass would
+leave its forced-open gate unseen, as the ``u_spo_fifo`` read gate nearly was. The copies with an
+enable taken from the macro were made for those three gates only.
