@@ -118,8 +118,13 @@ Survivors:
 Every survivor but the two below repeats one of the earlier releases, on the same line and with
 the same change, and the argument given there still holds, since the RTL is unchanged. The three
 ``~test_se`` survivors only let a memory clock run while the chains shift. No bench run shifts
-with the memories live, so the bench cannot see them, and the scan shift check answers them on
-the routed netlist.
+with the memories live, so the bench cannot see them, and they still survive sign-off's mutant
+check. The own scan shift check answers them on the routed netlist: it holds all 26 memory clock
+pins still through the shift, and it fails on copies of the 1.3 routed netlist in which each of
+these three gates takes its enable from its macro's own enable pin, as the mutant leaves it
+(22,331 edges on ``u_peak_ram0``'s ``clk``, 106 on the ``u_spo_fifo`` register file's ``rclk``
+and 4,306 on the ``u_vec_fifo`` register file's ``wclk``; record The project's own target checks, section Memory
+clocks in shift).
 
 The two that release 1.3 left open have these arguments:
 
@@ -185,7 +190,8 @@ Survivors on the gating logic:
   never shifts with the memories live, and the scan shift check does not read memory contents,
   so a memory written by the chip enables that shifting puts on its pins would pass unseen. This
   is a weakness of the checks, listed in the README; outside ``shift`` the mutant changes
-  nothing.
+  nothing. Release 1.3.1 answers it with the scan shift check's memory clock watch (section
+  Release 1.3.1).
 
 The other survivors repeat those of release 1.2 on the same lines (``frc_input.sv`` 158 and 198,
 ``frc_fft_twiddle.sv`` 129, ``frc_spectrum_out.sv`` 148, ``frc_transform_control.sv`` 475,

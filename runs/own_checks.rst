@@ -185,8 +185,9 @@ Changes to the checks
 ---------------------
 
 The scan shift run now uses the team's simulator in four states, with the kit's own cell models
-and their specify blocks off, in place of Verilator with rewritten flop models. It takes 16 s
-where the earlier run took 97 s, and a Python step only holds the chain list to the netlist and
+and their specify blocks off, in place of Verilator with rewritten flop models. It took 16 s
+where the earlier run took 97 s (about 206 s on the 1.3 routed netlist, with or without the
+memory clock watch, section Memory clocks in shift), and a Python step only holds the chain list to the netlist and
 writes the bench's chain header. The clock tree check no longer compares the registers on port
 paths with the mean arrival, because sign-off's clock check already holds them to that bound.
 
