@@ -1,6 +1,55 @@
 Releases
 ========
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 keeps the 1.3 RTL and layout and renews what surrounds them. The testbench takes
+the PLL multiplier as ``+mult`` and has a second design description for the 1350 MHz grade
+(record Bench for release 1.3.1), a zero-valued peak on the lattice now has a test, the scan
+shift check holds every memory clock pin still through the shift (record The project's own
+target checks, section Memory clocks in shift), and the functional constraints take the core
+period from ``CORE_PERIOD`` with the crossing bounds following it. The shift timing of the gated
+registers is read from sign-off's own reports (record Shift timing of the gated registers), and
+the 1.3 layout is measured at 1350 MHz (record Speed grade at 1350 MHz).
+
+The record run cloned commit e14fd18 beside the project and ran ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8``. Synthesis and every layout stage ran again, and
+the final DEF came out with the SHA-256 sum of release 1.3 (``50ead4270435``), so the variable
+core period times exactly as the fixed one did at its default. Sign-off took 25 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        69 of 69 items passed, 538 s
+   PASS  power        6 of 6 items passed, 700 s
+   PASS  bench        18 of 18 items passed, 859 s
+   PASS  gatesim      24 of 24 items passed, 1276 s
+   PASS  mutants      2 of 2 items passed, 1475 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS matapedia_frc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The recorded figures equal those of release 1.3, so ``runs/signoff.csv`` did not change. Every
+own check passed with the 1.3 figures:
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 0 0
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK slvt_share PASS 7.9% 12%/32%
+   CHECK pll_rail_drop PASS 0.09% 2%
+   CHECK ref_clk_transition PASS 17.8ps 40ps
+   CHECK keep_out PASS 0 0
+   CHECK utilization PASS 56.0% 48-58%
+   CHECK clock_tree PASS 32.0ps 40ps
+   CHECK test_clock_offset PASS 2.5ps 10ps
+   CHECK hold_cells PASS 1864 2200
+
+The scan shift check now watches the 26 memory clock pins as well, and the handoff check counts
+166 handoffs in 13 runs, 8 more than at 1.3 because ``periodic`` has a third frame.
+
 Release 1.3
 -----------
 

@@ -200,6 +200,16 @@ break are not counted).
      - 0
      - 9,767
      - Release 1.3 layout
+   * - release 1.3.1: the 1.3 layout with the renewed bench and the core period as a variable
+       (whole sign-off run with ``--record``, clean checkout of commit e14fd18; DEF equal to 1.3's)
+     - GDS
+     - +27.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 9,767
+     - Releases, section Release 1.3.1
    * - speed grade: the release 1.3 layout at a core period of 740.74 ps (sign-off slack check,
        functional mode at SS and FF, commit 35ebd1f)
      - GDS (1.3 layout)

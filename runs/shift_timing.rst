@@ -114,6 +114,10 @@ a gated bank to an ungated register (slacks from ``sta.tsv``, setup / hold):
 
 No fix is needed. The constraints and the layout are unchanged.
 
+The release 1.3.1 record run (``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` in a
+clean checkout of commit e14fd18, the same DEF) gave every figure above again, to the last digit,
+and the script ended on ``shift timing of the gated registers: PASS``.
+
 Bad input
 ---------
 
