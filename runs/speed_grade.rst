@@ -407,7 +407,8 @@ uncertainty and the setup time), and synthesis's own estimate of the layout put 
 short, where at 841.75 ps it expected 3 ps to spare. The flow's constraints after placement
 carry ``create_clock -name core_clk -period 740.7400``. The second target failed at first,
 because ``placement-figures`` reads the placed DEF that only ``placed-def`` writes, so
-``make placed-def placement-figures`` followed with the same settings.
+``make placed-def placement-figures`` followed with the same settings. ``placement-figures`` now
+waits for ``placed-def``.
 
 For comparison we ran the 1188 MHz placement in a second build folder
 (``FLOW_BUILD=build/flow_1188 CORE_PERIOD=841.75``). Its ``3_place.odb`` is byte-identical to
