@@ -50,6 +50,28 @@ own check passed with the 1.3 figures:
 The scan shift check now watches the 26 memory clock pins as well, and the handoff check counts
 166 handoffs in 13 runs, 8 more than at 1.3 because ``periodic`` has a third frame.
 
+The release run cloned commit d88865c, which carries the tag ``v1.3.1`` and whose README gives
+the figures of the record run, into an empty folder beside the project and ran ``make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_FULL_THREADS=8``. It took 47 minutes:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 458 s
+   PASS  slack        69 of 69 items passed, 460 s
+   PASS  bench        18 of 18 items passed, 653 s
+   PASS  gatesim      24 of 24 items passed, 1246 s
+   PASS  ir           3 of 3 items passed, 1390 s
+   PASS  mutants      2 of 2 items passed, 1508 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS matapedia_frc: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every own check passed with the figures of the record run, and the final DEF had the sum of
+releases 1.3 and 1.3.1's record run (``50ead4270435``). The 1350 MHz grade has no sign-off
+configuration in this release, so its figures are those of the speed grade record and the bench
+record, not of a release run.
+
 Release 1.3
 -----------
 
