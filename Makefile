@@ -5,10 +5,14 @@ SHELL := /bin/bash
 export TMPDIR ?= /tmp
 
 SIGNOFF_CONFIG = signoff/matapedia_frc.toml
+SIGNOFF_CONFIG_1350 = signoff/matapedia_frc_1350.toml
 
-# Core clock period in ps, read by the functional constraints from the environment
-CORE_PERIOD ?= 841.75
-export CORE_PERIOD
+# Core clock periods (ps)
+# The functional constraints read CORE_PERIOD from the environment and take 841.75 ps, the
+# 1188 MHz grade, without it. One layout serves both grades, so it is built at the 1350 MHz
+# period. Only synthesis and the layout stages read LAYOUT_PERIOD, and each sign-off
+# configuration sets its own period in its functional mode.
+LAYOUT_PERIOD ?= 740.74
 
 include tools/tools.mk
 include model/cases.mk
