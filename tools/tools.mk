@@ -36,22 +36,22 @@ SYNTH_EFFORT ?= medium
 
 synth: $(SYNTH_NETLIST)
 
-# The core period reaches every step through the environment. Its stamp is rewritten only when
-# the value changes, so synthesis and the layout are redone only then.
-CORE_PERIOD_STAMP = $(FLOW_BUILD)/stamps/core_period
+# Synthesis and the layout stages read the constraints with CORE_PERIOD set to the layout's
+# period. Its stamp is rewritten only when the value changes, so they are redone only then.
+LAYOUT_PERIOD_STAMP = $(FLOW_BUILD)/stamps/layout_period
 
-$(CORE_PERIOD_STAMP): FORCE
+$(LAYOUT_PERIOD_STAMP): FORCE
 	@mkdir -p $(@D)
-	@echo $(CORE_PERIOD) | cmp -s - $@ || echo $(CORE_PERIOD) > $@
+	@echo $(LAYOUT_PERIOD) | cmp -s - $@ || echo $(LAYOUT_PERIOD) > $@
 
 FORCE:
 
-$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc $(CORE_PERIOD_STAMP) tools/synth.tcl macros/frc_pll_ss.lib macros/frc_pll.lef
+$(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc $(LAYOUT_PERIOD_STAMP) tools/synth.tcl macros/frc_pll_ss.lib macros/frc_pll.lef
 	mkdir -p $(SYNTH_DIR)
 	DESIGN_NAME=$(DESIGN_NAME) SYNTH_DIR=$(SYNTH_DIR) SYNTH_RTL_FILES="$(RTL_FILES)" \
 	SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_SDC=constraints/func.sdc SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	FLOW_HOME=$(FLOW_HOME) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	FLOW_HOME=$(FLOW_HOME) CORE_PERIOD=$(LAYOUT_PERIOD) $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 
@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) constraints/func.sdc $(CORE_PERIOD_STAMP) tools/s
 ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
 ORFS_NETLIST = $(ORFS_RESULTS)/1_2_yosys.v
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = CORE_PERIOD=$(LAYOUT_PERIOD) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LAYOUT_THREADS) DONT_USE_CELLS="$(DONT_USE)" \
 	CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" -o $(ORFS_NETLIST) -o $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -86,7 +86,7 @@ STAGE_INPUTS_cts = flow/cts_roots.tcl flow/cts_repair.tcl tools/clock_parasitics
 	flow/test_clock.tcl flow/test_modes.tcl flow/test_mode_tree.tcl constraints/bypass.sdc constraints/shift.sdc
 STAGE_INPUTS_route = $(wildcard flow/route_*.tcl) flow/global_route.tcl flow/power_recovery.tcl tools/route_repair.tcl
 STAGE_INPUTS_finish = $(wildcard flow/final_*.tcl)
-STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS) $(CORE_PERIOD)
+STAGE_SETTINGS = $(DONT_USE) $(CTS_TOOL_ARGS) $(LAYOUT_PERIOD)
 STAGE_STAMPS = $(FLOW_BUILD)/stamps
 STAGED_SCRIPTS = $(foreach stage,$(FLOW_STAGES),$(filter flow/%.tcl,$(STAGE_INPUTS_$(stage))))
 REPORT_SCRIPTS = flow/picture.py flow/placement_figures.tcl flow/write_views.tcl
