@@ -14,8 +14,11 @@ OPENROAD ?= openroad
 CHECK_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(PLACED_DEF))
 CHECK_SPEF ?= $(if $(wildcard $(FINAL_DEF)),$(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME).spef $(ORFS_RESULTS)/6_final.spef)))
 
+# Core period (ps) of the grade under check, for the checks that read the constraints
+CHECK_PERIOD ?= 841.75
+
 CHECK_ENV = CHECK_DEF=$(CHECK_DEF) CHECK_SPEF=$(CHECK_SPEF) CHECK_DIR=$(CHECKS_DIR) FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD=$(OPENROAD) CHECK_TIMEOUT=$(CHECK_TIMEOUT)
+	OPENROAD=$(OPENROAD) CHECK_TIMEOUT=$(CHECK_TIMEOUT) CORE_PERIOD=$(CHECK_PERIOD)
 
 # Scan shift on the stitched netlist, final or placed, with the stitch's chain list
 SCAN_CHECK_NETLIST ?= $(firstword $(wildcard $(FINAL_NETLIST)) $(PLACED_NETLIST))
@@ -43,7 +46,8 @@ HANDOFF_CHECK_RUNS ?= $(BENCH_RUNS)
 SIMULATION_CHECKS = scan_shift reset_four_state handoff_cycles
 LAYOUT_CHECKS = slvt_share pll_rail_drop ref_clk_transition keep_out utilization clock_tree test_clock_offset \
 	hold_cells
-OWN_CHECKS = $(SIMULATION_CHECKS) $(LAYOUT_CHECKS)
+OWN_CHECKS ?= $(SIMULATION_CHECKS) $(LAYOUT_CHECKS)
+OWN_CHECK_SIMS ?= scan-shift-sim reset-four-state-sim handoff-sim
 
 VERDICT_scan_shift = checks/scan_shift/verdict.sh $(SCAN_CHECK_DIR)
 VERDICT_reset_four_state = checks/reset_four_state/verdict.sh $(RESET_CHECK_DIR)/sim.log \
@@ -86,7 +90,7 @@ check-hold-cells:
 
 # Every check runs even after one fails. The result lines are gathered for the README's table,
 # and a check that printed none gets a failing line.
-own-checks: scan-shift-sim reset-four-state-sim handoff-sim
+own-checks: $(OWN_CHECK_SIMS)
 	@mkdir -p $(CHECKS_DIR)
 	@echo "database: $(CHECK_DEF) $(if $(CHECK_SPEF),with $(CHECK_SPEF),without SPEF); netlist $(SCAN_CHECK_NETLIST)"
 	@failed=0; rm -f $(CHECKS_DIR)/results.txt; \
@@ -102,3 +106,12 @@ own-checks: scan-shift-sim reset-four-state-sim handoff-sim
 .PHONY: scan-shift-inputs check-scan-shift check-reset-four-state check-handoff-cycles check-slvt-share \
 	check-pll-rail-drop check-ref-clk-transition check-keep-out check-utilization check-clock-tree \
 	check-test-clock-offset check-hold-cells own-checks
+
+# Checks that depend on the core clock, again at the 1350 MHz grade: the handoff over the
+# grade's bench runs, the reset run at mult 50 and the core clock tree against that period
+own-checks-1350:
+	@$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(CHECKS_DIR)_1350 CHECK_PERIOD=740.74 \
+	  OWN_CHECKS="reset_four_state handoff_cycles clock_tree" OWN_CHECK_SIMS="reset-four-state-sim handoff-sim" \
+	  RESET_CHECK_ARGS=+mult=50 HANDOFF_CHECK_RUNS="$(BENCH_1350_RUNS)"
+
+.PHONY: own-checks-1350

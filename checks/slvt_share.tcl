@@ -2,11 +2,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-# The specification allows 32%. Release 1.3 recovers power down to a goal of 12%, which
-# SLVT_GOAL_PCT can set otherwise.
-set goal [check::setting SLVT_GOAL_PCT 12]
+# The specification allows 32%, which is also the goal of release 1.4. SLVT_GOAL_PCT can set
+# a tighter goal.
+set goal [check::setting SLVT_GOAL_PCT 32]
 
-check::run slvt_share ${goal}%/32% {
+check::run slvt_share 32% {
   set limit 32.0
   set block [check::read_layout [check::setting CHECK_DEF]]
 

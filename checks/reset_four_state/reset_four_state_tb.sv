@@ -5,7 +5,7 @@ module reset_four_state_tb;
 
   localparam logic [15:0] PLL_CTRL_WRITE = 16'h3801;
   localparam logic [15:0] STATUS_READ    = 16'h3002;
-  localparam logic [15:0] PLL_ON         = 16'h2C01;
+  localparam int          DEFAULT_MULT   = 44;
   localparam int          OUTPUTS        = 7;
   localparam real         GRACE          = 40.0;
   localparam real         WATCH          = 2000.0;
@@ -187,11 +187,22 @@ module reset_four_state_tb;
     ring_rst_n = 1'b1;
   endtask
 
+  // PLL multiplier of the run (+mult), 44 or 50 for the two speed grades
+  int unsigned  mult;
+  logic [15:0]  pll_on;
+
+  initial begin
+    if (!$value$plusargs("mult=%d", mult)) begin
+      mult = DEFAULT_MULT;
+    end
+    pll_on = {2'b00, 6'(mult), 8'h01};
+  end
+
   // PLL on through the ring, then wait for the core to run
   task automatic start_core(output bit running);
     realtime start;
     repeat (3) @(posedge ring_side_clk);
-    ring_access(PLL_CTRL_WRITE, PLL_ON);
+    ring_access(PLL_CTRL_WRITE, pll_on);
     start = $realtime;
     running = 1'b0;
     while (!running && $realtime - start < LOCK_TIMEOUT) begin
@@ -202,7 +213,8 @@ module reset_four_state_tb;
       end
     end
     if (running) begin
-      $display("RESET %s: core running at %0.1f ns, STATUS %04h", PHASE_NAMES[phase], $realtime, status);
+      $display("RESET %s: core running at %0.1f ns at mult %0d, STATUS %04h", PHASE_NAMES[phase], $realtime,
+               mult, status);
     end else begin
       $display("RESET %s: core not running %0.1f ns after the PLL write (STATUS %04h, seen %0d)",
                PHASE_NAMES[phase], LOCK_TIMEOUT, status, status_seen);
