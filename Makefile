@@ -39,7 +39,7 @@ help:
 	@echo "make place         floorplan, power grid and global placement"
 	@echo "make picture       layout picture of the placed design"
 	@echo "make placement-figures  utilization, threshold flavours and congestion of the placement"
-	@echo "make signoff       the layout to GDS, hand-off views, sign-off and the project's own checks"
+	@echo "make signoff       the layout to GDS, hand-off views, and sign-off with the own checks at both grades"
 	@echo "make own-checks    the project's own target checks on the newest layout"
 	@echo "make test-mode-slew  the routed repair on a weakened test_mode net, held and free"
 	@echo "make ci            the checks that run on every landing"
@@ -55,18 +55,20 @@ pll-views:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_THREADS) --out build/signoff/function
 
-# Constraints and taps on the placed design
+# Constraints and taps on the placed design, under each grade's constraints
 signoff-early: placed-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(EARLY_THREADS) --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG_1350) --early $(PLACED_DEF) -j $(EARLY_THREADS) --out build/signoff/early_1350
 
 # Floorplan and scan targets on the placed design
 floorplan-check: placed-def
 	$(LAYOUT_SHELL) checks/floorplan_check.tcl
 
-# Whole sign-off from a clean checkout: the layout to GDS, the hand-off views, the sign-off
-# command on every check and the project's own checks. The results are
-# build/signoff/full/report.json and build/checks/results.txt, and both parts run even when one
-# fails. SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
+# Whole sign-off from a clean checkout: the layout to GDS, the hand-off views, and for each
+# grade the sign-off command on every check and the project's own checks. The one final
+# database is signed off at 1188 MHz (build/signoff/full, build/checks) and at 1350 MHz
+# (build/signoff/full_1350, build/checks_1350), and every part runs even when one fails.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FULL_THREADS ?= 6
 SIGNOFF_FLAGS ?=
 
@@ -74,6 +76,8 @@ signoff: final-views views pll-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG_1350) -j $(SIGNOFF_FULL_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full_1350 || status=1; \
+	$(MAKE) --no-print-directory own-checks-1350 || status=1; \
 	exit $$status
 
 # Landing checks: the function groups beside the flow through global placement
