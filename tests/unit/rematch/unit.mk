@@ -31,6 +31,7 @@ $(REMATCH_CASES)/%/params.hex: $(REMATCH_GEN)
 	python3 tests/unit/rematch/gen_rematch.py $* $(REMATCH_CASES)/$*
 
 $(REMATCH_SIM)/frc_rematch_tb: $(REMATCH_SOURCES)
+	mkdir -p $(REMATCH_SIM)
 	verilator --binary --timing --assert --timescale 1ns/1ps --threads 2 -j 2 \
 	  --top-module frc_rematch_tb --Mdir $(REMATCH_SIM) -o frc_rematch_tb $(REMATCH_SOURCES) \
 	  $(REMATCH_CELLS)
