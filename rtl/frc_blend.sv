@@ -42,6 +42,7 @@ module frc_blend
   logic [15:0] record_cost;
   logic [19:0] record_vector;
   logic [3:0]  record_count;
+  logic [3:0]  blend_shift;
   logic [15:0] shifted_cost;
   logic [2:0]  weight;
   logic [15:0] cost;
@@ -81,7 +82,14 @@ module frc_blend
   end
 
   // stage Q: cost and weight
-  assign shifted_cost = record_cost >> cfg_blend_shift;
+  // BLEND_SHIFT is copied from its ring register on core_clk, so that the crossing bound of one
+  // core period ends at the copy and not at the queue head. The copy reloads every cycle and
+  // takes no reset.
+  always_ff @(posedge clk) begin
+    blend_shift <= cfg_blend_shift;
+  end
+
+  assign shifted_cost = record_cost >> blend_shift;
 
   always_comb begin
     if (!tile_flagged) begin

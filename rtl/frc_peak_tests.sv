@@ -33,6 +33,10 @@ module frc_peak_tests
   output logic [95:0]            result_peaks
 );
 
+  logic [3:0]      peak_ratio;
+  logic [1:0]      agree_tol;
+  logic [14:0]     peak_floor;
+
   logic            above_present;
   logic [3:0][9:0] held_above_pos;
   logic [7:0]      held_positive;
@@ -71,6 +75,16 @@ module frc_peak_tests
             near(point[9:5] + second[9:5] - twice_y, tolerance));
   endfunction
 
+  // core-side copies of the static configuration
+  // The ring registers are copied on core_clk, so that the crossing bound of one core period ends
+  // here and the products below time core to core. The copies reload every cycle and take no
+  // reset, so the tests see a write one core cycle after the ring register takes it.
+  always_ff @(posedge clk) begin
+    peak_ratio <= cfg_peak_ratio;
+    agree_tol  <= cfg_agree_tol;
+    peak_floor <= cfg_peak_floor;
+  end
+
   // stage 1: hold
   assign above_present = above_valid & ~list_info[TILE_INFO_FIRST_ROW];
 
@@ -106,7 +120,7 @@ module frc_peak_tests
     end
     for (int k = 0; k < 8; k++) begin
       agree[k] = held_positive[k] &
-                 on_lattice(candidate_pos[k], held_pos[0], held_pos[1], cfg_agree_tol);
+                 on_lattice(candidate_pos[k], held_pos[0], held_pos[1], agree_tol);
     end
   end
 
@@ -122,7 +136,7 @@ module frc_peak_tests
     stage2_agree    <= agree;
     stage2_lattice  <= ~(near(lattice_x, 2'd1) & near(lattice_y, 2'd1));
     stage2_positive <= held_positive[0];
-    stage2_product  <= $signed({1'b0, cfg_peak_ratio}) * $signed(held_value[0]);
+    stage2_product  <= $signed({1'b0, peak_ratio}) * $signed(held_value[0]);
   end
 
   // stage 3: flag
@@ -132,7 +146,7 @@ module frc_peak_tests
 
   // The first peak is held until the next tile settles, so it is still valid here. Only a
   // positive peak can flag, so the floor is compared on its low 15 bits.
-  assign above_floor = held_value[0][14:0] >= cfg_peak_floor;
+  assign above_floor = held_value[0][14:0] >= peak_floor;
 
   always_ff @(posedge clk) begin
     if (rst) begin
