@@ -5,7 +5,8 @@
 // sorts the incoming pair, and the loop then compares both keys against the four list entries
 // in parallel and picks each new entry with one mux. Key 0 marks an empty entry and never
 // displaces anything; a real sample with key 0 decodes to the same peak, so it needs no
-// separate flag.
+// separate flag. The peaks go out from a copy of the list that takes the same next state on
+// the last pair, so the list registers drive only the loop.
 module frc_peak_list
   import frc_pkg::*;
 (
@@ -38,6 +39,8 @@ module frc_peak_list
   logic [TILE_INFO_W-1:0] pair_info;
 
   logic [3:0][KEY_W-1:0] list_key;
+  logic [3:0][KEY_W-1:0] list_next;
+  logic [3:0][KEY_W-1:0] peak_key;
   logic [3:0][KEY_W-1:0] merged;
   logic [3:0]            high_wins;
   logic [2:0]            low_wins;
@@ -124,11 +127,19 @@ module frc_peak_list
   end
 
   // list registers
+  assign list_next = pair_first ? {{KEY_W{1'b0}}, {KEY_W{1'b0}}, low_key, high_key} : merged;
+
   always_ff @(posedge clk) begin
-    if (pair_first) begin
-      list_key <= {{KEY_W{1'b0}}, {KEY_W{1'b0}}, low_key, high_key};
-    end else begin
-      list_key <= merged;
+    list_key <= list_next;
+  end
+
+  // copy for the peak tests
+  // The copy sits beside the loop and takes the list's final value on the same edge as the list,
+  // so the tests reach it with a whole cycle and add no load to the loop. It loads only on the
+  // last pair, because the tests read it only while list_done is high.
+  always_ff @(posedge clk) begin
+    if (pair_last) begin
+      peak_key <= list_next;
     end
   end
 
@@ -149,9 +160,13 @@ module frc_peak_list
   // decoded peaks
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      peak_value[k] = {~list_key[k][KEY_W-1], list_key[k][KEY_W-2:10]};
-      peak_pos[k]   = ~list_key[k][9:0];
+      peak_value[k] = {~peak_key[k][KEY_W-1], peak_key[k][KEY_W-2:10]};
+      peak_pos[k]   = ~peak_key[k][9:0];
     end
   end
+
+  // copy read only while it equals the list
+  a_copy_equal: assert property (@(posedge clk) disable iff (rst)
+    list_done |-> peak_key == list_key);
 
 endmodule
