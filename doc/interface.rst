@@ -413,6 +413,13 @@ its agreeing peaks and fallback weights may follow any mix of old and new bits. 
 takes PEAK_FLOOR from 0x1000 to 0x0FFF, for example, can be sampled as 0x1FFF, which is neither
 value. The outputs of such a tile are not specified, and the testbench checks no such tile.
 
+The core does not read these four registers directly. Each has a copy on ``core_clk``, beside
+the unit that uses it (PEAK_RATIO, AGREE_TOL and PEAK_FLOOR in the peak tests, BLEND_SHIFT in
+the blend), which reloads every core cycle and has no reset. A write therefore reaches the core
+one core cycle after the ring register takes it. A core reset leaves the copies following the
+ring registers, and after a ring reset they hold the reset values from the first core cycle on,
+well before the core leaves its own reset.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
