@@ -20,7 +20,7 @@ module frc_normalizer #(
 );
 
   // enabled cycles from a pair in to its result, the register stages of a lane
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 8;
 
   logic [LATENCY-1:0] valid_pipe;
   logic [TAG_W-1:0]   tag_pipe [LATENCY];

@@ -1,4 +1,4 @@
-// Cross-power of one bin at unit magnitude, in six register stages.
+// Cross-power of one bin at unit magnitude, in eight register stages.
 //
 // We form P = A * conj(B), estimate its magnitude m as max + 3/8 min, and shift m left until
 // its leading one reaches bit 24, so that the next eight bits select a reciprocal from a
@@ -36,8 +36,13 @@ module frc_normalizer_lane (
   logic signed [11:0] b_re;
   logic signed [11:0] b_im;
 
-  logic signed [24:0] cross_re_2;
-  logic signed [24:0] cross_im_2;
+  logic signed [23:0] re_re;
+  logic signed [23:0] im_im;
+  logic signed [23:0] im_re;
+  logic signed [23:0] re_im;
+
+  logic signed [24:0] cross_re_3;
+  logic signed [24:0] cross_im_3;
 
   logic               sign_re;
   logic               sign_im;
@@ -51,8 +56,13 @@ module frc_normalizer_lane (
   logic               re_larger;
   logic        [24:0] estimate_re;
   logic        [24:0] estimate_im;
-  logic signed [24:0] cross_re_3;
-  logic signed [24:0] cross_im_3;
+  logic signed [24:0] cross_re_4;
+  logic signed [24:0] cross_im_4;
+  logic        [24:0] estimate_re_held;
+  logic        [24:0] estimate_im_held;
+  logic               re_larger_held;
+  logic signed [24:0] cross_re_5;
+  logic signed [24:0] cross_im_5;
   logic        [24:0] magnitude;
 
   logic        [4:0]  zeros;
@@ -61,8 +71,8 @@ module frc_normalizer_lane (
   logic        [24:0] shifted_4;
   logic        [24:0] shifted_2;
   logic        [24:0] shifted_1;
-  logic signed [24:0] cross_re_4;
-  logic signed [24:0] cross_im_4;
+  logic signed [24:0] cross_re_6;
+  logic signed [24:0] cross_im_6;
   logic        [7:0]  fraction;
   logic        [4:0]  leading_zeros;
 
@@ -83,22 +93,32 @@ module frc_normalizer_lane (
     end
   end
 
-  // stage 2: cross product
+  // stage 2: partial products
   always_ff @(posedge clk) begin
     if (en) begin
-      cross_re_2 <= a_re * b_re + a_im * b_im;
-      cross_im_2 <= a_im * b_re - a_re * b_im;
+      re_re <= a_re * b_re;
+      im_im <= a_im * b_im;
+      im_re <= a_im * b_re;
+      re_im <= a_re * b_im;
     end
   end
 
-  // stage 3: magnitude estimate
+  // stage 3: cross product
+  always_ff @(posedge clk) begin
+    if (en) begin
+      cross_re_3 <= 25'(re_re) + 25'(im_im);
+      cross_im_3 <= 25'(im_re) - 25'(re_im);
+    end
+  end
+
+  // stage 4: magnitude estimate
   // The absolute values are not formed. Each equals its one's complement (ones) plus the sign
   // bit, and the sign bit enters the compare and the sums as a carry. In the shifted terms it
   // carries only where the low bits of ones are all set.
-  assign sign_re = cross_re_2[24];
-  assign sign_im = cross_im_2[24];
-  assign ones_re = cross_re_2[23:0] ^ {24{sign_re}};
-  assign ones_im = cross_im_2[23:0] ^ {24{sign_im}};
+  assign sign_re = cross_re_3[24];
+  assign sign_im = cross_im_3[24];
+  assign ones_re = cross_re_3[23:0] ^ {24{sign_re}};
+  assign ones_im = cross_im_3[23:0] ^ {24{sign_im}};
 
   assign carry_quarter_re = sign_re & (ones_re[1:0] == 2'b11);
   assign carry_quarter_im = sign_im & (ones_im[1:0] == 2'b11);
@@ -114,15 +134,27 @@ module frc_normalizer_lane (
   assign estimate_im = 25'(ones_im) + 25'(sign_im) + 25'(ones_re >> 2) + 25'(carry_quarter_re)
                      + 25'(ones_re >> 3) + 25'(carry_eighth_re);
 
+  // The compare and both sums are registered, and the next stage only selects.
   always_ff @(posedge clk) begin
     if (en) begin
-      cross_re_3 <= cross_re_2;
-      cross_im_3 <= cross_im_2;
-      magnitude  <= re_larger ? estimate_re : estimate_im;
+      cross_re_4       <= cross_re_3;
+      cross_im_4       <= cross_im_3;
+      estimate_re_held <= estimate_re;
+      estimate_im_held <= estimate_im;
+      re_larger_held   <= re_larger;
     end
   end
 
-  // stage 4: leading one
+  // stage 5: magnitude
+  always_ff @(posedge clk) begin
+    if (en) begin
+      cross_re_5 <= cross_re_4;
+      cross_im_5 <= cross_im_4;
+      magnitude  <= re_larger_held ? estimate_re_held : estimate_im_held;
+    end
+  end
+
+  // stage 6: leading one
   assign zeros[4]   = magnitude[24:9] == 16'd0;
   assign shifted_16 = zeros[4] ? magnitude << 16 : magnitude;
   assign zeros[3]   = shifted_16[24:17] == 8'd0;
@@ -136,24 +168,24 @@ module frc_normalizer_lane (
 
   always_ff @(posedge clk) begin
     if (en) begin
-      cross_re_4    <= cross_re_3;
-      cross_im_4    <= cross_im_3;
+      cross_re_6    <= cross_re_5;
+      cross_im_6    <= cross_im_5;
       fraction      <= shifted_1[23:16];
       leading_zeros <= zeros;
     end
   end
 
-  // stage 5: reciprocal and aligned cross product
+  // stage 7: reciprocal and aligned cross product
   // The magnitude is never below either part of P, so an aligned part stays below 2^25.
   always_ff @(posedge clk) begin
     if (en) begin
       reciprocal <= RECIPROCAL[fraction];
-      aligned_re <= 26'(cross_re_4) <<< leading_zeros;
-      aligned_im <= 26'(cross_im_4) <<< leading_zeros;
+      aligned_re <= 26'(cross_re_6) <<< leading_zeros;
+      aligned_im <= 26'(cross_im_6) <<< leading_zeros;
     end
   end
 
-  // stage 6: scaled and rounded result
+  // stage 8: scaled and rounded result
   // The aligned part is below the magnitude and the reciprocal is at most 2^18 / t, so
   // every result lies within +-1028 and the 12-bit saturation never acts.
   assign rounded_re = aligned_re * signed'({1'b0, reciprocal}) + HALF;

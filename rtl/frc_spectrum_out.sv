@@ -217,8 +217,8 @@ module frc_spectrum_out
   );
 
   // write-back
-  // Every result is written from the write register, nine enabled cycles after its read. That
-  // count must stay odd, so an odd change of the normalizer's latency (six) needs a stage here.
+  // Every result is written from the write register, eleven enabled cycles after its read. That
+  // count must stay odd, so an odd change of the normalizer's latency (eight) needs a stage here.
   always_ff @(posedge clk) begin
     if (rst) begin
       write_valid <= 1'b0;

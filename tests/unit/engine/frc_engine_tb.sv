@@ -585,6 +585,30 @@ module frc_engine_tb;
     end
   end
 
+  // cross-power RAMs: a read and a write-back never meet on one single-port RAM
+  // The write-back lands an odd number of enabled cycles after its read, on the RAM that the
+  // read of that cycle does not use. The count of reads on each RAM shows the check ran.
+  longint cross_reads [2];
+  longint cross_writes [2];
+
+  for (genvar r = 0; r < 2; r++) begin : g_cross_check
+    a_cross_single: assert property (@(posedge clk) disable iff (rst)
+      !(u_transform.spectrum_read[r] && u_transform.spectrum_write[r]))
+      else begin
+        errors++;
+        $error("cross-power RAM %0d: read and write-back in one cycle", r);
+      end
+
+    always @(posedge clk) begin
+      if (!rst && u_transform.spectrum_read[r]) begin
+        cross_reads[r] = cross_reads[r] + 1;
+      end
+      if (!rst && u_transform.spectrum_write[r]) begin
+        cross_writes[r] = cross_writes[r] + 1;
+      end
+    end
+  end
+
   // engine time per tile, from its first row sample to the end of the inverse row pass, and the
   // cycles spent in the handoff hold and waiting for a free luma half
   longint hold_cycles;
@@ -623,6 +647,8 @@ module frc_engine_tb;
     last_done_cycle = 0;
     hold_cycles = 0;
     half_wait_cycles = 0;
+    cross_reads = '{0, 0};
+    cross_writes = '{0, 0};
   end
 
   // end of run
@@ -675,6 +701,8 @@ module frc_engine_tb;
     $display("engine time per tile from the first row sample: worst %0d cycles", worst);
     $display("handoff hold %0d cycles, admission waiting for a luma half %0d cycles",
              hold_cycles, half_wait_cycles);
+    $display("cross-power RAM reads %0d and %0d, write-backs %0d and %0d, none in one cycle on one RAM",
+             cross_reads[0], cross_reads[1], cross_writes[0], cross_writes[1]);
     $display("%0d tiles checked, %0d spo words, %0d restarts, %0d errors", tiles_seen,
              spo_tile * SPO_BEATS, restarts_seen, errors);
     if (errors == 0) begin

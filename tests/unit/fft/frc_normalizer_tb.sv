@@ -81,8 +81,8 @@ module frc_normalizer_tb;
     if (stimulus_count == 0 || expected_count == 0) begin
       $fatal(1, "empty vector files in %s", folder);
     end
-    if (dut.LATENCY != 6) begin
-      $fatal(1, "vectors assume a latency of 6, the normalizer states %0d", dut.LATENCY);
+    if (dut.LATENCY != 8) begin
+      $fatal(1, "vectors assume a latency of 8, the normalizer states %0d", dut.LATENCY);
     end
 
     taken    = 0;

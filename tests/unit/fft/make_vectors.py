@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 from model.frc_arith import fft32_positions, bitrev5, normalize, pack_bin, wrap16  # noqa: E402
 
 FFT_LATENCY = 45
-NORMALIZER_LATENCY = 6
+NORMALIZER_LATENCY = 8
 TAG_MASK = 0xFF
 
 # scale masks of the four passes
