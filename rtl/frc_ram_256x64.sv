@@ -2,6 +2,7 @@
 module frc_ram_256x64 (
   input  logic        clk,
   input  logic        test_se,
+  input  logic        clock_request,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -12,9 +13,11 @@ module frc_ram_256x64 (
   logic clock_enable;
   logic gated_clk;
 
-  // Shift holds the clock off, with the enable forced low and the test pin tied low, so scan
-  // never clocks the memory and its contents are kept.
-  assign clock_enable = ce & ~test_se;
+  // The clock opens on clock_request, which the user holds high in every cycle with ce and may
+  // form apart from ce for the gate's earlier timing. Shift holds the clock off, with the
+  // enable forced low and the test pin tied low, so scan never clocks the memory and its
+  // contents are kept.
+  assign clock_enable = clock_request & ~test_se;
 
   frc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -31,5 +34,7 @@ module frc_ram_256x64 (
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
+
+  a_clock_request: assert property (@(posedge clk) ce |-> clock_request);
 
 endmodule

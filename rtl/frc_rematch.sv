@@ -249,63 +249,69 @@ module frc_rematch
   end
 
   frc_ram_256x64 u_luma_ram0 (
-    .clk     (clk),
-    .test_se (test_se),
-    .ce      (luma_ce[0]),
-    .we      (write_busy),
-    .addr    (luma_addr[0]),
-    .wdata   ({4'd0, write_word[0]}),
-    .rdata   (luma_rdata[0])
+    .clk           (clk),
+    .test_se       (test_se),
+    .clock_request (luma_ce[0]),
+    .ce            (luma_ce[0]),
+    .we            (write_busy),
+    .addr          (luma_addr[0]),
+    .wdata         ({4'd0, write_word[0]}),
+    .rdata         (luma_rdata[0])
   );
 
   frc_ram_256x64 u_luma_ram1 (
-    .clk     (clk),
-    .test_se (test_se),
-    .ce      (luma_ce[1]),
-    .we      (write_busy),
-    .addr    (luma_addr[1]),
-    .wdata   ({4'd0, write_word[1]}),
-    .rdata   (luma_rdata[1])
+    .clk           (clk),
+    .test_se       (test_se),
+    .clock_request (luma_ce[1]),
+    .ce            (luma_ce[1]),
+    .we            (write_busy),
+    .addr          (luma_addr[1]),
+    .wdata         ({4'd0, write_word[1]}),
+    .rdata         (luma_rdata[1])
   );
 
   frc_ram_256x64 u_luma_ram2 (
-    .clk     (clk),
-    .test_se (test_se),
-    .ce      (luma_ce[2]),
-    .we      (write_busy),
-    .addr    (luma_addr[2]),
-    .wdata   ({4'd0, write_word[2]}),
-    .rdata   (luma_rdata[2])
+    .clk           (clk),
+    .test_se       (test_se),
+    .clock_request (luma_ce[2]),
+    .ce            (luma_ce[2]),
+    .we            (write_busy),
+    .addr          (luma_addr[2]),
+    .wdata         ({4'd0, write_word[2]}),
+    .rdata         (luma_rdata[2])
   );
 
   frc_ram_256x64 u_luma_ram3 (
-    .clk     (clk),
-    .test_se (test_se),
-    .ce      (luma_ce[3]),
-    .we      (write_busy),
-    .addr    (luma_addr[3]),
-    .wdata   ({4'd0, write_word[3]}),
-    .rdata   (luma_rdata[3])
+    .clk           (clk),
+    .test_se       (test_se),
+    .clock_request (luma_ce[3]),
+    .ce            (luma_ce[3]),
+    .we            (write_busy),
+    .addr          (luma_addr[3]),
+    .wdata         ({4'd0, write_word[3]}),
+    .rdata         (luma_rdata[3])
   );
 
   frc_ram_256x64 u_luma_ram4 (
-    .clk     (clk),
-    .test_se (test_se),
-    .ce      (luma_ce[4]),
-    .we      (write_busy),
-    .addr    (luma_addr[4]),
-    .wdata   ({4'd0, write_word[4]}),
-    .rdata   (luma_rdata[4])
+    .clk           (clk),
+    .test_se       (test_se),
+    .clock_request (luma_ce[4]),
+    .ce            (luma_ce[4]),
+    .we            (write_busy),
+    .addr          (luma_addr[4]),
+    .wdata         ({4'd0, write_word[4]}),
+    .rdata         (luma_rdata[4])
   );
 
   frc_ram_256x64 u_luma_ram5 (
-    .clk     (clk),
-    .test_se (test_se),
-    .ce      (luma_ce[5]),
-    .we      (write_busy),
-    .addr    (luma_addr[5]),
-    .wdata   ({4'd0, write_word[5]}),
-    .rdata   (luma_rdata[5])
+    .clk           (clk),
+    .test_se       (test_se),
+    .clock_request (luma_ce[5]),
+    .ce            (luma_ce[5]),
+    .we            (write_busy),
+    .addr          (luma_addr[5]),
+    .wdata         ({4'd0, write_word[5]}),
+    .rdata         (luma_rdata[5])
   );
 
   // SAD datapath

@@ -11,6 +11,7 @@ module frc_spectrum_out
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   advance,
+  input  logic                   gate_advance,
   input  logic                   active,
   input  logic [TILE_INFO_W-1:0] tile_info,
 
@@ -26,10 +27,12 @@ module frc_spectrum_out
   output logic                   spo_push,
 
   output logic [1:0]             read_enable,
+  output logic [1:0]             read_gate,
   output logic [7:0]             read_address,
   input  logic [1:0][63:0]       read_data,
 
   output logic [1:0]             write_enable,
+  output logic [1:0]             write_gate,
   output logic [7:0]             write_address,
   output logic [63:0]            write_data,
   output logic                   columns_done
@@ -178,6 +181,7 @@ module frc_spectrum_out
   end
 
   assign read_enable  = advance ? stage1_read : stage2_read;
+  assign read_gate    = gate_advance ? stage1_read : stage2_read;
   assign read_address = advance ? stage1_address : stage2_address;
 
   // stage 3: normalizer input
@@ -239,6 +243,8 @@ module frc_spectrum_out
   always_comb begin
     write_enable            = '0;
     write_enable[write_ram] = advance & write_valid;
+    write_gate              = '0;
+    write_gate[write_ram]   = gate_advance & write_valid;
     write_address           = write_address_held;
     write_data              = {16'd0, write_power};
   end

@@ -61,6 +61,7 @@ module frc_transform
   localparam logic [2:0] PHASE_INVERSE_ROWS    = 3'd4;
 
   logic                   advance;
+  logic                   gate_advance;
   logic [2:0]             phase;
   logic [TILE_INFO_W-1:0] tile_info;
   logic [9:0]             pairs_out;
@@ -78,6 +79,7 @@ module frc_transform
   logic                   surface_pair;
 
   logic [RAMS-1:0]        read_enable;
+  logic [RAMS-1:0]        read_gate;
   logic [RAMS-1:0][7:0]   read_address;
 
   logic [PATHS-1:0]       feed_valid;
@@ -106,8 +108,10 @@ module frc_transform
   logic [PAIRS-1:0][63:0] result_data;
 
   logic [1:0]             spectrum_read;
+  logic [1:0]             spectrum_read_gate;
   logic [7:0]             spectrum_read_address;
   logic [1:0]             spectrum_write;
+  logic [1:0]             spectrum_write_gate;
   logic [7:0]             spectrum_write_address;
   logic [63:0]            spectrum_write_data;
 
@@ -116,6 +120,7 @@ module frc_transform
   logic [RAMS-1:0][7:0]   ram_write_address;
   logic [RAMS-1:0][63:0]  ram_write_data;
   logic [RAMS-1:0]        ram_enable;
+  logic [RAMS-1:0]        ram_gate;
   logic [RAMS-1:0][7:0]   ram_address;
   logic [RAMS-1:0][63:0]  ram_data;
   logic [RAMS-1:0]        ram_read_last;
@@ -146,11 +151,13 @@ module frc_transform
     .inverse_columns_done (inverse_columns_done),
     .surface_pair         (surface_pair),
     .advance              (advance),
+    .gate_advance         (gate_advance),
     .phase                (phase),
     .tile_info            (tile_info),
     .pairs_out            (pairs_out),
     .engine_admit         (engine_admit),
     .read_enable          (read_enable),
+    .read_gate            (read_gate),
     .read_address         (read_address),
     .feed_valid           (feed_valid),
     .feed_load            (feed_load),
@@ -266,6 +273,7 @@ module frc_transform
     .clk           (clk),
     .rst           (rst),
     .advance       (advance),
+    .gate_advance  (gate_advance),
     .active        (phase == PHASE_COLUMNS),
     .tile_info     (tile_info),
     .result_valid  (out_valid[0]),
@@ -278,9 +286,11 @@ module frc_transform
     .spo_word      (spo_word),
     .spo_push      (spo_push),
     .read_enable   (spectrum_read),
+    .read_gate     (spectrum_read_gate),
     .read_address  (spectrum_read_address),
     .read_data     (ram_data[5:4]),
     .write_enable  (spectrum_write),
+    .write_gate    (spectrum_write_gate),
     .write_address (spectrum_write_address),
     .write_data    (spectrum_write_data),
     .columns_done  (columns_done)
@@ -366,27 +376,53 @@ module frc_transform
     end
   end
 
+  // memory clock requests
+  // These repeat the RAM enables with the copy gate_advance in place of advance, so that a
+  // gate's enable does not wait for the buffer tree of advance. Both copies hold the same value,
+  // so each request equals its RAM's enable.
+  always_comb begin
+    ram_gate = read_gate;
+    for (int g = 0; g < PAIRS; g++) begin
+      if (gate_advance && result_write[g]) begin
+        ram_gate[{1'b0, result_ram[g]}] = 1'b1;
+      end
+    end
+    if (load_luma) begin
+      ram_gate[3:2] = 2'b11;
+    end
+    if (load_spectrum && !load_index[7]) begin
+      ram_gate[5:4] = 2'b11;
+    end else if (load_spectrum || load_second) begin
+      ram_gate[5] = 1'b1;
+    end
+    ram_gate[5:4] = ram_gate[5:4] | spectrum_read_gate | spectrum_write_gate;
+  end
+
+  a_ram_gate: assert property (@(posedge clk) disable iff (rst) ram_gate == ram_enable);
+
   for (genvar r = 0; r < 4; r++) begin : g_corner
     frc_ram_256x64 u_corner_ram (
-      .clk     (clk),
-      .test_se (test_se),
-      .ce      (ram_enable[r]),
-      .we      (ram_write[r]),
-      .addr    (ram_address[r]),
-      .wdata   (ram_write_data[r]),
-      .rdata   (ram_data[r])
+      .clk           (clk),
+      .test_se       (test_se),
+      .clock_request (ram_gate[r]),
+      .ce            (ram_enable[r]),
+      .we            (ram_write[r]),
+      .addr          (ram_address[r]),
+      .wdata         (ram_write_data[r]),
+      .rdata         (ram_data[r])
     );
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_cross
     frc_ram_256x64 u_cross_ram (
-      .clk     (clk),
-      .test_se (test_se),
-      .ce      (ram_enable[4+r]),
-      .we      (ram_write[4+r]),
-      .addr    (ram_address[4+r]),
-      .wdata   (ram_write_data[4+r]),
-      .rdata   (ram_data[4+r])
+      .clk           (clk),
+      .test_se       (test_se),
+      .clock_request (ram_gate[4+r]),
+      .ce            (ram_enable[4+r]),
+      .we            (ram_write[4+r]),
+      .addr          (ram_address[4+r]),
+      .wdata         (ram_write_data[4+r]),
+      .rdata         (ram_data[4+r])
     );
   end
 

@@ -32,12 +32,14 @@ module frc_transform_control
   input  logic                         surface_pair,
 
   output logic                         advance,
+  output logic                         gate_advance,
   output logic [2:0]                   phase,
   output logic [TILE_INFO_W-1:0]       tile_info,
   output logic [9:0]                   pairs_out,
   output logic                         engine_admit,
 
   output logic [5:0]                   read_enable,
+  output logic [5:0]                   read_gate,
   output logic [5:0][7:0]              read_address,
 
   output logic [2*PAIRS-1:0]           feed_valid,
@@ -494,6 +496,7 @@ module frc_transform_control
   always_comb begin
     for (int r = 0; r < RAMS; r++) begin
       read_enable[r]  = advance ? stage1_read[r] : stage2_read[r];
+      read_gate[r]    = gate_advance ? stage1_read[r] : stage2_read[r];
       read_address[r] = advance ? stage1_address[r] : stage2_address[r];
     end
   end
@@ -531,6 +534,20 @@ module frc_transform_control
       advance <= advance_next;
     end
   end
+
+  // copy of advance for the memory clock gates
+  // Each gate stands ahead of its branch of the clock tree, so its enable is due about 100 ps
+  // before a register's. The copy drives only the gate enables, where advance itself reaches
+  // them through the buffer tree of its thousands of loads.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      gate_advance <= 1'b1;
+    end else begin
+      gate_advance <= advance_next;
+    end
+  end
+
+  a_gate_advance: assert property (@(posedge clk) disable iff (rst) gate_advance == advance);
 
   // admission
   always_ff @(posedge clk) begin
