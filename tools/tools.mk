@@ -32,7 +32,9 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFFHQx4* DFFLQx4*
 # Synthesis
 SYNTH_DIR = $(FLOW_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).v
-SYNTH_EFFORT ?= medium
+# High effort builds at medium as well and keeps the better netlist. At 740.74 ps it gave 3.2%
+# fewer cells and 1.0% less area than medium, for about a minute more.
+SYNTH_EFFORT ?= high
 
 synth: $(SYNTH_NETLIST)
 
