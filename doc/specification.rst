@@ -277,9 +277,9 @@ a third of the port.
 #. **Corner turn.** Two buffers of two 256x64 RAMs each hold 1,024 entries of 32 bits. The
    forward buffer is written by the forward row pass and read by the forward column pass; the
    inverse buffer by the inverse column and row passes.
-#. **Normalizer.** Two bins a cycle from the forward column pass. The cross-power RAMs first
-   receive the previous-frame spectrum as it arrives and are overwritten in place by the
-   cross-power.
+#. **Normalizer.** Two bins a cycle from the forward column pass, in eight register stages. The
+   cross-power RAMs first receive the previous-frame spectrum as it arrives and are overwritten
+   in place by the cross-power, eleven enabled cycles after each read.
 #. **Peak search.** Two correlation samples a cycle into the four-peak list, in a one-cycle
    loop. The tile above's entry is read into registers when the inverse row pass begins, so the
    handoff needs no RAM access and the next tile cannot overwrite it first. The tile's own
@@ -291,6 +291,52 @@ a third of the port.
 #. **Rematch.** 16 absolute differences a cycle, two reference rows at a time. The current
    block (640 bits) is loaded into registers in 4 cycles and serves all its candidates.
 #. **Blend.** One 40-bit record per block through a 32x46 register file to ``vec``.
+
+Pipeline depths
+~~~~~~~~~~~~~~~
+
+The depths below are counted in enabled cycles of the engine. They were set for the 1350 MHz
+grade, where the core period is 740.74 ps, and hold at 1188 MHz unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stages
+     - what each stage holds
+   * - transform path
+     - 45 from a frame's first sample in to its first output
+     - five butterfly stages with their delay lines, two general twiddle multipliers of three
+       stages each (operands and coefficient, half products, rounded sums), the constant
+       multiplier for the odd eighth turns
+   * - general twiddle multiplier
+     - 2 inside the multiplier
+     - the six half products (each second factor split into a signed upper part and an unsigned
+       lower byte), then the shifted sums of both parts with their rounding
+   * - normalizer
+     - 8
+     - inputs, four partial products, cross product, both magnitude sums with their compare,
+       magnitude, leading one, reciprocal and aligned parts, scaled result
+   * - cross-power write-back
+     - 11 after the read
+     - eight normalizer stages, the normalizer input register and two write registers
+   * - peak list
+     - 1 (loop), 2 to settle
+     - the list and its copy for the peak tests, loaded from the same next state
+   * - peak tests
+     - 3
+     - hold, lattice and agreement terms with the PEAK_RATIO product, flag and result
+
+The write-back count must stay odd. Reads alternate between the two single-port cross-power RAMs
+from one enabled cycle to the next, so a write-back that lands an odd number of cycles after its
+read finds the other RAM free. An even count puts a read and a write-back on one RAM in one
+cycle, and one of them is lost. The engine's unit testbench asserts that this never happens and
+was seen to fail on a copy whose write-back came one cycle sooner.
+
+The two added normalizer stages split paths that missed 740.74 ps at SS on the 1.3 layout: the
+two cross products with their sum, and the magnitude estimate. The twiddle products missed as
+well but keep their two cycles, because splitting the second factor moves half of the product's
+depth into the sum stage. The layout record of release 1.4 gives the paths and the figures.
 
 Handoff budget
 ~~~~~~~~~~~~~~
@@ -427,7 +473,14 @@ Memory clocks
 
 The macro views charge a fixed energy on every clock edge, whether or not the memory is enabled,
 so each memory clock pin gets a clock gate in its wrapper and runs only in cycles with an access.
-A single-port RAM's gate ``u_clock_gate`` opens on the RAM's chip enable. A register file has
+A single-port RAM's gate ``u_clock_gate`` opens on the RAM's clock request, which equals its
+chip enable in every cycle. The luma, candidate and peak RAMs request with the chip enable
+itself. The six transform RAMs form their request from ``gate_advance``, a copy of the engine's
+``advance`` register that drives only the requests, because a gate stands ahead of its branch of
+the clock tree and needs its enable about 100 ps earlier than a register does. At 740.74 ps
+``advance`` reached these gates through the buffer tree of its thousands of loads and missed by
+49.5 ps. An assertion in the wrapper holds the request high in every cycle with the chip enable,
+and one in the engine holds the two equal. A register file has
 ``u_write_clock_gate`` on its write clock, opened by the write enable, and ``u_read_clock_gate``
 on its read clock, opened by the read enable, each in the domain of its own clock. The enable
 pins of the macros are still driven as well. Each gate's enable is the access enable with
