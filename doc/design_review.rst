@@ -382,8 +382,10 @@ covered now and the rest name the release that will cover them.
      - The 1.4 goals replace the 1.3 goals in both configurations (cell area at most
        10,235 um2, power at 1188 MHz at most 115 mW, hold cells at most 2,200), leakage is
        recorded with no goal, and ``slvt_share`` holds the specification's 32%.
-     - 1.4: sign-off's goals check under both configurations and the own checks. 1.3.1
-       keeps the 1.3 goals, since its layout is the 1.3 layout
+     - sign-off's goals check under both configurations (``signoff/matapedia_frc.toml``
+       holds power at most 115 mW and cell area at most 10,235 um2,
+       ``signoff/matapedia_frc_1350.toml`` the area alone), the own checks ``slvt_share`` at 32%
+       and ``hold_cells`` at 2,200 on the one layout
    * - R14
      - A pipeline stage can't fix the peak list's loop. The four-peak list takes two samples
        a cycle in a one-cycle loop with +74 ps at 841.75 ps on the 1.0 placement, so about
@@ -392,5 +394,68 @@ covered now and the rest name the release that will cover them.
      - The loop is its own item: its compare and insert logic is restructured within the
        cycle, or it takes one sample a cycle with the tile cycle cost recorded against 2,048
        first.
-     - 1.3.1: the loop's paths at 740.74 ps in the speed grade record. 1.4: the bench's tile
-       cycles and the peak unit's own bench
+     - the loop stays one cycle at two samples a cycle (tile cycles 1,849 at ``mult`` 44 and
+       1,894 at 50 in the ``workload`` run), the loop's paths at 740.74 ps in the 1.4 layout
+       record, the peak unit's own bench with the copy assertion ``a_copy_equal``
+
+The plan was then revised from the 1350 MHz measurement of release 1.3.1 and reviewed again by
+two reviewers who had no part in it, working apart. Their findings are R15 to R20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - A clock tree held to one Vt flavour leaves the core clock spread trim no lever. Release
+       1.3 routed at 47.5 ps of skew before the trim, against the 40 ps bound.
+     - high
+     - The root and trunk keep one flavour, and the spread trim and the routed test clock
+       balance change flavour only on leaf buffers and gates, each change listed.
+     - own check ``clock_tree`` at SS, TT and FF under both configurations, the census's list
+       of flavour changes
+   * - R16
+     - An early ``cand`` read gate enable loses the first word into an empty register file and
+       repeats the previous one, because the access is known only in the cycle that the
+       synchronized pointer shows a word.
+     - high
+     - The ``cand`` read gate keeps its enable and closes by flavour and by the gate's place
+       beside its register file. Only the transform RAMs' requests move to a register.
+     - sign-off's slack check on that gate under ``matapedia_frc_1350``, the bench's candidate
+       traffic with stalls (``stalls``, ``frames``)
+   * - R17
+     - The list compares are already parallel, and one leaf buffer for the whole loop would
+       drive 104 to 156 clock pins.
+     - medium
+     - The loop's leaf buffers hang from one parent placed at the group, so that only the leaf
+       stage is not common, and the list bits' loads outside the loop move to a copy.
+     - the loop paths under ``matapedia_frc_1350`` at SS, the loop's skew in the 1.4 layout
+       record, the peak unit's bench
+   * - R18
+     - A third normalizer stage makes the write-back count even, so a read and a write-back meet
+       on one single-port cross-power RAM and one of them is lost.
+     - medium
+     - Stages are added in pairs, or a third comes with one more write-back register. Release
+       1.4 adds two, and the write-back lands eleven cycles after its read.
+     - the engine unit bench's assertion ``a_cross_single`` on both RAMs, seen to fail on a
+       copy with a count of ten; the top-level bench
+   * - R19
+     - One period variable both builds and signs off the layout. Built at 740.74 ps, the
+       1188 MHz sign-off would time at 740.74 ps and its power check would fail against the
+       ``mult`` 44 runs, or the sign-off run would rebuild the layout at 841.75 ps.
+     - high
+     - The layout's period is ``LAYOUT_PERIOD``, which only synthesis and the layout stages read
+       and stamp. Each configuration sets ``CORE_PERIOD`` in its functional mode, 841.75 and
+       740.74 ps.
+     - the effective constraints of both sign-off runs against one final DEF hash
+   * - R20
+     - A power goal of 115 mW copied into the grade's configuration fails at about 116 to
+       118 mW, since memory power and the core clock's share scale with the clock.
+     - medium
+     - The 115 mW goal stands under ``matapedia_frc`` only, and the grade records power with no
+       goal.
+     - sign-off's goals check under both configurations
