@@ -84,9 +84,13 @@ export TEST_MODE_SDC = $(PROJECT_DIR)/constraints/bypass.sdc $(PROJECT_DIR)/cons
 export CLOCK_SLEW_LIMIT = 75
 # 21 memories, five of them register files with a write and a read clock
 export MEMORY_CLOCK_PINS = 26
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 30
 export CTS_ARGS = -buf_list {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 30 -repair_clock_nets $(CTS_TOOL_ARGS)
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -repair_clock_nets $(CTS_TOOL_ARGS)
+# Registers of the peak list's loop, by instance name, whose leaves share one parent buffer
+export CLOCK_GROUP = u_peaks.u_list.*
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
 

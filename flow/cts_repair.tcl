@@ -64,6 +64,192 @@ foreach name {core_clk fab_clk ring_clk} {
   }
 }
 
+# Clock group of the peak list
+# The list registers and the pair registers that launch into them close a one-cycle loop. The
+# tree builder clustered them under leaves from different branches, and the skew between those
+# branches cost the loop 34 ps at 1350 MHz. Their clock pins get leaves of their own here, all
+# fed from one parent at the group, so that only the leaf stage is not common. The parent is
+# fed from the net that fed the parent of the old leaf with the most of them, which keeps the
+# depth of the tree. Registers of the pattern behind a clock gate of their own are outside the
+# loop and stay where they are.
+proc group_spread {pins scene} {
+  set values [lmap pin $pins {clock_net::middle_arrival $pin core_clk $scene}]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]
+}
+
+# Clock pins split in two across their wider side until each part fits one leaf
+proc clusters {iterms size diameter} {
+  set points [lmap iterm $iterms {list $iterm {*}[clock_net::pin_center $iterm]}]
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && max($width, $height) <= $diameter} {
+    return [list $iterms]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  concat [clusters [lmap point [lrange $sorted 0 $half-1] {lindex $point 0}] $size $diameter] \
+    [clusters [lmap point [lrange $sorted $half end] {lindex $point 0}] $size $diameter]
+}
+
+# Takes out a buffer that drives nothing, and then its driver if that is left with no load
+proc prune {inst} {
+  while {[clock_net::is_repeater $inst]} {
+    set output [clock_net::output_net $inst]
+    if {$output ne "NULL" && [llength [clock_net::loads $output]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    set source [clock_net::driver $input]
+    if {$source eq "NULL"} {
+      return
+    }
+    set inst [$source getInst]
+  }
+}
+
+set group_iterms {}
+foreach inst [$block getInsts] {
+  if {![clock_net::is_register $inst]} {
+    continue
+  }
+  foreach pattern $::env(CLOCK_GROUP) {
+    if {[string match $pattern [$inst getName]]} {
+      lappend group_iterms [$inst findITerm CLK]
+      break
+    }
+  }
+}
+set group_sources {}
+foreach iterm $group_iterms {
+  set net [$iterm getNet]
+  set source [clock_net::driver $net]
+  while {$source ne "NULL" && [clock_net::is_repeater [$source getInst]]} {
+    set net [[[$source getInst] findITerm A] getNet]
+    set source [clock_net::driver $net]
+  }
+  dict lappend group_sources [$net getName] $iterm
+}
+set group_root [lindex [lsort -integer -decreasing -stride 2 -index 1 \
+  [concat {*}[lmap {net iterms} $group_sources {list $net [llength $iterms]}]]] 0]
+set group_iterms [dict get $group_sources $group_root]
+set group_pins [lmap iterm $group_iterms {clock_net::sta_pin $iterm}]
+set others [expr {[tcl::mathop::+ {*}[lmap {net iterms} $group_sources {llength $iterms}]] - [llength $group_iterms]}]
+
+set core_pins [clock_net::register_pins core_clk]
+set core_mean [clock_net::mean_middle $core_pins core_clk $slow_scene]
+lassign [group_spread $group_pins $slow_scene] group_mean group_width
+set group_first [list [expr {$group_mean - $core_mean}] $group_width]
+set old_leaves {}
+foreach iterm $group_iterms {
+  set leaf [[clock_net::driver [$iterm getNet]] getInst]
+  if {![clock_net::is_repeater $leaf]} {
+    error "clock group: [[$iterm getInst] getName] hangs on [$leaf getName], not on a leaf buffer"
+  }
+  dict incr old_leaves $leaf
+}
+puts [format "clock group: %d registers of %s on %d leaves, %d behind other gates left alone, spread %.1f ps, %+.1f ps from the mean of core_clk" \
+  [llength $group_iterms] $::env(CLOCK_GROUP) [dict size $old_leaves] $others $group_width [lindex $group_first 0]]
+
+# The new parent takes its feed before the old leaves go, so that pruning stops below it.
+set main_leaf [lindex [lsort -integer -decreasing -stride 2 -index 1 $old_leaves] 0]
+set leaf_master [$main_leaf getMaster]
+set group_feed [[$main_leaf findITerm A] getNet]
+set old_parent [[clock_net::driver $group_feed] getInst]
+if {[clock_net::is_repeater $old_parent] && ![clock_net::is_inverter $old_parent]} {
+  set group_feed [[$old_parent findITerm A] getNet]
+}
+set parent [odb::dbInst_create $block $leaf_master clkbuf_group]
+set parent_net [odb::dbNet_create $block clkbuf_group_net]
+$parent_net setSigType CLOCK
+[$parent findITerm A] connect $group_feed
+[$parent findITerm Y] connect $parent_net
+foreach iterm $group_iterms {
+  $iterm disconnect
+}
+dict for {leaf count} $old_leaves {
+  prune $leaf
+}
+set group_leaves {}
+set sum_x 0
+set sum_y 0
+foreach cluster [clusters $group_iterms $::env(CTS_CLUSTER_SIZE) [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]] {
+  set leaf [clock_net::add_buffer $leaf_master $parent_net [lindex $cluster 0] clkbuf_group_leaf_[llength $group_leaves]]
+  foreach iterm [lrange $cluster 1 end] {
+    $iterm connect [clock_net::output_net $leaf]
+  }
+  set points [lmap iterm $cluster {clock_net::pin_center $iterm}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  lappend group_leaves $leaf
+  incr sum_x $x
+  incr sum_y $y
+}
+$parent setLocation [expr {$sum_x / [llength $group_leaves]}] [expr {$sum_y / [llength $group_leaves]}]
+$parent setPlacementStatus PLACED
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Parent and leaf sizes that bring the group nearest the mean of core_clk with every edge at
+# the registers within the clock slew limit. The feed moves one level up while the group is
+# still late by more than the tolerance and that brings it nearer.
+set group_tolerance 5.0
+set slew_pins [concat $group_pins [lmap leaf $group_leaves {clock_net::sta_pin [$leaf findITerm A]}]]
+set best ""
+while {1} {
+  set level_best ""
+  foreach parent_master $masters {
+    $parent swapMaster $parent_master
+    foreach master $masters {
+      foreach leaf $group_leaves {
+        $leaf swapMaster $master
+      }
+      estimate_parasitics -placement
+      set slew [tcl::mathfunc::max {*}[lmap pin $slew_pins {get_property $pin slew_max_rise}]]
+      set offset [expr {[clock_net::mean_middle $group_pins core_clk $slow_scene] - $core_mean}]
+      if {$slew <= $::env(CLOCK_SLEW_LIMIT) && ($level_best eq "" || abs($offset) < abs([lindex $level_best 2]))} {
+        set level_best [list $parent_master $master $offset [[$parent findITerm A] getNet]]
+      }
+    }
+  }
+  if {$level_best eq "" || ($best ne "" && abs([lindex $level_best 2]) >= abs([lindex $best 2]))} {
+    break
+  }
+  set best $level_best
+  set source [clock_net::driver [[$parent findITerm A] getNet]]
+  if {[lindex $best 2] <= $group_tolerance || $source eq "NULL"
+      || ![clock_net::is_repeater [$source getInst]] || [clock_net::is_inverter [$source getInst]]} {
+    break
+  }
+  [$parent findITerm A] disconnect
+  [$parent findITerm A] connect [[[$source getInst] findITerm A] getNet]
+}
+if {$best eq ""} {
+  error "clock group: no size keeps the edges at the group's registers within $::env(CLOCK_SLEW_LIMIT) ps"
+}
+lassign $best parent_master master offset feed
+$parent swapMaster $parent_master
+foreach leaf $group_leaves {
+  $leaf swapMaster $master
+}
+[$parent findITerm A] disconnect
+[$parent findITerm A] connect $feed
+estimate_parasitics -placement
+lassign [group_spread $group_pins $slow_scene] group_mean group_width
+puts [format "clock group: %d leaves %s under clkbuf_group %s from %s, spread %.1f ps (%.1f before), %+.1f ps from the mean of core_clk (%+.1f before)" \
+  [llength $group_leaves] [$master getName] [$parent_master getName] [$feed getName] $group_width \
+  [lindex $group_first 1] [expr {$group_mean - $core_mean}] [lindex $group_first 0]]
+
 # Registers ahead of the clock gate
 # The lock synchronizers run on the PLL clock while the gate is still closed, so the tree
 # builder gives them a line of buffers of their own to match the gated tree. Stages are taken
