@@ -3,8 +3,10 @@
 # The register tree is built on estimated wires. Once routed, its spread at the slow corner
 # came out at 32.4 and 47.6 ps on two layouts that differed only in the scan order. The sinks
 # that bound the spread are moved towards the others by a change of threshold flavour on a
-# buffer or gate of their path, the one nearest to the sink that narrows the spread. Flavours
-# share a footprint, so the wires stay as routed.
+# leaf buffer or gate of their path, the one nearest to the sink that narrows the spread.
+# Flavours share a footprint, so the wires stay as routed. The root and trunk keep the one
+# flavour that the tree was built in, because a trunk buffer moves hundreds of sinks at once
+# and a tree of mixed flavours drifts apart between the corners.
 
 source [file join [file dirname [info script]] clock_net.tcl]
 source [file join [file dirname [info script]] route_eco.tcl]
@@ -46,6 +48,36 @@ namespace eval route_core_clock {
     return $worst
   }
 
+  # Leaf buffers and gates: a buffer whose loads are all sinks or such gates, and every clock
+  # gate but one that drives a root mux, as the PLL clock gate does
+  proc is_sink {iterm} {
+    set inst [$iterm getInst]
+    expr {[clock_net::is_register $inst] || [[$inst getMaster] isBlock]}
+  }
+
+  proc is_leaf {inst} {
+    set gate [clock_net::is_gate $inst]
+    if {!$gate && (![clock_net::is_repeater $inst] || [clock_net::is_inverter $inst])} {
+      return 0
+    }
+    set net [clock_net::output_net $inst]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach load [clock_net::loads $net] {
+      set below [$load getInst]
+      if {[is_sink $load]} {
+        continue
+      } elseif {$gate && [clock_net::is_repeater $below]} {
+        continue
+      } elseif {[clock_net::is_gate $below] && [is_leaf $below]} {
+        continue
+      }
+      return 0
+    }
+    return 1
+  }
+
   # Flavour one step slower (1) or faster (-1), or empty
   proc next_master {inst step} {
     variable flavours
@@ -66,7 +98,6 @@ namespace eval route_core_clock {
     variable sink_pin
     variable arrival
     set most_swaps 80
-    set widest_branch 600
 
     # Sinks: the registers and memory clock pins on core_clk
     set sinks [clock_net::register_pins core_clk]
@@ -81,8 +112,10 @@ namespace eval route_core_clock {
       }
     }
 
-    # Buffers and gates above each sink, up to the root mux or the PLL
+    # Leaf buffers and gates above each sink
+    # The walk goes up to the root mux or the PLL, and only the cells of the leaf stage are kept.
     set sink_names {}
+    set leaves {}
     foreach pin $sinks {
       set name [get_full_name $pin]
       lappend sink_names $name
@@ -102,11 +135,22 @@ namespace eval route_core_clock {
         } else {
           break
         }
-        lappend path $inst
-        lappend below($inst) $name
+        if {![dict exists $leaves $inst]} {
+          dict set leaves $inst [is_leaf $inst]
+        }
+        if {[dict get $leaves $inst]} {
+          lappend path $inst
+          lappend below($inst) $name
+        }
         set net [$input getNet]
       }
       set path_of($name) $path
+    }
+    set first_masters {}
+    dict for {inst leaf} $leaves {
+      if {$leaf} {
+        dict set first_masters $inst [$inst getMaster]
+      }
     }
 
     route_eco::extract
@@ -114,16 +158,15 @@ namespace eval route_core_clock {
     set first [spread]
     puts [format "routed core clock: %d sinks, spread %.1f ps at %s, latest %s, earliest %s" \
       [llength $sink_names] {*}$first]
+    puts [format "routed core clock: %d leaf buffers and gates may change flavour, %d root and trunk cells keep theirs" \
+      [dict size $first_masters] [expr {[dict size $leaves] - [dict size $first_masters]}]]
 
-    set swaps {}
+    set swaps 0
     for {set round 0} {$round < $most_swaps} {incr round} {
       lassign [spread] width scene latest earliest
       set accepted 0
       foreach {name step} [list $latest -1 $earliest 1] {
         foreach inst $path_of($name) {
-          if {[llength $below($inst)] > $widest_branch} {
-            break
-          }
           set master [next_master $inst $step]
           if {$master eq ""} {
             continue
@@ -138,7 +181,7 @@ namespace eval route_core_clock {
           $inst swapMaster $master
           measure $below($inst)
           if {[lindex [spread] 0] < $width - 0.2} {
-            lappend swaps [list [$inst getName] [$own getName] [$master getName]]
+            incr swaps
             set accepted 1
             break
           }
@@ -156,11 +199,18 @@ namespace eval route_core_clock {
 
     measure $sink_names
     set last [spread]
-    foreach swap $swaps {
-      puts "routed core clock: [lindex $swap 0] [lindex $swap 1] to [lindex $swap 2]"
+
+    # Flavour changes for the census
+    # A cell stepped twice counts once, from its first flavour to its last.
+    set changes 0
+    dict for {inst master} $first_masters {
+      if {[$inst getMaster] ne $master} {
+        puts "routed core clock: flavour change [$inst getName] [$master getName] [[$inst getMaster] getName]"
+        incr changes
+      }
     }
-    puts [format "routed core clock: %d flavour changes, spread %.1f ps at %s (%.1f ps before)" \
-      [llength $swaps] [lindex $last 0] [lindex $last 1] [lindex $first 0]]
+    puts [format "routed core clock: %d flavour changes in %d steps, spread %.1f ps at %s (%.1f ps before)" \
+      $changes $swaps [lindex $last 0] [lindex $last 1] [lindex $first 0]]
   }
 }
 

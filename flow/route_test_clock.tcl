@@ -4,7 +4,8 @@
 # test_clk arrival at its registers is measured on extracted parasitics at both corners, and
 # the delay cells before each root mux are taken out, added or changed in flavour until every
 # domain meets the reference domain. The reference is the domain that is latest with its own
-# leg emptied, so no domain waits for another that could be made earlier.
+# leg emptied, so no domain waits for another that could be made earlier. Only the delay cells
+# at the end of each leg change, and the repeaters of the leg keep their flavour.
 
 source [file join [file dirname [info script]] clock_net.tcl]
 source [file join [file dirname [info script]] test_clock.tcl]
@@ -42,6 +43,17 @@ proc measure_legs {inputs scenes registers_name} {
       base [lmap mean $means at $at_mux start $leg_start {expr {$mean - ($at - $start)}}]]
   }
   return $legs
+}
+
+# Master of every delay cell by name
+proc delay_masters {legs} {
+  set found {}
+  dict for {name leg} $legs {
+    foreach cell [dict get $leg cells] {
+      dict set found [$cell getName] [[$cell getMaster] getName]
+    }
+  }
+  return $found
 }
 
 proc report_legs {legs label} {
@@ -119,6 +131,7 @@ route_eco::extract
 set legs [measure_legs $inputs $scenes registers]
 report_legs $legs before
 set first_legs $legs
+set first_masters [delay_masters $legs]
 set best ""
 
 for {set round 1} {1} {incr round} {
@@ -230,6 +243,21 @@ for {set round 1} {1} {incr round} {
 }
 
 report_legs $legs after
+
+# Delay cell changes for the census
+set last_masters [delay_masters $legs]
+dict for {cell master} $last_masters {
+  if {![dict exists $first_masters $cell]} {
+    puts "routed test clock: delay cell added $cell $master"
+  } elseif {[dict get $first_masters $cell] ne $master} {
+    puts "routed test clock: flavour change $cell [dict get $first_masters $cell] $master"
+  }
+}
+dict for {cell master} $first_masters {
+  if {![dict exists $last_masters $cell]} {
+    puts "routed test clock: delay cell removed $cell $master"
+  }
+}
 dict for {name leg} $legs {
   set before [dict get $first_legs $name means]
   set after [dict get $leg means]
