@@ -5,6 +5,12 @@
 # for. Every chain of hold cells is judged in all six scenes on extracted parasitics: a chain
 # goes when every path through it keeps the margin without it, and a single line of cells
 # loses the cells that the margin does not need.
+#
+# A hold check at an output port counts from the clock at the port budget's reference register.
+# The router's timer takes the late arrival there and sign-off's timer the early one, so the
+# router reads such checks short by the spread between the two, about a tenth of the latency
+# under the derates. Port checks are judged here with that spread given back, and every chain
+# kept at an output port is named with the check that needs it.
 
 source [file join [file dirname [info script]] clock_net.tcl]
 source [file join [file dirname [info script]] route_eco.tcl]
@@ -66,10 +72,62 @@ namespace eval hold_trim {
     expr {$path eq "" ? "" : [get_property $path slack]}
   }
 
-  # Worst hold path through a pin in one scene: its slack, and the delay of each hold cell on
-  # it from input to output
+  # Spread between the late and the early arrival of the rising clock edge at the reference
+  # register of a hold path that ends at an output port, and 0 for any other path
+  proc port_credit {path scene} {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {[[ord::get_db_block] findBTerm $endpoint] eq "NULL"} {
+      return 0.0
+    }
+    set clock [get_name [get_property $path endpoint_clock]]
+    sta::redirect_string_begin
+    report_arrival -scene $scene -digits 3 [get_property $path endpoint_clock_pin]
+    set text [sta::redirect_string_end]
+    foreach line [split $text "\n"] {
+      if {[string first "($clock ^)" $line] >= 0 && [regexp {(-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+        return [expr {max(0.0, $late - $early)}]
+      }
+    }
+    error "hold trim: no arrival of $clock at the reference register of $endpoint in [get_name $scene]"
+  }
+
+  # Hold slack of a path as sign-off reads it
+  proc slack_of {path scene} {
+    expr {[get_property $path slack] + [port_credit $path $scene]}
+  }
+
+  # Worst hold slack in one scene as sign-off reads it, and its endpoint. Each path group gives
+  # one more endpoint than there are output ports, so its worst path to a register is among them.
+  proc worst_hold {scene} {
+    set outputs 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr outputs
+      }
+    }
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -scenes $scene -sort_by_slack \
+        -group_path_count [expr {$outputs + 1}] -endpoint_path_count 1] {
+      set slack [slack_of $path $scene]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name [get_property $path endpoint]]]
+      }
+    }
+    return $worst
+  }
+
+  # Worst hold path through a pin in one scene as sign-off reads it: its slack, the delay of
+  # each hold cell on it from input to output, and its endpoint
   proc worst_path {pin scene} {
-    set path [lindex [find_timing_paths -path_delay min -through $pin -scenes $scene -sort_by_slack] 0]
+    set path ""
+    foreach candidate [find_timing_paths -path_delay min -through $pin -scenes $scene -sort_by_slack \
+        -group_path_count 2 -endpoint_path_count 1] {
+      set slack [slack_of $candidate $scene]
+      if {$path eq "" || $slack < $worst} {
+        set path $candidate
+        set worst $slack
+      }
+    }
     if {$path eq ""} {
       return ""
     }
@@ -88,7 +146,7 @@ namespace eval hold_trim {
         dict set delays $cell [expr {$arrival - [dict get $entered $cell]}]
       }
     }
-    list [get_property $path slack] $delays
+    list $worst $delays [get_full_name [get_property $path endpoint]]
   }
 }
 
@@ -97,10 +155,10 @@ set scenes [get_scenes]
 route_eco::extract
 set before {}
 foreach scene $scenes {
-  foreach side {max min} {
-    set slack [hold_trim::worst_slack $side $scene]
-    dict set before [get_name $scene],$side [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
-  }
+  set slack [hold_trim::worst_slack max $scene]
+  dict set before [get_name $scene],max [expr {$slack eq "" ? "none" : [format %.1f $slack]}]
+  set worst [hold_trim::worst_hold $scene]
+  dict set before [get_name $scene],min [expr {$worst eq "" ? "none" : [format %.1f [lindex $worst 0]]}]
 }
 
 # Budget of each chain
@@ -108,6 +166,7 @@ foreach scene $scenes {
 # slack less the margin and less the delay of the hold cells of other chains on that path is
 # what the chain's own cells may give up. A cell's delay is the largest it shows on those paths.
 set chains [hold_trim::chains $block]
+set port_kept {}
 set cell_count 0
 set whole 0
 set shortened 0
@@ -127,6 +186,7 @@ foreach cells $chains {
     dict set own $name [lrepeat [llength $scenes] 0.0]
   }
   set index 0
+  set binding ""
   foreach scene $scenes {
     set room ""
     foreach cell $cells {
@@ -137,7 +197,7 @@ foreach cells $chains {
       if {$found eq ""} {
         continue
       }
-      lassign $found slack delays
+      lassign $found slack delays endpoint
       set others 0.0
       dict for {name delay} $delays {
         if {$name in $names} {
@@ -149,10 +209,14 @@ foreach cells $chains {
       }
       set left [expr {$slack - $others - $hold_trim::margin}]
       set room [expr {$room eq "" ? $left : min($room, $left)}]
+      if {$binding eq "" || $left < [lindex $binding 0]} {
+        set binding [list $left [get_name $scene] $endpoint]
+      }
     }
     lappend budget $room
     incr index
   }
+  set port_chain [expr {$binding ne "" && [$block findBTerm [lindex $binding 2]] ne "NULL"}]
 
   # The whole chain goes where every budget covers all its cells
   set fits 1
@@ -172,6 +236,9 @@ foreach cells $chains {
 
   # A single line loses its quickest cells while every budget covers them.
   if {!$line} {
+    if {$port_chain} {
+      lappend port_kept [list $names {*}$binding]
+    }
     continue
   }
   set order [lsort -real -index 1 [lmap name $names {list $name [tcl::mathfunc::max {*}[dict get $own $name]]}]]
@@ -196,10 +263,28 @@ foreach cells $chains {
     lappend plans $going
     incr shortened
   }
+  if {$port_chain} {
+    set gone [lmap cell $going {$cell getName}]
+    set staying {}
+    foreach name $names {
+      if {$name ni $gone} {
+        lappend staying $name
+      }
+    }
+    lappend port_kept [list $staying {*}$binding]
+  }
 }
 set going_count [llength [concat {*}$plans]]
 puts [format "hold trim: %d hold cells in %d chains, %d cells to go: %d whole chains, %d chains shortened" \
   $cell_count [llength $chains] $going_count $whole $shortened]
+
+# Cells kept at output ports, each with the check that needs it
+foreach entry $port_kept {
+  lassign $entry names room scene port
+  puts [format "hold trim: kept at output port %s for hold in %s, which leaves %.1f ps over the margin for the chain: %s" \
+    $port $scene $room [join $names {, }]]
+}
+puts "hold trim: [llength [concat {*}[lmap entry $port_kept {lindex $entry 0}]]] hold cells kept at output ports"
 
 # Removal and new wires
 route_eco::begin
@@ -209,17 +294,22 @@ foreach cell [concat {*}$plans] {
 route_eco::finish
 route_eco::extract
 
-# Timing again in all six scenes
+# Timing again in all six scenes, hold as sign-off reads it
 set misses {}
 foreach scene $scenes {
-  foreach side {max min} {
-    set check [dict get {max setup min hold} $side]
-    set slack [hold_trim::worst_slack $side $scene]
-    puts [format "hold trim: %-12s %s slack %s, %s before" [get_name $scene] $check \
-      [expr {$slack eq "" ? "none" : [format %.1f $slack]}] [dict get $before [get_name $scene],$side]]
-    if {$slack ne "" && $slack < 0} {
-      lappend misses "[get_name $scene] $check $slack"
-    }
+  set slack [hold_trim::worst_slack max $scene]
+  puts [format "hold trim: %-12s setup slack %s, %s before" [get_name $scene] \
+    [expr {$slack eq "" ? "none" : [format %.1f $slack]}] [dict get $before [get_name $scene],max]]
+  if {$slack ne "" && $slack < 0} {
+    lappend misses "[get_name $scene] setup $slack"
+  }
+  set worst [hold_trim::worst_hold $scene]
+  set router [hold_trim::worst_slack min $scene]
+  puts [format "hold trim: %-12s hold slack %s at %s, %s before (router's own reading %s)" [get_name $scene] \
+    [expr {$worst eq "" ? "none" : [format %.1f [lindex $worst 0]]}] [lindex $worst 1] \
+    [dict get $before [get_name $scene],min] [expr {$router eq "" ? "none" : [format %.1f $router]}]]
+  if {$worst ne "" && [lindex $worst 0] < 0} {
+    lappend misses "[get_name $scene] hold [lindex $worst 0] at [lindex $worst 1]"
   }
 }
 set left 0
