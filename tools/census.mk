@@ -159,10 +159,29 @@ CENSUS_TABLES = $(foreach stage,$(CENSUS_STAGES),$(CENSUS_DIR)/stages/$(stage).c
 	$(CENSUS_DIR)/power_instances.csv $(CENSUS_RTL_DIR)/workload.log $(CENSUS_DIR)/register_banks.csv \
 	$(CENSUS_DIR)/register_clock_gates.csv
 
-$(CENSUS_DIR)/summary.txt: $(CENSUS_TABLES) runs/census/census_report.py
+# Flavour changes in the clock trees on the routed layout
+# The core clock spread trim and the routed test clock balance print each change in the flow's
+# route log. A layout built elsewhere is named with its log in CENSUS_ROUTE_LOG.
+CENSUS_ROUTE_LOG ?= $(ORFS_WORK)/logs/asap7/$(DESIGN_NAME)/base/5_2_route.log
+
+$(CENSUS_DIR)/clock_flavours.txt: $(CENSUS_ROUTE_LOG)
+	mkdir -p $(CENSUS_DIR)
+	awk 'BEGIN { printf "%-18s %-44s %-22s %s\n", "step", "instance", "from", "to" } \
+	  /^routed core clock: flavour change / { printf "%-18s %-44s %-22s %s\n", "core clock trim", $$6, $$7, $$8; n++ } \
+	  /^routed test clock: flavour change / { printf "%-18s %-44s %-22s %s\n", "test clock balance", $$6, $$7, $$8; n++ } \
+	  /^routed test clock: delay cell added / { printf "%-18s %-44s %-22s %s\n", "test clock balance", $$7, "(new)", $$8; n++ } \
+	  /^routed test clock: delay cell removed / { printf "%-18s %-44s %-22s %s\n", "test clock balance", $$7, $$8, "(removed)"; n++ } \
+	  END { printf "%d changes\n", n }' $< > $@.partial
+	grep -q '^routed core clock: .* flavour changes in ' $< \
+	  || { echo "census: $< holds no run of the core clock spread trim"; rm -f $@.partial; exit 1; }
+	mv $@.partial $@
+
+$(CENSUS_DIR)/summary.txt: $(CENSUS_TABLES) $(CENSUS_DIR)/clock_flavours.txt runs/census/census_report.py
 	python3 runs/census/census_report.py $(CENSUS_DIR) --census-log $(CENSUS_RTL_DIR)/workload.log \
 	  --stages $(CENSUS_DIR)/stages --liberty-dir $(CENSUS_LIB_DIR) > $(CENSUS_DIR)/report.log \
 	  || { tail -n 5 $(CENSUS_DIR)/report.log; exit 1; }
+	{ echo "Clock tree flavour changes on the routed layout, from $(CENSUS_ROUTE_LOG)"; \
+	  cat $(CENSUS_DIR)/clock_flavours.txt; } | tee -a $(CENSUS_DIR)/report.log >> $@
 	@echo "census: $(CENSUS_DEF), tables in $(CENSUS_DIR)"
 
 # At most CENSUS_JOBS sessions and runs at a time
