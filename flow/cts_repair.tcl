@@ -79,20 +79,39 @@ proc group_spread {pins scene} {
   list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [expr {$high - $low}]
 }
 
-# Clock pins split in two across their wider side until each part fits one leaf
-proc clusters {iterms size diameter} {
+# Clock pins in the given number of parts of near equal size, split across the wider side
+proc split_pins {iterms parts} {
+  if {$parts <= 1} {
+    return [list $iterms]
+  }
   set points [lmap iterm $iterms {list $iterm {*}[clock_net::pin_center $iterm]}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $size && max($width, $height) <= $diameter} {
-    return [list $iterms]
+  set sorted [lmap point [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points] {lindex $point 0}]
+  set first [expr {$parts / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $parts)}]
+  concat [split_pins [lrange $sorted 0 $cut-1] $first] [split_pins [lrange $sorted $cut end] [expr {$parts - $first}]]
+}
+
+# Leaves of equal load: the fewest parts within the cluster size and diameter
+proc clusters {iterms size diameter} {
+  for {set parts [expr {([llength $iterms] + $size - 1) / $size}]} {1} {incr parts} {
+    set found [split_pins $iterms $parts]
+    set fits 1
+    foreach part $found {
+      set centers [lmap iterm $part {clock_net::pin_center $iterm}]
+      set xs [lmap center $centers {lindex $center 0}]
+      set ys [lmap center $centers {lindex $center 1}]
+      if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) > $diameter} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      return $found
+    }
   }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [clusters [lmap point [lrange $sorted 0 $half-1] {lindex $point 0}] $size $diameter] \
-    [clusters [lmap point [lrange $sorted $half end] {lindex $point 0}] $size $diameter]
 }
 
 # Takes out a buffer that drives nothing, and then its driver if that is left with no load
@@ -171,7 +190,20 @@ set parent_net [odb::dbNet_create $block clkbuf_group_net]
 $parent_net setSigType CLOCK
 [$parent findITerm A] connect $group_feed
 [$parent findITerm Y] connect $parent_net
-foreach iterm $group_iterms {
+# An old leaf left with under half a cluster would clock its last sinks early, so these join the
+# group's leaves.
+set adopted {}
+dict for {leaf count} $old_leaves {
+  set left [expr {[llength [clock_net::loads [clock_net::output_net $leaf]]] - $count}]
+  if {$left < $::env(CTS_CLUSTER_SIZE) / 2} {
+    foreach iterm [clock_net::loads [clock_net::output_net $leaf]] {
+      if {$iterm ni $group_iterms} {
+        lappend adopted $iterm
+      }
+    }
+  }
+}
+foreach iterm [concat $group_iterms $adopted] {
   $iterm disconnect
 }
 dict for {leaf count} $old_leaves {
@@ -180,7 +212,7 @@ dict for {leaf count} $old_leaves {
 set group_leaves {}
 set sum_x 0
 set sum_y 0
-foreach cluster [clusters $group_iterms $::env(CTS_CLUSTER_SIZE) [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]] {
+foreach cluster [clusters [concat $group_iterms $adopted] $::env(CTS_CLUSTER_SIZE) [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]] {
   set leaf [clock_net::add_buffer $leaf_master $parent_net [lindex $cluster 0] clkbuf_group_leaf_[llength $group_leaves]]
   foreach iterm [lrange $cluster 1 end] {
     $iterm connect [clock_net::output_net $leaf]
@@ -246,8 +278,8 @@ foreach leaf $group_leaves {
 [$parent findITerm A] connect $feed
 estimate_parasitics -placement
 lassign [group_spread $group_pins $slow_scene] group_mean group_width
-puts [format "clock group: %d leaves %s under clkbuf_group %s from %s, spread %.1f ps (%.1f before), %+.1f ps from the mean of core_clk (%+.1f before)" \
-  [llength $group_leaves] [$master getName] [$parent_master getName] [$feed getName] $group_width \
+puts [format "clock group: %d leaves %s under clkbuf_group %s from %s, with %d sinks of the old leaves, spread %.1f ps (%.1f before), %+.1f ps from the mean of core_clk (%+.1f before)" \
+  [llength $group_leaves] [$master getName] [$parent_master getName] [$feed getName] [llength $adopted] $group_width \
   [lindex $group_first 1] [expr {$group_mean - $core_mean}] [lindex $group_first 0]]
 
 # Registers ahead of the clock gate
