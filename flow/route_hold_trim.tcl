@@ -16,8 +16,10 @@ source [file join [file dirname [info script]] clock_net.tcl]
 source [file join [file dirname [info script]] route_eco.tcl]
 
 namespace eval hold_trim {
-  # The routed repair's hold margin (ps)
+  # The routed repair's hold margin (ps), and the setup slack (ps) under which a chain's driver
+  # keeps the chain
   variable margin 10.0
+  variable setup_guard 25.0
 
   proc is_hold {inst} {
     regexp {^hold[0-9]+$} [$inst getName]
@@ -116,6 +118,26 @@ namespace eval hold_trim {
     return $worst
   }
 
+  # Output port that a chain drives, directly or through the port's buffer, or nothing
+  proc output_port {cells} {
+    foreach cell $cells {
+      set nets [list [clock_net::output_net $cell]]
+      foreach load [clock_net::loads [lindex $nets 0]] {
+        if {[clock_net::is_repeater [$load getInst]]} {
+          lappend nets [clock_net::output_net [$load getInst]]
+        }
+      }
+      foreach net $nets {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            return [$bterm getName]
+          }
+        }
+      }
+    }
+    return ""
+  }
+
   # Worst hold path through a pin in one scene as sign-off reads it: its slack, the delay of
   # each hold cell on it from input to output, and its endpoint
   proc worst_path {pin scene} {
@@ -170,9 +192,35 @@ set port_kept {}
 set cell_count 0
 set whole 0
 set shortened 0
+set guarded 0
 set plans {}
+set planned {}
+set chain_driver {}
+set chain_ends {}
 foreach cells $chains {
   incr cell_count [llength $cells]
+
+  # The driver takes the chain's loads and wires once the chain goes. At 740.74 ps that slowed
+  # an AOI21x1 with 33 ps of setup slack by 49 ps and its path by 71 ps. A chain stays where
+  # its driver has less setup slack than the guard, or where a trim taken back had a check fail
+  # through its driver or at one of its endpoints (::hold_trim_keep, first cells by name).
+  set source [clock_net::driver [[[lindex $cells 0] findITerm A] getNet]]
+  if {[info exists ::hold_trim_keep] && [[lindex $cells 0] getName] in $::hold_trim_keep} {
+    incr guarded
+    continue
+  }
+  if {$source ne "NULL"} {
+    set setup [get_property [clock_net::sta_pin $source] slack_max]
+    if {$setup < $hold_trim::setup_guard} {
+      incr guarded
+      set port [hold_trim::output_port $cells]
+      if {$port ne ""} {
+        lappend port_kept [list [lmap cell $cells {$cell getName}] $port \
+          [format "the setup of its driver %s (%.1f ps)" [[$source getInst] getName] $setup]]
+      }
+      continue
+    }
+  }
   set names [lmap cell $cells {$cell getName}]
   set line [expr {[llength [hold_trim::exits [clock_net::output_net [lindex $cells end]]]] > 0}]
   foreach cell [lrange $cells 0 end-1] {
@@ -187,6 +235,7 @@ foreach cells $chains {
   }
   set index 0
   set binding ""
+  set ends {}
   foreach scene $scenes {
     set room ""
     foreach cell $cells {
@@ -198,6 +247,7 @@ foreach cells $chains {
         continue
       }
       lassign $found slack delays endpoint
+      lappend ends $endpoint
       set others 0.0
       dict for {name delay} $delays {
         if {$name in $names} {
@@ -228,8 +278,11 @@ foreach cells $chains {
     }
     incr index
   }
+  dict set chain_driver [lindex $names 0] [expr {$source eq "NULL" ? "" : [[$source getInst] getName]}]
+  dict set chain_ends [lindex $names 0] $ends
   if {$fits} {
     lappend plans $cells
+    lappend planned [lindex $names 0]
     incr whole
     continue
   }
@@ -237,7 +290,8 @@ foreach cells $chains {
   # A single line loses its quickest cells while every budget covers them.
   if {!$line} {
     if {$port_chain} {
-      lappend port_kept [list $names {*}$binding]
+      lappend port_kept [list $names [lindex $binding 2] [format "hold in %s (%.1f ps over the margin for the chain)" \
+        [lindex $binding 1] [lindex $binding 0]]]
     }
     continue
   }
@@ -261,6 +315,7 @@ foreach cells $chains {
   }
   if {[llength $going]} {
     lappend plans $going
+    lappend planned [lindex $names 0]
     incr shortened
   }
   if {$port_chain} {
@@ -271,18 +326,18 @@ foreach cells $chains {
         lappend staying $name
       }
     }
-    lappend port_kept [list $staying {*}$binding]
+    lappend port_kept [list $staying [lindex $binding 2] [format "hold in %s (%.1f ps over the margin for the chain)" \
+      [lindex $binding 1] [lindex $binding 0]]]
   }
 }
 set going_count [llength [concat {*}$plans]]
-puts [format "hold trim: %d hold cells in %d chains, %d cells to go: %d whole chains, %d chains shortened" \
-  $cell_count [llength $chains] $going_count $whole $shortened]
+puts [format "hold trim: %d hold cells in %d chains, %d cells to go: %d whole chains, %d chains shortened, %d chains kept for their drivers' setup under %.0f ps" \
+  $cell_count [llength $chains] $going_count $whole $shortened $guarded $hold_trim::setup_guard]
 
 # Cells kept at output ports, each with the check that needs it
 foreach entry $port_kept {
-  lassign $entry names room scene port
-  puts [format "hold trim: kept at output port %s for hold in %s, which leaves %.1f ps over the margin for the chain: %s" \
-    $port $scene $room [join $names {, }]]
+  lassign $entry names port reason
+  puts "hold trim: kept at output port $port for $reason: [join $names {, }]"
 }
 puts "hold trim: [llength [concat {*}[lmap entry $port_kept {lindex $entry 0}]]] hold cells kept at output ports"
 
@@ -296,12 +351,24 @@ route_eco::extract
 
 # Timing again in all six scenes, hold as sign-off reads it
 set misses {}
+set failing_cells {}
+set failing_ends {}
 foreach scene $scenes {
   set slack [hold_trim::worst_slack max $scene]
   puts [format "hold trim: %-12s setup slack %s, %s before" [get_name $scene] \
     [expr {$slack eq "" ? "none" : [format %.1f $slack]}] [dict get $before [get_name $scene],max]]
   if {$slack ne "" && $slack < 0} {
     lappend misses "[get_name $scene] setup $slack"
+    foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        dict set failing_cells [file dirname [get_full_name [get_property $point pin]]] 1
+      }
+    }
+  }
+  foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+    if {[hold_trim::slack_of $path $scene] < 0} {
+      dict set failing_ends [get_full_name [get_property $path endpoint]] 1
+    }
   }
   set worst [hold_trim::worst_hold $scene]
   set router [hold_trim::worst_slack min $scene]
@@ -320,5 +387,16 @@ foreach inst [$block getInsts] {
 }
 puts "hold trim: $left hold cells left"
 if {[llength $misses]} {
+  foreach first $planned {
+    set blamed [dict exists $failing_cells [dict get $chain_driver $first]]
+    foreach end [dict get $chain_ends $first] {
+      if {[dict exists $failing_ends $end]} {
+        set blamed 1
+      }
+    }
+    if {$blamed} {
+      lappend ::hold_trim_keep $first
+    }
+  }
   error "hold trim: timing fails after the trim: [join $misses {, }]"
 }
