@@ -21,4 +21,19 @@ repair_routed_timing -hold_margin 10 \
   -route_args $::all_args
 
 # Hold cells that no check needs go last, since the repair would put them back.
-source [file join $flow_dir route_hold_trim.tcl]
+# A trim that leaves a check failing is taken back, wires and parasitics too, by laypnr's
+# trials. The trim names the chains whose drivers or endpoints failed, and the next try keeps
+# them.
+set ::hold_trim_keep {}
+for {set try 1} {1} {incr try} {
+  begin_trial
+  if {![catch {source [file join $flow_dir route_hold_trim.tcl]} message]} {
+    end_trial -keep
+    break
+  }
+  end_trial -undo
+  puts "route repair: hold trim $try taken back, [llength $::hold_trim_keep] chains to keep: $message"
+  if {$try == 3} {
+    error "route repair: three hold trims left a check failing"
+  }
+}
