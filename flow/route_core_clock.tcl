@@ -29,7 +29,8 @@ namespace eval route_core_clock {
     }
   }
 
-  # Widest spread over the scenes, with its scene, latest and earliest sink
+  # Widest spread over the scenes, with its scene, latest and earliest sink, and the count of
+  # sinks within 1 ps of either end there
   proc spread {} {
     variable scenes
     variable sink_names
@@ -40,9 +41,15 @@ namespace eval route_core_clock {
       set high [tcl::mathfunc::max {*}$values]
       set low [tcl::mathfunc::min {*}$values]
       if {$worst eq "" || $high - $low > [lindex $worst 0]} {
+        set ends 0
+        foreach value $values {
+          if {$value > $high - 1.0 || $value < $low + 1.0} {
+            incr ends
+          }
+        }
         set worst [list [expr {$high - $low}] $scene \
           [lindex $sink_names [lsearch -exact -real $values $high]] \
-          [lindex $sink_names [lsearch -exact -real $values $low]]]
+          [lindex $sink_names [lsearch -exact -real $values $low]] $ends]
       }
     }
     return $worst
@@ -161,9 +168,12 @@ namespace eval route_core_clock {
     puts [format "routed core clock: %d leaf buffers and gates may change flavour, %d root and trunk cells keep theirs" \
       [dict size $first_masters] [expr {[dict size $leaves] - [dict size $first_masters]}]]
 
+    # A step is kept when it narrows the spread, or when it leaves the spread as it is and fewer
+    # sinks at its ends. Several gated banks of one branch often end within a fraction of a
+    # picosecond of each other, and no single step then narrows the spread.
     set swaps 0
     for {set round 0} {$round < $most_swaps} {incr round} {
-      lassign [spread] width scene latest earliest
+      lassign [spread] width scene latest earliest ends
       set accepted 0
       foreach {name step} [list $latest -1 $earliest 1] {
         foreach inst $path_of($name) {
@@ -180,7 +190,8 @@ namespace eval route_core_clock {
           }
           $inst swapMaster $master
           measure $below($inst)
-          if {[lindex [spread] 0] < $width - 0.2} {
+          lassign [spread] new_width new_scene new_latest new_earliest new_ends
+          if {$new_width < $width - 0.2 || ($new_width < $width + 0.05 && $new_ends < $ends)} {
             incr swaps
             set accepted 1
             break
