@@ -156,6 +156,9 @@ foreach iterm $group_iterms {
   }
   dict lappend group_sources [$net getName] $iterm
 }
+if {![dict size $group_sources]} {
+  error "clock group: no register matches $::env(CLOCK_GROUP)"
+}
 set group_root [lindex [lsort -integer -decreasing -stride 2 -index 1 \
   [concat {*}[lmap {net iterms} $group_sources {list $net [llength $iterms]}]]] 0]
 set group_iterms [dict get $group_sources $group_root]
@@ -190,6 +193,7 @@ set parent_net [odb::dbNet_create $block clkbuf_group_net]
 $parent_net setSigType CLOCK
 [$parent findITerm A] connect $group_feed
 [$parent findITerm Y] connect $parent_net
+
 # An old leaf left with under half a cluster would clock its last sinks early, so these join the
 # group's leaves.
 set adopted {}
