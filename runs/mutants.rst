@@ -1,6 +1,147 @@
 Mutant runs of the top-level bench
 ==================================
 
+Release 1.4
+-----------
+
+Release 1.4 changes the RTL for the 1350 MHz grade and keeps the locked bench of release 1.3.1.
+The twiddle multiplier registers half products, the normalizer has eight stages, the transform
+RAMs' clock gates take a request formed from ``gate_advance``, the peak tests and the blend read
+core-side copies of the static configuration, and the peak tests read the copy ``peak_key`` of
+the peak list. We ran the four draws on commit 0b58f7b, one after another, with
+``signoff run signoff/matapedia_frc.toml --only mutants [--seed N] -j 4 --out build/mut14/<name>``,
+each in 5.4 to 6.4 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - result
+   * - default
+     - 28 of 30 (93%)
+     - 20 of 20
+     - both bars met
+   * - seed 1
+     - 28 of 30 (93%)
+     - 16 of 20
+     - both bars met
+   * - seed 2
+     - 28 of 30 (93%)
+     - 19 of 20
+     - both bars met
+   * - seed 3
+     - 29 of 30 (97%)
+     - 19 of 20
+     - both bars met
+
+Seven of the drawn mutants sit in logic that 1.4 changed. Five are on the twiddle
+multiplier's half products and their sums (``frc_complex_multiplier.sv`` 42, 51 twice and 57
+caught in ``bypass``, and bit 23 of ``im_upper`` stuck at 1 on line 39 proved
+equivalent in seed 2). One is on the shift by the blend's ``blend_shift`` copy
+(``frc_blend.sv`` 92, caught in ``bypass``), and one on the peak tests' ``agree_tol`` copy, which
+survived. No draw fell on ``gate_advance``, the clock requests or ``peak_key``. In seed 3 the
+prover also settled ``frc_input.sv`` 296, the ``frame_number`` survivor of release 1.3.1, as
+equivalent, and sign-off set aside two mutants on the luma writer's RAM pins by its rule and
+redrew them.
+
+Survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - answer
+   * - default
+     - ``frc_peak_tests.sv`` 82, ``agree_tol[0]`` stuck at 1
+     - caught by ``make unit-peaks``, below
+   * - default
+     - ``frc_input.sv`` 198, ``to_engine`` stuck at 1
+     - timing only (Release 1.2)
+   * - seed 1
+     - ``frc_ram_256x34.sv`` 17 (``u_peaks.u_table.u_peak_ram0``), ``~test_se`` stuck at 1
+     - answered by the own check scan_shift (Release 1.3.1)
+   * - seed 1
+     - ``frc_regfile_64x64.sv`` 27 (``u_spo_fifo`` read clock), ``~test_se`` stuck at 1
+     - answered by the own check scan_shift (Release 1.3.1)
+   * - seed 1
+     - ``frc_regfile_32x46.sv`` 26 (``u_vec_fifo`` write clock), ``~test_se`` stuck at 1
+     - answered by the own check scan_shift (Release 1.3.1)
+   * - seed 1
+     - ``frc_input.sv`` 158, ``lsi_mode == MODE_WAIT`` stuck at 1 in ``align_ready``
+     - timing only (Release 1.2)
+   * - seed 1
+     - ``frc_fft_twiddle.sv`` 129, enable of ``out_side`` stuck at 1, path 0 stage 0
+     - equivalent for every run (Release 1.2)
+   * - seed 1
+     - ``frc_spectrum_out.sv`` 151, advance of ``spo_word`` stuck at 1
+     - equivalent (Release 1.2, line 148 there)
+   * - seed 2
+     - ``frc_transform_control.sv`` 477, bit 16 of ``stage2_address`` (bit 0 of RAM 2's held
+       address) stuck at 0
+     - equivalent (Release 1.2, line 475 there)
+   * - seed 2
+     - ``frc_peak_table.sv`` 86, bit 3 of ``beat_column`` inverted
+     - equivalent (Release 1.3.1)
+   * - seed 2
+     - ``frc_fft_path.sv`` 57, bit 1 of the input count stuck at 0, path 0
+     - equivalent (Release 1.2)
+   * - seed 3
+     - ``frc_ring_node.sv`` 83, ring reset of ``answer_data`` stuck at 0
+     - equivalent (Release 1.2)
+   * - seed 3
+     - ``frc_clock_reset.sv`` 176, ``~test_mode`` stuck at 0 in ``core_hold_seen``
+     - equivalent (Release 1.2)
+
+Only the first is new. The register ``agree_tol`` in ``frc_peak_tests.sv`` reloads from
+``cfg_agree_tol`` on every core edge, and with bit 0 stuck at 1 a tolerance of 0 acts as 1 and a
+tolerance of 2 as 3. The top-level bench runs every tile at the default AGREE_TOL of 1, where the
+bit is 1 anyway. Only the ``ring`` run writes 2, and it reads the value back from the ring register
+with no tile in flight, so no run of the locked bench can see the mutant. The peak unit bench sets
+the tolerance per tile and has frames at AGREE_TOL 0, 2 and 3. We made a mutated version of
+``frc_peak_tests.sv`` outside the repository, in which the register loads
+``{cfg_agree_tol[1], 1'b1}``, and built the unit bench against it with
+``make unit-peaks PEAKS_BUILD=<scratch> PEAKS_SOURCES=<the list with that file>``. It failed on 14
+of the 393 handoffs, all in tiles at AGREE_TOL 0 and 2, on the agreement bits::
+
+   peaks: handoff 298 at cycle 193520: flagged 1 ok 00001011 info 1482 peaks 000000000000cb21becb3f89
+   peaks: handoff 308 at cycle 199932: flagged 1 ok 00001111 info 1d80 peaks 000000000000efedf9f8028b
+   peaks: handoff 320 at cycle 207154: flagged 1 ok 00001011 info 0580 peaks 00000000000028e33924f145
+   peaks: 379 passed, 14 failed
+
+``make unit-peaks`` on the design passes all 393 handoffs, so the unit bench needs no change.
+Sign-off's draw does not run the unit benches, so this mutant will still be listed as a
+survivor wherever a draw picks it.
+
+Every other survivor repeats one of an earlier release with the same change, and the files it
+sits in are unchanged in 1.4 except for ``frc_spectrum_out.sv`` and ``frc_transform_control.sv``,
+where lines were added above it. For those two we read the changed RTL again.
+``spo_word`` is still loaded on ``advance && stage1_valid`` and pushed in the next cycle, and
+``gate_advance`` and ``read_gate`` reach only the clock requests, never the held address of
+RAM 2. ``advance`` still falls only on a stall in the forward column pass
+(``spo_almost_full``) and on the handoff hold of the inverse row pass
+(``frc_transform_control.sv`` 525 to 528). The deeper normalizer moves the write-back within
+the column pass and adds no other stall, so the earlier answers still hold. The three
+``~test_se`` survivors are on memory wrappers that 1.4 does not touch.
+
+Coverage on the 1.4 RTL, from
+``signoff run signoff/matapedia_frc.toml --only coverage -j 4 --out build/cov14``, is 1,827 of
+1,830 lines (99.84%) and 804 of 807 branches (99.63%), above the 99.83% and 99.62% of release
+1.3.1 (see "Coverage of the top-level bench").
+
+Not run or not checked:
+
+* The arguments reused from earlier releases rest on reading the RTL and on the port trace
+  comparisons made for release 1.2. We did not compare port traces again on 1.4.
+* The scan_shift answer to the ``~test_se`` survivors was shown on the 1.3 routed netlist. The
+  1.4 layout was not built here, so the check was not repeated on it.
+* The mutated ``frc_peak_tests.sv`` forces the bit at the register's input rather than at its
+  output, which is the same after the first core edge. Only the unit bench ran on it.
+* Gate-level runs, ``make bench-random`` and the 1350 MHz configuration were not run for these
+  draws.
+
 Release 1.3.1
 -------------
 
