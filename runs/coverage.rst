@@ -15,7 +15,10 @@ before and after the exclusions were added. The first three come from
 checkout that held the bench named in the row. The last row comes from
 ``signoff run signoff/matapedia_frc.toml --only lock,design,bench,mutants,coverage -j 4`` on the
 RTL with the dead logic of the skid register and of the direct write-back removed (see
-Removed logic).
+Removed logic). The row "release 1.4 RTL" comes from
+``signoff run signoff/matapedia_frc.toml --only coverage -j 4 --out build/cov14`` on commit
+0b58f7b, with the locked bench of release 1.3.1. Release 1.3.1 had 1,783 of 1,786 lines
+(99.83%) and 785 of 788 branches (99.62%).
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +51,21 @@ Removed logic).
      - two, below
      - 1,773 of 1,776 (99.83%)
      - 780 of 783 (99.62%)
+   * - release 1.4 RTL
+     - two, below
+     - 1,827 of 1,830 (99.84%)
+     - 804 of 807 (99.63%)
 
-In the last run all twelve bench runs passed, and the mutant check caught 28 of 30 mutants over
-all modules and 20 of 20 in control logic. Its two survivors, ``frc_input.sv`` line 198 and
-``frc_reset_sync.sv`` line 12, are the two that "Mutant runs of the top-level bench" explains.
-The run before the removal gave the same counts and the same two survivors.
+In the run with the dead logic removed all twelve bench runs passed, and the mutant check caught 28
+of 30 mutants over all modules and 20 of 20 in control logic. Its two survivors, ``frc_input.sv``
+line 198 and ``frc_reset_sync.sv`` line 12, are the two that "Mutant runs of the top-level bench"
+explains. The run before the removal gave the same counts and the same two survivors.
+
+On the 1.4 RTL the uncovered lines and branches are the same three as in release 1.3.1, the default
+arms at ``frc_registers.sv`` 121 and ``frc_transform_control.sv`` 254 and 255 and the ``else`` of
+``frc_input.sv`` 359. No line or branch of the 1.4 logic is left uncovered (the configuration
+copies, ``peak_key``, ``gate_advance`` and the clock requests, the half products and the two new
+normalizer stages). Both exclusions still match one point each.
 
 Bench additions
 ---------------
