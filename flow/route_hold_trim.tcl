@@ -19,7 +19,7 @@ namespace eval hold_trim {
   # The routed repair's hold margin (ps), and the setup slack (ps) under which a chain's driver
   # keeps the chain
   variable margin 10.0
-  variable setup_guard 25.0
+  variable setup_guard 15.0
 
   proc is_hold {inst} {
     regexp {^hold[0-9]+$} [$inst getName]
