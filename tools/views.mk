@@ -19,7 +19,8 @@ VIEWS_LIBS_slow = $(call corner_cell_libs,SS) $(MEMORY_VIEWS) $(CURDIR)/macros/f
 VIEWS_LIBS_fast = $(call corner_cell_libs,FF) $(MEMORY_VIEWS) $(CURDIR)/macros/frc_pll_ff.lib
 VIEWS_LIBS_typical = $(call corner_cell_libs,TT) $(MEMORY_VIEWS) $(CURDIR)/macros/frc_pll_tt.lib
 
-VIEWS_MODELS = $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib)
+VIEWS_MODELS = $(VIEWS_STEM).lef $(VIEWS_STEM).v $(VIEWS_STEM).sdc $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).lib) \
+	$(VIEWS_STEM)_1350.sdc
 VIEWS_FILES = $(VIEWS_MODELS) $(VIEWS_STEM).gds $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STEM)_$(corner).spef)
 
 # The flow makes the default database first. One named on the command line is taken as it is.
@@ -63,6 +64,16 @@ $(VIEWS_STEM)_slow.lib $(VIEWS_STEM).sdc &: $(VIEWS_INPUTS) $(VIEWS_SDC) $(filte
 	VIEWS_STEP=slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_LIBERTY=$(VIEWS_STEM)_slow.lib \
 	  VIEWS_CONSTRAINTS=$(VIEWS_STEM).sdc $(VIEWS_SESSION) \
 	  > $(VIEWS_WORK)/slow.log 2>&1 || { tail -20 $(VIEWS_WORK)/slow.log; exit 1; }
+
+# The 1350 MHz grade: the hand-off SDC again, with the grade's core period in the constraints.
+# The session writes the slow model as well, which must equal the one of the 1188 MHz grade,
+# since the models carry no clock period. The three models then serve both grades.
+$(VIEWS_STEM)_1350.sdc: $(VIEWS_STEM)_slow.lib $(VIEWS_INPUTS) $(VIEWS_SDC) $(filter-out placement,$(VIEWS_PARASITICS))
+	mkdir -p $(VIEWS_WORK)
+	CORE_PERIOD=740.74 VIEWS_STEP=slow VIEWS_LIBS="$(VIEWS_LIBS_slow)" VIEWS_LIBERTY=$(VIEWS_WORK)/slow_1350.lib \
+	  VIEWS_CONSTRAINTS=$@ $(VIEWS_SESSION) \
+	  > $(VIEWS_WORK)/slow_1350.log 2>&1 || { tail -20 $(VIEWS_WORK)/slow_1350.log; exit 1; }
+	cmp $(VIEWS_WORK)/slow_1350.lib $(VIEWS_STEM)_slow.lib || { echo "the slow model differs at 740.74 ps"; rm $@; exit 1; }
 
 $(VIEWS_STEM)_%.lib: $(VIEWS_INPUTS) $(VIEWS_SDC) $(filter-out placement,$(VIEWS_PARASITICS))
 	mkdir -p $(VIEWS_WORK)
