@@ -240,3 +240,31 @@ break are not counted).
      - not routed
      - 9,409
      - Speed grade at 1350 MHz
+   * - release 1.4: three-stage twiddle multiplier at 740.74 ps (synthesis only)
+     - floorplan, stopped at 54.45% of the outline
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 20,342 (synthesis, macros included)
+     - Release 1.4 layout
+   * - release 1.4, layout A: the 1.4 RTL with the 1.3 flow scripts (commit 0b58f7b)
+     - GDS
+     - +31.0
+     - 0
+     - +3.1
+     - 0
+     - not run (the router's 84 at the notch wall, as in 1.3)
+     - 10,240
+     - Release 1.4 layout
+   * - release 1.4, layout B: loop clock group, leaf flavour trims, port hold checks as
+       sign-off reads them (commit aa15cf3)
+     - GDS
+     - +14.5
+     - 0
+     - +5.7
+     - 0
+     - not run (the router's 84 at the notch wall)
+     - 10,231
+     - Release 1.4 layout
