@@ -7,6 +7,47 @@ estimator and the register ring. These notes give what the chip needs to place, 
 reset and test the block. Ports, registers and stream formats are in the Matapedia-FRC interface
 specification. All coordinates are in um from the block's lower-left corner.
 
+Release 1.4
+-----------
+
+Release 1.4 adds a second speed grade. The one layout is built at the 1350 MHz grade's core
+period and signed off at both grades, so a chip can take the block at either core clock with
+the same views, outline and pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - PLL ``mult``
+     - core period
+     - PLL_CTRL write to start the core
+   * - 1188 MHz
+     - 44
+     - 841.75 ps
+     - 0x2C01
+   * - 1350 MHz
+     - 50
+     - 740.74 ps
+     - 0x3201
+
+The PLL's data sheet must cover ``mult`` 44 and 50 from the 27 MHz reference. The PLL views of
+the project model any ``mult`` from 1 to 63 and carry no arc that depends on it, so the block's
+timing at a grade follows only from the core period in the functional constraints.
+
+The fabric, ring, test and reference clocks, every port budget, the register map and the pins
+do not change. A tile takes a few more core cycles at 1350 MHz, because the fabric stays at
+1.0 GHz (1,894 cycles a tile and 2,885 of latency on the workload, against 1,849 and 2,840 at
+1188 MHz), and both grades keep the specification's limits of 2,048 and 3,400 cycles. The
+configuration registers PEAK_RATIO, AGREE_TOL, BLEND_SHIFT and PEAK_FLOOR reach the core one
+core cycle after the ring register takes a write, through copies on ``core_clk`` (interface
+specification, section Registers). They stay static while tiles are in flight, as before.
+
+The hand-off views hold one set of Liberty models for both grades, since the models carry no
+clock period, and the views' build checks that the slow model written under the 1350 MHz
+constraints equals the one written under the 1188 MHz ones. Each grade has its own hand-off
+SDC: ``matapedia_frc.sdc`` at 841.75 ps and ``matapedia_frc_1350.sdc`` at 740.74 ps, which
+differ only in the core period and the four crossing bounds of one core period.
+
 Release 1.3
 -----------
 
@@ -410,7 +451,7 @@ the block up over the register ring:
 
 #. Release ``ring_rst_n``, ``fab_rst_n`` and ``core_rst_n``.
 #. Write PEAK_RATIO, AGREE_TOL and BLEND_SHIFT if the defaults do not suit.
-#. Write PLL_CTRL = 0x2C01 (mult 44, enable).
+#. Write PLL_CTRL = 0x2C01 (mult 44, enable) for 1188 MHz, or 0x3201 (mult 50) for 1350 MHz.
 #. Poll STATUS until bit 1 (core running) is set, about 1.3 us after the write.
 #. Start the tile stream at a frame start on both ``lsi`` and ``cand``.
 
@@ -575,8 +616,8 @@ database.
      - ``matapedia_frc_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - one extraction, the same in all three
    * - SDC
-     - ``matapedia_frc.sdc``
-     - functional constraints, for the netlist
+     - ``matapedia_frc.sdc``, ``matapedia_frc_1350.sdc``
+     - functional constraints at each grade, for the netlist
 
 The views have these limits:
 

@@ -14,8 +14,8 @@ sixteen 8x8 blocks is scored by SAD against the motion estimator's four candidat
 peaks that agree with the dominant one. A blend stage then emits one record per block: a vector,
 a cost and a fallback weight for the interpolator.
 
-The block is flat ASAP7 at 1188 MHz, with 21 SRAM macros and a black-box PLL, in an L-shaped
-outline whose notch holds the interpolator. Ports, formats and registers are in the Matapedia-FRC
+The block is flat ASAP7 at 1188 MHz, with a 1350 MHz speed grade, 21 SRAM macros and a
+black-box PLL, in an L-shaped outline whose notch holds the interpolator. Ports, formats and registers are in the Matapedia-FRC
 interface specification. This document covers the function, the pipeline, the memories and the
 physical plan.
 
@@ -179,8 +179,8 @@ Clocks and modes
      - period
      - setup / hold uncertainty
    * - ``core_clk``
-     - ``u_pll/clk_out``, 44 x ``ref_clk``
-     - 841.75 ps
+     - ``u_pll/clk_out``, 44 x ``ref_clk`` (50 x at the 1350 MHz grade)
+     - 841.75 ps (740.74 ps)
      - 25 / 8 ps
    * - ``fab_clk``
      - port, every data port
@@ -198,6 +198,10 @@ Clocks and modes
      - port, PLL reference only
      - 37.04 ns (27 MHz)
      -
+
+The 1350 MHz grade is the same block at ``mult`` 50. Only the core period changes, with the
+four crossing bounds of one core period that follow it. The layout is built at the grade's
+period and signed off at both.
 
 All clocks are asynchronous to each other. Each domain's root is a clock mux that selects
 ``test_clk`` when ``test_mode`` is high. The PLL output passes a clock gate,
@@ -402,7 +406,9 @@ on ``vec``:
 A 17-column pass at two paths takes 9 rounds of 32 cycles, 288 in all. The engine spends about
 1,835 cycles on a tile, and the next tile is admitted about 170 cycles before the engine frees,
 so the sustained rate is one tile in about 1,850 cycles against a budget of 2,048. At 1188 MHz
-and 60 frames/s the budget covers 9,668 tiles a frame, 23% more than the 7,854 of a frame.
+and 60 frames/s the budget covers 9,668 tiles a frame, 23% more than the 7,854 of a frame. At
+1350 MHz a tile takes a few more core cycles, because the fabric still delivers a tile's 552
+beats at 1.0 GHz, and the workload takes 1,894 cycles a tile against 1,849 at 1188 MHz.
 
 A new tile is admitted, by holding ``lsi_tready`` low on its first beat, only when
 
