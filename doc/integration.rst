@@ -551,42 +551,73 @@ running PLL.
 Hand-off figures
 ----------------
 
-This table holds the figures of the last recorded layout, release 1.3, and is replaced with each
-sign-off run. The layout, the views and the figures come from
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` in a clean checkout of commit
-c1a70ea (DEF SHA-256 ``50ead4270435``). That run passed sign-off and every own check.
+This table holds the figures of the last recorded layout, release 1.4, and is replaced with each
+sign-off run. The layout, the views and the figures come from ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` at commit 228753d (DEF SHA-256
+``751bc20fc4e5``), which signed the one layout off under both grades' configurations. That run
+passed sign-off under both and every own check.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - measured
+     - 1188 MHz
+     - 1350 MHz
      - check
    * - cells and signal wires in or over the PLL keep-out
      - none
      - none
+     - the same layout
      - own check ``keep_out``
    * - ``VDD_PLL`` static drop at 2.5 mW
      - at most 2%
      - 0.09% (own check), 0.11% in sign-off's ir check
+     - 0.11% in sign-off's ir check
      - own check ``pll_rail_drop``, sign-off ir check
    * - ``ref_clk`` transition at the PLL pin, at every corner
      - at most 40 ps
-     - 17.8 ps at SS, 11.3 ps at TT, 8.2 ps at FF (extracted)
+     - 17.5 ps at SS, 11.1 ps at TT, 8.1 ps at FF (extracted)
+     - the same layout
      - own check ``ref_clk_transition``
    * - ``core_clk`` skew at SS, registers and memory clock pins
      - at most 40 ps
-     - 32.0 ps
+     - 38.7 ps
+     - 38.7 ps
      - own check ``clock_tree``
    * - worst setup and hold slack over every mode and corner
      - at least 0
-     - 27.2 ps setup (``func`` at SS), 4.9 ps hold (``func`` and ``bypass`` at FF)
+     - 55.3 ps setup (``func`` at SS), 5.7 ps hold (``bypass`` and ``shift`` at FF)
+     - 14.5 ps setup (``func`` at SS), 5.7 ps hold
      - sign-off slack check
    * - static drop on ``VDD`` and ``VSS``
      - at most 3%
-     - 0.82% and 2.06%
+     - 0.97% and 2.12%
+     - 1.09% and 2.14%, with the grade's memory powers
      - sign-off ir check
+
+Each synchronizer's first stage has time to resolve beyond its timed path to the second stage.
+As the setup slack of that path at SS, with the derates and uncertainty of sign-off, it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - synchronizers
+     - count
+     - 1188 MHz
+     - 1350 MHz
+   * - on ``core_clk`` (FIFO pointers, flush, lock and reset chains)
+     - 33
+     - 678.2 to 709.7 ps
+     - 577.2 to 608.6 ps
+   * - on ``fab_clk``
+     - 43
+     - 721.7 to 867.6 ps
+     - the same
+   * - on ``ring_clk``
+     - 10
+     - 9,461.6 to 9,589.7 ps
+     - the same
 
 Hand-off views
 --------------

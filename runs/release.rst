@@ -1,6 +1,135 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 closes the 1350 MHz grade. The RTL gains two normalizer stages, split twiddle
+products, clock requests for the transform RAMs from a copy of ``advance``, core-side copies of
+the static configuration and a copy of the peak list for its tests; the flow builds one layout
+at 740.74 ps with the peak list's loop under one clock parent and the hold trim reading port
+checks as sign-off does (record Release 1.4 layout). The locked 1.3.1 testbench judges it at
+both multipliers.
+
+The record run ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` in the work
+tree at commit 228753d, on the layout that the flow had built there from that commit's inputs
+(layout C, final DEF SHA-256 ``751bc20fc4e5``). A clean clone of the same commit, built beside
+it from an empty build folder at eight layout threads, gave a byte-identical final DEF and
+LEF, and the LEF equals release 1.3's file. The run signed the one database off under both
+configurations, each in about 28 minutes, and ran the own checks after each:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 812 s
+   PASS  power        6 of 6 items passed, 822 s
+   PASS  ir           3 of 3 items passed, 1598 s
+   PASS  mutants      2 of 2 items passed, 1709 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS matapedia_frc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+   PASS  slack        69 of 69 items passed, 399 s
+   PASS  power        6 of 6 items passed, 968 s
+   PASS  ir           3 of 3 items passed, 1500 s
+   PASS  mutants      2 of 2 items passed, 1533 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS matapedia_frc_1350: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 0 0
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK slvt_share PASS 9.2% 32%
+   CHECK pll_rail_drop PASS 0.09% 2%
+   CHECK ref_clk_transition PASS 17.5ps 40ps
+   CHECK keep_out PASS 0 0
+   CHECK utilization PASS 57.2% 48-58%
+   CHECK clock_tree PASS 38.7ps 40ps
+   CHECK test_clock_offset PASS 1.6ps 10ps
+   CHECK hold_cells PASS 2065 2200
+
+   (under matapedia_frc_1350, at 740.74 ps and mult 50)
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK clock_tree PASS 38.7ps 40ps
+
+The effective constraints of the two runs differ only in the core period: ``create_clock -name
+core_clk -period 0.841750`` under ``matapedia_frc`` and ``0.740740`` under
+``matapedia_frc_1350``, with the four crossing bounds of one core period following it, against
+the one DEF above.
+
+.. list-table:: Release 1.4 goals, record run
+   :header-rows: 1
+
+   * - figure
+     - 1.3
+     - 1.4 at 1188 MHz
+     - 1.4 at 1350 MHz
+     - goal
+   * - SIGNOFF PASS
+     - pass
+     - pass
+     - pass
+     - pass under both
+   * - tile, latency, handoff cycles
+     - 1,847 / 2,837 / 8
+     - 1,849 / 2,840 / 8
+     - 1,894 / 2,885 / 8
+     - within 2,048 / 3,400 / 12
+   * - worst setup at SS / hold at FF
+     - +27.2 / +4.9 ps
+     - +55.3 / +5.7 ps
+     - +14.5 / +5.7 ps
+     - at least 0
+   * - power on the workload, TT
+     - 104.2 mW
+     - 106.4 mW
+     - 118.7 mW
+     - at most 115 mW at 1188 MHz; recorded at 1350 MHz
+   * - leakage
+     - 5.277 mW
+     - 5.286 mW
+     - 5.286 mW
+     - recorded
+   * - standard-cell area
+     - 9,766.6 um2
+     - 10,220.4 um2
+     - the same layout
+     - at most 10,235 um2
+   * - hold cells
+     - 1,864
+     - 2,065
+     - the same layout
+     - at most 2,200
+   * - SLVT share
+     - 7.9%
+     - 9.2%
+     - the same layout
+     - at most 32%
+   * - ``core_clk`` skew at SS / TT / FF
+     - 32.0 / 27.4 / 28.4 ps
+     - 38.7 / 34.2 / 34.3 ps
+     - the same tree
+     - at most 40 ps
+   * - static IR, ``VDD`` / ``VSS``
+     - 0.82 / 2.06%
+     - 0.97 / 2.12%
+     - 1.09 / 2.14% (grade's memory powers)
+     - at most 3%
+   * - outline, pins, PLL place, LEF
+     - 1.0's
+     - 1.0's (LEF byte-identical)
+     - the same
+     - unchanged
+
+The time left to resolve at each synchronizer's first stage, as the setup slack from the first
+stage to the second at SS with sign-off's derates and uncertainty
+(``runs/layout_1_4/sync_resolution.tcl`` on each run's database), is at least 678.2 ps on the
+33 ``core_clk`` synchronizers at 1188 MHz and 577.2 ps at 1350 MHz. The 43 on ``fab_clk`` keep
+721.7 ps and the 10 on ``ring_clk`` 9,461.6 ps at both grades.
+
 Release 1.3.1
 -------------
 

@@ -268,3 +268,13 @@ break are not counted).
      - not run (the router's 84 at the notch wall)
      - 10,231
      - Release 1.4 layout
+   * - release 1.4, layout C: hold trim guard at 15 ps (whole sign-off run with ``--record`` at
+       commit 228753d, under both configurations; a clean clone built the same DEF)
+     - GDS
+     - +55.3 at 841.75 ps, +14.5 at 740.74 ps
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 10,220
+     - Releases, section Release 1.4
