@@ -124,6 +124,34 @@ the one DEF above.
      - the same
      - unchanged
 
+The release run cloned commit c7308f9, which carries the tag ``v1.4`` and whose README gives the
+figures of the record run, into an empty folder and ran ``make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FULL_THREADS=12``. The clone had been built to the final views from an empty build
+folder at commit 228753d, whose layout inputs c7308f9 leaves unchanged (it adds only records,
+documents and ``runs/signoff.csv``), so make redid only the GDS merge. Both grades signed off,
+and every own check passed with the figures of the record run:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 377 s
+   PASS  ir           3 of 3 items passed, 1121 s
+   PASS  mutants      2 of 2 items passed, 1157 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS matapedia_frc: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        69 of 69 items passed, 259 s
+   PASS  ir           3 of 3 items passed, 1186 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS matapedia_frc_1350: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The clone's folder had no locked copy beside it when the first configuration ran, so its lock
+check had nothing to compare. Once the copy stood beside it, the grade's run compared the lock,
+and ``signoff run signoff/matapedia_frc.toml --only lock`` in the same clone passed 3 of 3
+items. The final DEF had the sum of the record run (``751bc20fc4e5``).
+
 The time left to resolve at each synchronizer's first stage, as the setup slack from the first
 stage to the second at SS with sign-off's derates and uncertainty
 (``runs/layout_1_4/sync_resolution.tcl`` on each run's database), is at least 678.2 ps on the
