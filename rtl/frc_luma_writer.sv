@@ -4,7 +4,9 @@
 // a pair has delivered the samples of a slot (three 60-bit words per row), the slot is written
 // to all six RAMs in one cycle, even row to RAMs 0..2 and odd row to RAMs 3..5, so a tile with
 // its window costs the reader 104 cycles. Within a half, the row pair h of the tile lies at
-// addresses 3h..3h+2 and that of the window at 48+3h..48+3h+2.
+// addresses 3h..3h+2 and that of the window at 48+3h..48+3h+2. A half counts as written from
+// the write of its last window slot (local address 119) until the next tile's first beat for
+// that half.
 module frc_luma_writer
   import frc_pkg::*;
 (
@@ -20,10 +22,12 @@ module frc_luma_writer
 
   output logic             write_busy,
   output logic [7:0]       write_addr,
-  output logic [5:0][59:0] write_word
+  output logic [5:0][59:0] write_word,
+  output logic [1:0]       half_written
 );
 
   localparam logic [6:0] WINDOW_BASE = 7'd48;
+  localparam logic [6:0] WINDOW_LAST = 7'd119;
 
   logic       accept;
   logic [2:0] beat_position;
@@ -40,6 +44,7 @@ module frc_luma_writer
   logic [1:0]   write_slot;
   logic [719:0] even_words;
   logic [719:0] odd_words;
+  logic [1:0]   half_written_next;
 
   assign accept = luma_valid && luma_ready;
 
@@ -114,6 +119,25 @@ module frc_luma_writer
     if (accept) begin
       write_slot <= slot;
       write_addr <= {luma_half, row_base + 7'(slot)};
+    end
+  end
+
+  // halves with their window in
+  always_comb begin
+    half_written_next = half_written;
+    if (write_busy && write_addr[6:0] == WINDOW_LAST) begin
+      half_written_next[write_addr[7]] = 1'b1;
+    end
+    if (accept && luma_first) begin
+      half_written_next[luma_half] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      half_written <= 2'b00;
+    end else begin
+      half_written <= half_written_next;
     end
   end
 

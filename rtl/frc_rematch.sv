@@ -3,7 +3,9 @@
 // The luma of two tiles sits in the six luma RAMs, one tile in each address half, and the
 // candidate words of two tiles in the two list RAMs. A tile takes the handoff when the unit is
 // idle and its list is complete; its blocks are then scored, or passed through when the tile
-// is not flagged, and its half and list are released when its 16th record is pushed.
+// is not flagged, and its half and list are released when its 16th record is pushed. The
+// window may still be arriving at the handoff, so the luma reads of a flagged tile wait until
+// its half has been written.
 module frc_rematch
   import frc_pkg::*;
 (
@@ -56,11 +58,13 @@ module frc_rematch
   logic       tile_done;
   logic [1:0] half_busy;
   logic [1:0] half_busy_next;
+  logic       window_ready;
 
   // luma writes
   logic             write_busy;
   logic [7:0]       write_addr;
   logic [5:0][59:0] write_word;
+  logic [1:0]       half_written;
 
   // candidate lists
   logic [1:0]  list_full;
@@ -140,19 +144,30 @@ module frc_rematch
     end
   end
 
+  // The flag is dropped for the cycle after a handoff, while tile_half and tile_flagged still
+  // describe the previous tile, so it can only be late and never early.
+  always_ff @(posedge clk) begin
+    if (rst || match_start) begin
+      window_ready <= 1'b0;
+    end else begin
+      window_ready <= !tile_flagged || half_written[tile_half];
+    end
+  end
+
   // luma write buffer
   frc_luma_writer u_luma_writer (
-    .clk         (clk),
-    .rst         (rst),
-    .luma_valid  (luma_valid),
-    .luma_ready  (luma_ready),
-    .luma_data   (luma_data),
-    .luma_window (luma_window),
-    .luma_first  (luma_first),
-    .luma_half   (luma_half),
-    .write_busy  (write_busy),
-    .write_addr  (write_addr),
-    .write_word  (write_word)
+    .clk          (clk),
+    .rst          (rst),
+    .luma_valid   (luma_valid),
+    .luma_ready   (luma_ready),
+    .luma_data    (luma_data),
+    .luma_window  (luma_window),
+    .luma_first   (luma_first),
+    .luma_half    (luma_half),
+    .write_busy   (write_busy),
+    .write_addr   (write_addr),
+    .write_word   (write_word),
+    .half_written (half_written)
   );
 
   // candidate lists
@@ -212,6 +227,7 @@ module frc_rematch
     .cand_addr     (cand_addr),
     .cand_rdata    (cand_rdata[tile_list][19:0]),
     .write_busy    (write_busy),
+    .window_ready  (window_ready),
     .op_issue      (op_issue),
     .op_load       (op_load),
     .op_ref        (op_ref),
@@ -356,6 +372,9 @@ module frc_rematch
   // a new tile's luma goes only into a released half, and a handoff only to an idle unit
   a_luma_half_free: assert property (@(posedge clk) disable iff (rst)
     luma_valid && luma_ready && luma_first |-> luma_half_free[luma_half]);
+
+  a_luma_window_written: assert property (@(posedge clk) disable iff (rst)
+    luma_read |-> half_written[tile_half]);
 
   a_match_ready: assert property (@(posedge clk) disable iff (rst)
     match_start |-> match_ready);

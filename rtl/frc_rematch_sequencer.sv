@@ -5,7 +5,9 @@
 // then one job for each candidate in the window, the last one ending the block. A job passes
 // two stages that turn its vector into a pixel position and RAM addresses, and the issuer
 // splits it into four read ops of two rows each. A block without a candidate in the window,
-// and every block of an unflagged tile, ends with a job that reads nothing.
+// and every block of an unflagged tile, ends with a job that reads nothing. Ops are held
+// while the write buffer owns the RAMs and while window_ready is low, which it is for a
+// flagged tile whose window is still arriving.
 module frc_rematch_sequencer
   import frc_pkg::*;
 (
@@ -25,6 +27,7 @@ module frc_rematch_sequencer
 
   // read ops to the luma RAMs
   input  logic            write_busy,
+  input  logic            window_ready,
   output logic            op_issue,
   output logic            op_load,
   output logic            op_ref,
@@ -134,6 +137,7 @@ module frc_rematch_sequencer
   logic        j_take;
 
   logic        op_valid;
+  logic        op_hold;
   logic        op_free;
 
   function automatic logic in_window(input logic [9:0] value);
@@ -376,9 +380,10 @@ module frc_rematch_sequencer
     end
   end
 
-  // issuer: four row-pair ops a job, held while the write buffer owns the RAMs
-  assign op_free = !op_valid || !write_busy;
-  assign op_issue = op_valid && !write_busy;
+  // issuer: four row-pair ops a job
+  assign op_hold = write_busy || !window_ready;
+  assign op_free = !op_valid || !op_hold;
+  assign op_issue = op_valid && !op_hold;
   assign j_finish = j_valid && op_free && (j_kind == JOB_END || j_pair == 2'd3);
   assign j_take = g_valid && (!j_valid || j_finish);
 
