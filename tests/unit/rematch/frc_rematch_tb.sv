@@ -45,7 +45,7 @@ module frc_rematch_tb;
   logic [127:0] info_mem [MAX_TILES];
   logic [39:0]  record_mem [MAX_TILES * BLOCKS];
   logic [47:0]  score_mem [MAX_SCORES];
-  logic [31:0]  params [8];
+  logic [31:0]  params [11];
 
   int tiles;
   int score_count;
@@ -53,11 +53,15 @@ module frc_rematch_tb;
   int cand_gap;
   int vec_full_pct;
   int vec_hold;
+  int window_gap;
+  int window_last_hold;
+  bit early_handoff;
   bit ignore_half_free;
   bit running = 1'b0;
 
   int cycle = 0;
   int errors = 0;
+  int rows_done [MAX_TILES];
   int luma_done [MAX_TILES];
   int record_index = 0;
   int score_index = 0;
@@ -66,6 +70,7 @@ module frc_rematch_tb;
   int start_cycle [MAX_TILES];
   int rematch_cycles [MAX_TILES];
   int write_cycles [MAX_TILES];
+  int window_cycles [MAX_TILES];
   int match_count = 0;
 
   frc_rematch dut (
@@ -118,6 +123,9 @@ module frc_rematch_tb;
     vec_full_pct = params[5];
     vec_hold = params[6];
     void'($urandom(params[7]));
+    window_gap = params[8];
+    window_last_hold = params[9];
+    early_handoff = params[10][0];
     if (tiles < 1 || tiles > MAX_TILES || score_count > MAX_SCORES) begin
       $fatal(1, "frc_rematch_tb: bad params in %s", folder);
     end
@@ -144,10 +152,18 @@ module frc_rematch_tb;
   end
 
   // luma beats, each tile into its half once the rematch has released it
+  // Window beats are offered window_gap cycles after the previous beat was taken, and the last
+  // one window_last_hold cycles later still.
   initial begin
     wait (running);
     for (int n = 0; n < tiles; n++) begin
       for (int b = 0; b < TILE_LUMA_BEATS; b++) begin
+        if (b >= TILE_BEATS) begin
+          repeat (window_gap + (b == TILE_LUMA_BEATS - 1 ? window_last_hold : 0)) begin
+            luma_valid = 1'b0;
+            @(negedge clk);
+          end
+        end
         while (chance(luma_gap) || (b == 0 && !ignore_half_free && !luma_half_free[n % 2])) begin
           luma_valid = 1'b0;
           @(negedge clk);
@@ -161,6 +177,9 @@ module frc_rematch_tb;
           @(negedge clk);
         end
         @(negedge clk);
+        if (b == TILE_BEATS - 1) begin
+          rows_done[n] = cycle;
+        end
       end
       luma_done[n] = cycle;
     end
@@ -190,11 +209,16 @@ module frc_rematch_tb;
     cand_valid = 1'b0;
   end
 
-  // handoff: after the tile's luma, within 12 cycles of match_ready as the engine holds it
+  // handoff: after the tile's luma, or with early_handoff after its own rows as the engine
+  // allows, and within 12 cycles of match_ready as the engine holds it
+  function automatic int luma_in(int n);
+    return early_handoff ? rows_done[n] : luma_done[n];
+  endfunction
+
   initial begin
     wait (running);
     for (int n = 0; n < tiles; n++) begin
-      while (luma_done[n] == 0 || cycle < luma_done[n] + 4 || !match_ready) begin
+      while (luma_in(n) == 0 || cycle < luma_in(n) + 4 || !match_ready) begin
         @(negedge clk);
       end
       repeat ($urandom_range(11)) begin
@@ -282,6 +306,9 @@ module frc_rematch_tb;
     if (running && dut.write_busy && match_count > tiles_done) begin
       write_cycles[tiles_done]++;
     end
+    if (running && dut.u_sequencer.op_valid && !dut.op_issue && !dut.write_busy) begin
+      window_cycles[tiles_done]++;
+    end
   end
 
   // end of run
@@ -297,8 +324,9 @@ module frc_rematch_tb;
              score_index, score_count);
     end
     for (int n = 0; n < tiles; n++) begin
-      $display("frc_rematch_tb: tile %0d %s, rematch %0d cycles, %0d write stalls", n,
-               info_mem[n][104] ? "flagged" : "unflagged", rematch_cycles[n], write_cycles[n]);
+      $display("frc_rematch_tb: tile %0d %s, rematch %0d cycles, %0d write stalls, %0d window waits",
+               n, info_mem[n][104] ? "flagged" : "unflagged", rematch_cycles[n], write_cycles[n],
+               window_cycles[n]);
     end
     if (errors != 0) begin
       $fatal(1, "frc_rematch_tb: FAIL, %0d errors", errors);

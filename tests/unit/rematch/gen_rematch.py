@@ -25,6 +25,11 @@ RUNS = {
     # extreme samples, the largest shift and every block without a candidate
     "corner": dict(tiles=6, blend_shift=15, luma_gap=0, cand_gap=0, vec_full=0, vec_hold=1,
                    late={}, seed=37),
+    # handoff once the tile rows are in, window beats 24 cycles apart and the last one held
+    # back, so every flagged tile is handed off long before its window is complete
+    "slow_window": dict(tiles=8, blend_shift=8, luma_gap=10, cand_gap=10, vec_full=5, vec_hold=8,
+                        late={}, seed=41, window_gap=24, window_last_hold=3000,
+                        early_handoff=True),
 }
 
 # sweep with one expected record wrong, which the bench must report
@@ -128,6 +133,9 @@ def build_tiles(name, options, rng):
                 ok = [False] * 8
             if name == "sweep" and n == 5:
                 cands = [motion, motion, (motion[0], -motion[1]), motion] * 16
+            if name == "slow_window":
+                # block 15 reads the window's last beat (row 47, pixels 40 to 47)
+                cands[63] = (-8, -8)
             if n in (1, 8) or (name == "stress" and n in (3, 4)):
                 flagged = False
             if n % 4 == 2:
@@ -209,7 +217,9 @@ def main():
     write("score.hex", scores, 12)
     write("params.hex", [len(tiles), len(scores), options["blend_shift"], options["luma_gap"],
                          options["cand_gap"], options["vec_full"], options["vec_hold"],
-                         options["seed"]], 8)
+                         options["seed"], options.get("window_gap", 0),
+                         options.get("window_last_hold", 0),
+                         int(options.get("early_handoff", False))], 8)
     print("gen_rematch %s: %d tiles, %d scores, %d records, %d span kinds"
           % (name, len(tiles), len(scores), len(records), len(spans)))
 

@@ -3,7 +3,7 @@
 REMATCH_BUILD := build/rematch
 REMATCH_CASES := $(REMATCH_BUILD)/cases
 REMATCH_SIM   := $(REMATCH_BUILD)/sim
-REMATCH_RUNS  := sweep stress corner
+REMATCH_RUNS  := sweep stress corner slow_window
 
 REMATCH_SOURCES := \
 	rtl/frc_pkg.sv \
