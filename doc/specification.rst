@@ -143,6 +143,10 @@ reference block is the window at (8 + bx - vx, 8 + by - vy). Candidates with abs
 abs(vy) > 8 fall outside the window and are dropped. The SAD is the sum of the 64 absolute
 differences, at most 65,472. The smallest SAD wins, and the earlier candidate wins a tie.
 
+Because the fabric may pause ``lsi`` at any beat, the window can still be arriving when the
+tile reaches the rematch unit. A flagged tile is scored only once its whole window has been
+stored, and its records therefore do not depend on how fast the window arrives.
+
 Each block's record then carries:
 
 .. list-table::
@@ -289,11 +293,16 @@ a third of the port.
    handoff needs no RAM access and the next tile cannot overwrite it first. The tile's own
    peaks are then written to the table.
 #. **Handoff.** From the last correlation sample to rematch start, at most 12 cycles, crossing
-   the inside corner of the L in registered stages. The engine holds the last samples of the
-   inverse row pass until the rematch unit can take the handoff, so a late candidate list or a
-   stalled ``vec`` port delays the tile without breaking this bound.
+   the inside corner of the L in registered stages. The rematch unit takes the handoff when it
+   is idle and the tile's candidate list is complete. Until then the engine holds the last
+   samples of the inverse row pass, so a late candidate list or a stalled ``vec`` port delays
+   the tile without breaking this bound.
 #. **Rematch.** 16 absolute differences a cycle, two reference rows at a time. The current
-   block (640 bits) is loaded into registers in 4 cycles and serves all its candidates.
+   block (640 bits) is loaded into registers in 4 cycles and serves all its candidates. The
+   luma reads of a flagged tile start once its luma half is complete (see Luma RAMs). At full
+   rate the window is in long before the handoff and the tile does not wait. An unflagged tile
+   reads no luma and does not wait either. Window beats are written to the luma RAMs whatever
+   the rematch unit is doing, so this wait cannot hold back ``lsi``.
 #. **Blend.** One 40-bit record per block through a 32x46 register file to ``vec``.
 
 Pipeline depths
@@ -573,8 +582,9 @@ at local address 3 floor(r/2) + floor(w/3) for tile rows (0 to 47) and 48 + 3 fl
 floor(w/3) for window rows (48 to 119). The three-word spans of two adjacent rows therefore
 fall in six different RAMs, and the SAD reads two unaligned 8-pixel rows in one cycle. A write
 buffer gathers one word for each RAM and writes all six in the same cycle, which keeps the
-SAD's loss to writes near 100 cycles a tile. A half is released when its tile's 16th record
-has been pushed.
+SAD's loss to writes near 100 cycles a tile. A half is complete from the write of its local
+address 119, the last slot of the window, until the first luma beat of the next tile for that
+half. A half is released when its tile's 16th record has been pushed.
 
 A SAD read of the 8 pixels from column x of a row takes the three-word span from word
 floor(x/6) and keeps the 80 bits from bit 10 (x mod 6). The span's third word is therefore
