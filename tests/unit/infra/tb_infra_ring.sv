@@ -255,9 +255,12 @@ module tb_infra_ring;
   end
 
   // stimulus
+  // Inputs change on falling edges. One of the simulators runs a non-blocking assignment in an
+  // initial block as a blocking one, which would race the design's own edge.
   task automatic send(input logic valid, input logic [15:0] data);
-    ring_in_valid <= valid;
-    ring_in_data <= data;
+    @(negedge ring_clk);
+    ring_in_valid = valid;
+    ring_in_data = data;
     @(posedge ring_clk);
   endtask
 
@@ -325,22 +328,22 @@ module tb_infra_ring;
     left[1] = flags;
     left[2] = restarts;
     while (left[0] + left[1] + left[2] > 0) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       for (int e = 0; e < 3; e++) begin
         if (left[e] > 0 && $urandom % 2 == 0) begin
           case (e)
-            0: evt_tile_done <= 1'b1;
-            1: evt_flagged <= 1'b1;
-            default: evt_restart <= 1'b1;
+            0: evt_tile_done = 1'b1;
+            1: evt_flagged = 1'b1;
+            default: evt_restart = 1'b1;
           endcase
           left[e]--;
           m_events[e]++;
         end
       end
-      @(posedge core_clk);
-      evt_tile_done <= 1'b0;
-      evt_flagged <= 1'b0;
-      evt_restart <= 1'b0;
+      @(negedge core_clk);
+      evt_tile_done = 1'b0;
+      evt_flagged = 1'b0;
+      evt_restart = 1'b0;
       repeat (2 + $urandom % 30) @(posedge core_clk);
     end
     repeat (40) @(posedge core_clk);
