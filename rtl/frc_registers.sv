@@ -1,9 +1,10 @@
 // Ring-side registers: PLL control, status, configuration and event counters
 //
-// Core events reach the ring clock as two-bit Gray counts, each bit through a synchronizer,
-// and the ring side adds the difference to the last count it saw. A core reset clears the
-// Gray counts; the ring side catches that reset and only follows the counts while it lasts. The PLL enable pin is the
-// register ANDed with not test_mode, so scan shift never starts or reconfigures the PLL.
+// Core events reach the ring clock as two-bit Gray counts, each bit through a synchronizer, and
+// the ring side adds the difference to the last count it saw. Only a ring reset clears the Gray
+// counts, and the ring side takes its last count as 0 until that clearing has crossed, so a core
+// reset or a PLL stop loses no event. The PLL enable pin is the register ANDed with not
+// test_mode, so scan shift never starts or reconfigures the PLL.
 module frc_registers
   import frc_pkg::*;
 (
@@ -160,20 +161,42 @@ module frc_registers
   assign status = {~core_rst_seen, lock_seen};
 
   // event counts: core-side Gray counters, ring-side totals
+  // Only the ring reset clears the Gray counts, through a synchronizer on the core clock that
+  // releases on the second core edge after the ring reset, however late that edge comes. Until
+  // the clearing has crossed, the ring side holds its last count at 0 and adds nothing, so the
+  // first step after the hold brings in every event since the clearing. The hold is one stage
+  // longer than the Gray path.
   logic [2:0] event_pulse;
+  logic       count_clear;
+  logic       count_hold;
 
   assign event_pulse = {evt_restart, evt_flagged, evt_tile_done};
+
+  frc_reset_sync #(
+    .STAGES (2)
+  ) u_count_clear (
+    .clk    (core_clk),
+    .arst_n (~rst),
+    .rst    (count_clear)
+  );
+
+  frc_reset_sync #(
+    .STAGES (3)
+  ) u_count_hold (
+    .clk    (clk),
+    .arst_n (~count_clear),
+    .rst    (count_hold)
+  );
 
   for (genvar e = 0; e < 3; e++) begin : g_event
     logic [1:0] gray;
     logic [1:0] gray_seen;
-    logic [1:0] gray_late;
     logic [1:0] count_seen;
     logic [1:0] count_last;
     logic [1:0] step;
 
     always_ff @(posedge core_clk) begin
-      if (core_rst) begin
+      if (count_clear) begin
         gray <= 2'b00;
       end else if (event_pulse[e]) begin
         gray <= {gray[0], ~gray[1]};
@@ -188,23 +211,21 @@ module frc_registers
       );
     end
 
-    // One stage more than the reset view, so that the clearing of a count always arrives
-    // while the ring side still sees the core reset.
-    always_ff @(posedge clk) begin
-      gray_late <= gray_seen;
-    end
-
-    assign count_seen = {gray_late[1], gray_late[1] ^ gray_late[0]};
+    assign count_seen = {gray_seen[1], gray_seen[1] ^ gray_seen[0]};
     assign step       = count_seen - count_last;
 
     always_ff @(posedge clk) begin
-      count_last <= count_seen;
+      if (count_hold) begin
+        count_last <= 2'd0;
+      end else begin
+        count_last <= count_seen;
+      end
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
         event_count[e] <= '0;
-      end else if (!core_rst_seen && step != 2'd0) begin
+      end else if (!count_hold && step != 2'd0) begin
         event_count[e] <= event_count[e] + 16'(step);
       end
     end

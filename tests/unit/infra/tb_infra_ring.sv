@@ -26,8 +26,11 @@ module tb_infra_ring;
   logic ring_rst_n = 1'b0;
   logic ring_rst;
 
+  // core_clk stops low while core_clock_on is low, as behind the PLL clock gate
+  bit core_clock_on = 1'b1;
+
   always #(5000.0) ring_clk = ~ring_clk;
-  always #(420.875) core_clk = ~core_clk;
+  always #(420.875) core_clk = core_clock_on ? ~core_clk : 1'b0;
 
   frc_reset_sync #(
     .STAGES (2)
@@ -357,6 +360,70 @@ module tb_infra_ring;
     idle(3);
   endtask
 
+  // one event of each kind, taken at the core edge on which the task returns
+  task automatic event_of_each();
+    @(negedge core_clk);
+    evt_tile_done = 1'b1;
+    evt_flagged = 1'b1;
+    evt_restart = 1'b1;
+    for (int e = 0; e < 3; e++) begin
+      m_events[e]++;
+    end
+    @(posedge core_clk);
+    fork
+      begin
+        @(negedge core_clk);
+        evt_tile_done = 1'b0;
+        evt_flagged = 1'b0;
+        evt_restart = 1'b0;
+      end
+    join_none
+  endtask
+
+  // the three counters read through the ring, with a line naming the case if one differs
+  task automatic check_counts(input string case_name);
+    int errors_before;
+    errors_before = errors;
+    idle(2);
+    expect_read(8'h08, m_events[0]);
+    expect_read(8'h09, m_events[1]);
+    expect_read(8'h0A, m_events[2]);
+    idle(2);
+    if (errors > errors_before) begin
+      fail($sformatf("counters lost an event %s", case_name));
+    end
+  endtask
+
+  // Each case starts from a ring reset, so that a lost event shows only in its own case.
+  task automatic counts_from_zero();
+    ring_rst_n = 1'b0;
+    idle(3);
+    ring_rst_n = 1'b1;
+    @(negedge ring_rst);
+    idle(8);
+  endtask
+
+  // The core reset follows the core_rst_n pin at once and ends 8 core edges after it.
+  task automatic core_reset_pulse(input realtime pin_low);
+    core_rst = 1'b1;
+    #(pin_low);
+    repeat (8) @(posedge core_clk);
+    core_rst = 1'b0;
+  endtask
+
+  // A PLL stop holds the core at once and stops its clock, and relock releases the core 8 core
+  // edges after the clock runs again.
+  task automatic pll_stop();
+    core_rst = 1'b1;
+    core_clock_on = 1'b0;
+  endtask
+
+  task automatic pll_relock();
+    core_clock_on = 1'b1;
+    repeat (8) @(posedge core_clk);
+    core_rst = 1'b0;
+  endtask
+
   initial begin
     $timeformat(-12, 1, " ps", 0);
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -460,6 +527,43 @@ module tb_infra_ring;
     expect_read(8'h08, m_events[0]);
     expect_read(8'h09, m_events[1]);
     expect_read(8'h0A, m_events[2]);
+
+    // An event k core cycles before a core reset of 20 ns is counted, for k from 0 to 40 (34 ns,
+    // longer than a count takes to cross).
+    for (int k = 0; k <= 40; k++) begin
+      counts_from_zero();
+      event_of_each();
+      repeat (k) @(posedge core_clk);
+      #(100.0);
+      core_reset_pulse(20000.0);
+      check_counts($sformatf("%0d core cycles before a core reset", k));
+    end
+
+    // The same before a PLL stop, read while the core clock is stopped and again after relock.
+    for (int k = 0; k <= 40; k += 2) begin
+      counts_from_zero();
+      event_of_each();
+      repeat (k) @(posedge core_clk);
+      #(100.0);
+      pll_stop();
+      idle(4);
+      check_counts($sformatf("%0d core cycles before a PLL stop, read with the clock stopped", k));
+      pll_relock();
+      check_counts($sformatf("%0d core cycles before a PLL stop, read after relock", k));
+    end
+
+    // Events just after a ring reset, with the core clock running as in bypass. The counts
+    // restart from 0 and take every event from the third core edge after the release on.
+    for (int k = 2; k <= 40; k += 2) begin
+      ring_rst_n = 1'b0;
+      idle(3);
+      ring_rst_n = 1'b1;
+      @(negedge ring_rst);
+      repeat (k) @(posedge core_clk);
+      event_of_each();
+      idle(6);
+      check_counts($sformatf("taken on the core edge %0d after a ring reset", k + 1));
+    end
 
     // more traffic across a ring reset
     random_traffic(500);
