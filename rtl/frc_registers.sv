@@ -3,8 +3,9 @@
 // Core events reach the ring clock as two-bit Gray counts, each bit through a synchronizer, and
 // the ring side adds the difference to the last count it saw. Only a ring reset clears the Gray
 // counts, and the ring side takes its last count as 0 until that clearing has crossed, so a core
-// reset or a PLL stop loses no event. The PLL enable pin is the register ANDed with not
-// test_mode, so scan shift never starts or reconfigures the PLL.
+// reset or a PLL stop loses no event. The PLL enable pin falls at once with the enable bit or
+// the ring reset and rises one ring cycle after the bit, so mult never changes while it is high,
+// and an AND with not test_mode keeps scan shift from starting or reconfiguring the PLL.
 module frc_registers
   import frc_pkg::*;
 (
@@ -96,7 +97,6 @@ module frc_registers
   always_ff @(posedge clk) begin
     if (rst) begin
       enable_bit  <= 1'b0;
-      mult_field  <= PLL_MULT_DEFAULT;
       peak_ratio  <= PEAK_RATIO_DEFAULT;
       agree_tol   <= AGREE_TOL_DEFAULT;
       blend_shift <= BLEND_SHIFT_DEFAULT;
@@ -105,7 +105,6 @@ module frc_registers
       case (access_address)
         ADDR_PLL_CTRL: begin
           enable_bit <= access_data[0];
-          mult_field <= access_data[13:8];
         end
         ADDR_PEAK_RATIO: begin
           peak_ratio <= access_data[3:0];
@@ -122,6 +121,22 @@ module frc_registers
         default: begin
         end
       endcase
+    end
+  end
+
+  // The ring reset asserts at any time, so mult takes its reset value one ring cycle later,
+  // when the enable pin has surely fallen.
+  logic mult_reset;
+
+  always_ff @(posedge clk) begin
+    mult_reset <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (mult_reset) begin
+      mult_field <= PLL_MULT_DEFAULT;
+    end else if (write_ok && !rst && access_address == ADDR_PLL_CTRL) begin
+      mult_field <= access_data[13:8];
     end
   end
 
@@ -249,13 +264,35 @@ module frc_registers
     endcase
   end
 
-  // outputs
+  // PLL enable pin
+  // The hold asserts with the ring reset and releases two ring edges after it, once enable_bit
+  // has been cleared on a clean edge. The armed copy delays the pin's rise by one ring cycle,
+  // because a write that sets enable may change mult on the same edge.
+  logic pll_hold;
+  logic enable_armed;
+  logic enable_ready;
+
+  frc_reset_sync #(
+    .STAGES (2)
+  ) u_pll_hold (
+    .clk    (clk),
+    .arst_n (~rst),
+    .rst    (pll_hold)
+  );
+
+  always_ff @(posedge clk) begin
+    enable_armed <= enable_bit;
+  end
+
+  assign enable_ready = enable_bit & enable_armed & ~pll_hold;
+
   frc_and_cell u_pll_enable_and (
-    .a (enable_bit),
+    .a (enable_ready),
     .b (~test_mode),
     .y (pll_enable)
   );
 
+  // outputs
   assign pll_mult        = mult_field;
   assign cfg_peak_ratio  = peak_ratio;
   assign cfg_agree_tol   = agree_tol;

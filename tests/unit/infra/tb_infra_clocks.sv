@@ -1,5 +1,5 @@
 // PLL model, clock and reset block and PLL control through the ring: enable, lock, relock,
-// refused changes, resets and bypass
+// refused changes, resets, bypass and the PLL pins at every reset and mode change
 module tb_infra_clocks;
 
   timeunit 1ps;
@@ -28,12 +28,15 @@ module tb_infra_clocks;
   logic fab_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // test_clk stops low when test_clock_on falls
+  bit test_clock_on = 1'b1;
+
   always #(REF_HALF) ref_clk = ~ref_clk;
   always #(FAB_HALF) fab_clk = ~fab_clk;
   always #(RING_HALF) ring_clk = ~ring_clk;
   initial begin
     #(1300.0);
-    forever #(TEST_HALF) test_clk = ~test_clk;
+    forever #(TEST_HALF) test_clk = test_clock_on ? ~test_clk : 1'b0;
   end
 
   // design
@@ -176,6 +179,43 @@ module tb_infra_clocks;
     if (test_mode && pll_enable) begin
       fail("PLL enabled in a test mode");
     end
+  end
+
+  // The PLL takes mult only while its enable pin is low. A change of mult in the same instant
+  // as a change of the pin counts as one while enabled, because the order of the two is then
+  // left to the wiring.
+  int      mult_changes = 0;
+  realtime enable_change = -1.0;
+  realtime mult_change = -1.0;
+  bit      pins_watched = 1'b0;
+
+  always @(pll_enable) begin
+    if (pins_watched && mult_change == $realtime) begin
+      fail($sformatf("PLL enable pin went to %b in the instant mult changed to %0d", pll_enable, pll_mult));
+    end
+    enable_change = $realtime;
+  end
+
+  always @(pll_mult) begin
+    if (pins_watched) begin
+      mult_changes++;
+      if (pll_enable !== 1'b0) begin
+        fail($sformatf("PLL mult changed to %0d with the enable pin at %b", pll_mult, pll_enable));
+      end else if (enable_change == $realtime) begin
+        fail($sformatf("PLL mult changed to %0d in the instant the enable pin fell", pll_mult));
+      end
+    end
+    mult_change = $realtime;
+  end
+
+  // Power-up values: PLL_CTRL comes up with enable set and mult 63 and keeps them until a clock
+  // edge under the ring reset. They are written once at time 0, because one of the simulators
+  // takes a released force back to the register's last clocked value.
+  initial begin
+    u_registers.enable_bit = 1'b1;
+    u_registers.mult_field = 6'd63;
+    #(1.0);
+    pins_watched = 1'b1;
   end
 
   // the fabric side sees a core hold within three fabric edges
@@ -367,6 +407,57 @@ module tb_infra_clocks;
       fail("core root does not follow test_clk in shift");
     end
 
+    // PLL_CTRL left at enable 1 and mult 63, as the last scan shift can leave it. A write in
+    // bypass sets it, and test_clk stops before the resets are asserted, so no edge clears it.
+    test_se = 1'b0;
+    expect_access(1'b1, 8'h01, 16'h2C00, 1'b0, 16'h2C00);
+    expect_access(1'b1, 8'h01, 16'h3F01, 1'b0, 16'h3F01);
+    repeat (2) @(posedge test_clk);
+    test_clock_on = 1'b0;
+    wait (test_clk === 1'b0);
+    #(20000.0);
+
+    // back to func with the three resets asserted and test_clk low
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(20000.0);
+    test_mode = 1'b0;
+    #(1.0);
+    if (pll_enable !== 1'b0) begin
+      fail("PLL enable pin high on leaving the test mode");
+    end
+    repeat (4) @(posedge ring_clk);
+    ring_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    expect_access(1'b0, 8'h01, 16'h0, 1'b0, 16'h2C00);
+
+    // the 1350 MHz grade enabled from the reset value in one write
+    expect_access(1'b1, 8'h01, 16'h3201, 1'b0, 16'h3201);
+    check_lock(50);
+
+    // a ring reset alone while running at mult 50
+    repeat (4) @(posedge ring_clk);
+    #(3333.0);
+    ring_rst_n = 1'b0;
+    #(1.0);
+    if (pll_enable !== 1'b0) begin
+      fail("PLL enable pin still high after the ring reset was asserted");
+    end
+    repeat (3) @(posedge ring_clk);
+    if (pll_mult !== 6'd44 || pll_lock || !core_rst) begin
+      fail("ring reset left the PLL running or mult at its old value");
+    end
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    expect_access(1'b0, 8'h01, 16'h0, 1'b0, 16'h2C00);
+
+    if (mult_changes < 7) begin
+      fail($sformatf("only %0d changes of mult seen at the PLL pins", mult_changes));
+    end
+    $display("clocks: %0d changes of mult at the PLL pins", mult_changes);
     $display("clocks: %0d core reset releases", releases);
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -113,6 +113,7 @@ module tb_infra_ring;
 
   // register model
   logic        m_enable;
+  logic        m_enable_armed = 1'b0;
   logic [5:0]  m_mult;
   logic [3:0]  m_peak_ratio;
   logic [1:0]  m_agree_tol;
@@ -203,6 +204,9 @@ module tb_infra_ring;
       checked_words++;
     end
 
+    // the enable pin rises one ring cycle after the bit
+    m_enable_armed = m_enable;
+
     in_valid = ring_in_valid;
     in_data = ring_in_data;
     if (ring_rst !== 1'b0) begin
@@ -247,8 +251,9 @@ module tb_infra_ring;
   // static outputs follow the model
   always @(negedge ring_clk) begin
     if (!ring_rst) begin
-      if (pll_enable !== (m_enable & ~test_mode) || pll_mult !== m_mult) begin
-        fail($sformatf("PLL pins %b/%0d, expected %b/%0d", pll_enable, pll_mult, m_enable & ~test_mode, m_mult));
+      if (pll_enable !== (m_enable & m_enable_armed & ~test_mode) || pll_mult !== m_mult) begin
+        fail($sformatf("PLL pins %b/%0d, expected %b/%0d", pll_enable, pll_mult, m_enable & m_enable_armed & ~test_mode,
+                       m_mult));
       end
       if (cfg_peak_ratio !== m_peak_ratio || cfg_agree_tol !== m_agree_tol || cfg_blend_shift !== m_blend_shift ||
           cfg_peak_floor !== m_peak_floor) begin
