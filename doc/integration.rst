@@ -440,9 +440,10 @@ Resets
 All three resets are active low, asserted asynchronously, and released through a synchronizer in
 their own domain. The registers behind the synchronizers reset synchronously, so each register
 takes its reset value only on a clock edge of its domain. Hold every reset low from power-up
-with ``fab_clk`` and ``ring_clk`` running. ``ring_clk`` matters most: the PLL_CTRL register, and
-with it the PLL's enable and mult, holds its power-up value until the first ``ring_clk`` edge
-under ``ring_rst_n``.
+with ``fab_clk`` and ``ring_clk`` running. ``ring_clk`` matters most, because the PLL_CTRL
+register holds its power-up value until the first ``ring_clk`` edges under ``ring_rst_n``. The
+PLL's enable pin is held low from the moment ``ring_rst_n`` is low, so the PLL does not start
+from that value.
 
 The resets can be released in any order. The ring node takes words from the third ``ring_clk``
 cycle after ``ring_rst_n`` rises. The core runs only once the PLL is enabled and locked, and every

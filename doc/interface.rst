@@ -400,6 +400,16 @@ static while it runs. Disabling the PLL and changing mult in one write is refuse
 enable bit must be cleared first. STATUS.lock is ``lock`` synchronized to ``ring_clk``, and
 STATUS bit 1 is set while the core clock runs and the core is out of reset.
 
+The PLL's enable pin falls in the ring cycle of the write that clears the enable bit, but rises
+one ring cycle after the write that sets it. A write that enables the PLL and changes mult at
+once, such as 0x3201 from the reset value, is therefore accepted, because the new mult reaches
+the PLL a ring cycle before the enable does.
+
+TILE_COUNT, FLAG_COUNT and RESTART_COUNT count on ``ring_clk``, and an event in the core reaches
+its counter within four ring cycles. A core reset, a PLL disable or a lock loss changes no
+counter, and an event just before one of them is still counted, even while the core clock is
+stopped. Only a ring reset clears the counters.
+
 PEAK_FLOOR is the floor on the first correlation peak in the lattice test of the
 Matapedia-FRC specification, section Peaks and the lattice test. A tile whose first peak lies
 below it is not flagged, and FLAG_COUNT counts only the tiles flagged under this rule. Bit 15
@@ -440,8 +450,16 @@ PLL raises ``lock`` 32 reference cycles after it is enabled, and the core clock 
 cycles. Clearing the enable bit stops the PLL, drops ``lock`` and holds the core as a core reset
 does.
 
+The ring reset pulls the PLL's enable pin low as soon as ``ring_rst_n`` falls, without waiting
+for a clock edge, and mult takes its reset value on the second ring edge after that. The pin
+stays low until two ring cycles after the ring reset's synchronizer has released. The PLL
+therefore never sees mult change while it is enabled, whatever PLL_CTRL held at power-up or
+after a scan shift.
+
 In ``bypass`` and ``shift`` modes (``test_mode`` high) every domain runs on ``test_clk``, the PLL
-enable pin is held low, and the core is held only by ``core_rst_n``.
+enable pin is held low, and the core is held only by ``core_rst_n``. A ring reset in these modes
+leaves the core running, and the counters miss the core events from the fall of ``ring_rst_n``
+up to the fourth ``test_clk`` edge after it rises.
 
 The memories are clocked only in cycles in which they are read or written, in ``func`` and in
 ``bypass`` alike. While ``test_se`` is high their clocks are held off, so shifting the scan chains
@@ -476,8 +494,8 @@ Resets
      - as a core reset, since the PLL stops
      - as a core reset
      - as a core reset
-     - every register to its reset value, counters to 0, PLL disabled; software must enable
-       the PLL again
+     - every register to its reset value, counters to 0, PLL enable pin low at once; software
+       must enable the PLL again
    * - malformed tile
      - as a core reset, with ready falling within 4 ``fab_clk`` edges of the malformed beat
        leaving the FIFO

@@ -247,7 +247,12 @@ most one more hold cell than a balanced one.
 
 ``test_mode`` is static and changes only while every reset is asserted. In ``bypass`` the PLL
 enable pin is held low, so scan shifting, which rewrites the PLL control register, never
-reconfigures a running PLL.
+reconfigures a running PLL. The pin is the enable bit through a kept AND cell with ``test_mode``
+inverted, and a reset synchronizer of the ring reset also holds it low, from the reset's
+assertion until two ring cycles after its release. The pin rises one ring cycle after
+PLL_CTRL.enable is set, and mult takes its reset value on the second ring edge after the ring
+reset asserts. ``enable`` and ``mult`` therefore never change together at the PLL, at power-up and on
+leaving a test mode included.
 
 Resets
 ------
