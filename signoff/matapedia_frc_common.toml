@@ -123,7 +123,8 @@ scheme = "synchroniser"
 from = ["u_pll.lock", "u_registers.enable_bit"]
 to = ["u_clock_reset.u_lock_seen.first_stage", "u_clock_reset.u_enable_seen.first_stage", "u_registers.u_lock_seen.first_stage"]
 stages = 2
-reason = "PLL lock and the PLL enable are slow levels, read only through a synchronizer."
+gated_by = ["u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]"]
+reason = "PLL lock and the PLL enable are slow levels, read only through a synchronizer. The enable pin is enable_bit gated by its copy one ring cycle later and by the ring reset's hold, and each change of the pin comes from one of the three alone."
 
 [[crossing]]
 scheme = "synchroniser"
@@ -135,10 +136,10 @@ reason = "Core events reach the ring clock as two-bit Gray counts."
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "fab_rst_n", "ring_rst_n", "u_pll.lock", "u_registers.enable_bit", "u_clock_reset.u_core_reset_sync.chain[7]", "u_clock_reset.u_lock_hold.chain[9]"]
-to = ["u_clock_reset.u_core_reset_sync.chain", "u_clock_reset.u_core_reset_catch.chain", "u_clock_reset.u_fab_reset_catch.chain", "u_clock_reset.u_ring_reset_sync.chain", "u_clock_reset.u_lock_sync.chain", "u_clock_reset.u_lock_hold.chain", "u_registers.u_core_rst_catch.chain"]
+from = ["core_rst_n", "fab_rst_n", "ring_rst_n", "u_pll.lock", "u_registers.enable_bit", "u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]", "u_clock_reset.u_core_reset_sync.chain[7]", "u_clock_reset.u_lock_hold.chain[9]", "u_clock_reset.u_ring_reset_sync.chain[1]", "u_registers.u_count_clear.chain[1]"]
+to = ["u_clock_reset.u_core_reset_sync.chain", "u_clock_reset.u_core_reset_catch.chain", "u_clock_reset.u_fab_reset_catch.chain", "u_clock_reset.u_ring_reset_sync.chain", "u_clock_reset.u_lock_sync.chain", "u_clock_reset.u_lock_hold.chain", "u_registers.u_core_rst_catch.chain", "u_registers.u_count_clear.chain", "u_registers.u_count_hold.chain"]
 stages = 2
-reason = "Each reset, the core hold and PLL lock set their synchronizer chains at once and are released through them."
+reason = "Each reset, the core hold and PLL lock set their synchronizer chains at once and are released through them. The ring reset sets the core-clock chain that clears the event counts, and that chain sets the ring-clock chain that holds the counters until the clearing has crossed."
 
 [[crossing]]
 scheme = "reset"
@@ -150,8 +151,8 @@ reason = "In the test modes every chain runs on test_clk, and the three resets s
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "u_pll.lock", "u_registers.enable_bit"]
-to = ["u_*_fifo.u_fifo.core_request_flag", "u_*_fifo.u_fifo.core_run", "u_clock_reset.pipe_rst", "u_registers.g_event[*].gray", "u_clock_reset.u_pll_gate.u_cell.ENA"]
+from = ["core_rst_n", "u_pll.lock", "u_registers.enable_bit", "u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]"]
+to = ["u_*_fifo.u_fifo.core_request_flag", "u_*_fifo.u_fifo.core_run", "u_clock_reset.pipe_rst", "u_clock_reset.u_pll_gate.u_cell.ENA"]
 reason = "The raw core hold asserts the core reset and closes the PLL clock gate without waiting for a clock. Release comes only through u_core_reset_sync and u_lock_sync, which the same hold sets, so every register behind it sees the reset for at least 8 core cycles."
 
 [[crossing]]
