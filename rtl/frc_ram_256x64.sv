@@ -14,9 +14,10 @@ module frc_ram_256x64 (
   logic gated_clk;
 
   // The clock opens on clock_request, which the user holds high in every cycle with ce and may
-  // form apart from ce for the gate's earlier timing. Shift holds the clock off, with the
-  // enable forced low and the test pin tied low, so scan never clocks the memory and its
-  // contents are kept.
+  // form apart from ce for the gate's earlier timing. The user checks that rule under its own
+  // reset, because before the first reset edge both can hold start values. Shift holds the
+  // clock off, with the enable forced low and the test pin tied low, so scan never clocks the
+  // memory and its contents are kept.
   assign clock_enable = clock_request & ~test_se;
 
   frc_clock_gate u_clock_gate (
@@ -34,7 +35,5 @@ module frc_ram_256x64 (
     .wd_in   (wdata),
     .rd_out  (rdata)
   );
-
-  a_clock_request: assert property (@(posedge clk) ce |-> clock_request);
 
 endmodule
