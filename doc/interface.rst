@@ -459,7 +459,7 @@ after a scan shift.
 In ``bypass`` and ``shift`` modes (``test_mode`` high) every domain runs on ``test_clk``, the PLL
 enable pin is held low, and the core is held only by ``core_rst_n``. A ring reset in these modes
 leaves the core running, and the counters miss the core events from the fall of ``ring_rst_n``
-up to the fourth ``test_clk`` edge after it rises.
+up to the second ``test_clk`` edge after it rises.
 
 The memories are clocked only in cycles in which they are read or written, in ``func`` and in
 ``bypass`` alike. While ``test_se`` is high their clocks are held off, so shifting the scan chains

@@ -11,6 +11,7 @@ module frc_registers
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        ring_rst_n,
   input  logic        test_mode,
 
   // access from the ring node
@@ -177,7 +178,9 @@ module frc_registers
 
   // event counts: core-side Gray counters, ring-side totals
   // Only the ring reset clears the Gray counts, through a synchronizer on the core clock that
-  // releases on the second core edge after the ring reset, however late that edge comes. Until
+  // releases on the second core edge after the ring reset, however late that edge comes. The
+  // reset pin sets it, not rst, since rst is a register that a simulation from drawn start
+  // values can hold at 1 with no edge to set the synchronizer. Until
   // the clearing has crossed, the ring side holds its last count at 0 and adds nothing, so the
   // first step after the hold brings in every event since the clearing. The hold is one stage
   // longer than the Gray path.
@@ -191,7 +194,7 @@ module frc_registers
     .STAGES (2)
   ) u_count_clear (
     .clk    (core_clk),
-    .arst_n (~rst),
+    .arst_n (ring_rst_n),
     .rst    (count_clear)
   );
 

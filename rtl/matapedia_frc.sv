@@ -199,6 +199,7 @@ module matapedia_frc
   frc_registers u_registers (
     .clk             (ring_clk_root),
     .rst             (ring_rst),
+    .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
     .access_valid    (access_valid),
     .access_write    (access_write),

@@ -136,16 +136,16 @@ reason = "Core events reach the ring clock as two-bit Gray counts."
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "fab_rst_n", "ring_rst_n", "u_pll.lock", "u_registers.enable_bit", "u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]", "u_clock_reset.u_core_reset_sync.chain[7]", "u_clock_reset.u_lock_hold.chain[9]", "u_clock_reset.u_ring_reset_sync.chain[1]", "u_registers.u_count_clear.chain[1]"]
+from = ["core_rst_n", "fab_rst_n", "ring_rst_n", "u_pll.lock", "u_registers.enable_bit", "u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]", "u_clock_reset.u_core_reset_sync.chain[7]", "u_clock_reset.u_lock_hold.chain[9]", "u_registers.u_count_clear.chain[1]"]
 to = ["u_clock_reset.u_core_reset_sync.chain", "u_clock_reset.u_core_reset_catch.chain", "u_clock_reset.u_fab_reset_catch.chain", "u_clock_reset.u_ring_reset_sync.chain", "u_clock_reset.u_lock_sync.chain", "u_clock_reset.u_lock_hold.chain", "u_registers.u_core_rst_catch.chain", "u_registers.u_count_clear.chain", "u_registers.u_count_hold.chain"]
 stages = 2
-reason = "Each reset, the core hold and PLL lock set their synchronizer chains at once and are released through them. The ring reset sets the core-clock chain that clears the event counts, and that chain sets the ring-clock chain that holds the counters until the clearing has crossed."
+reason = "Each reset, the core hold and PLL lock set their synchronizer chains at once and are released through them. The ring reset pin sets the core-clock chain that clears the event counts, and that chain sets the ring-clock chain that holds the counters until the clearing has crossed."
 
 [[crossing]]
 scheme = "reset"
 modes = ["bypass", "shift"]
 from = ["core_rst_n", "fab_rst_n", "ring_rst_n"]
-to = ["u_clock_reset.u_core_reset_sync.chain", "u_clock_reset.u_core_reset_catch.chain", "u_clock_reset.u_fab_reset_catch.chain", "u_clock_reset.u_ring_reset_sync.chain", "u_registers.u_core_rst_catch.chain"]
+to = ["u_clock_reset.u_core_reset_sync.chain", "u_clock_reset.u_core_reset_catch.chain", "u_clock_reset.u_fab_reset_catch.chain", "u_clock_reset.u_ring_reset_sync.chain", "u_registers.u_core_rst_catch.chain", "u_registers.u_count_clear.chain"]
 stages = 2
 reason = "In the test modes every chain runs on test_clk, and the three resets still set them at once and are released through them."
 

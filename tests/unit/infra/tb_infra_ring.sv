@@ -88,6 +88,7 @@ module tb_infra_ring;
   frc_registers u_registers (
     .clk             (ring_clk),
     .rst             (ring_rst),
+    .ring_rst_n      (ring_rst_n),
     .test_mode       (test_mode),
     .access_valid    (access_valid),
     .access_write    (access_write),
