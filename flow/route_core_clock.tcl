@@ -7,6 +7,11 @@
 # Flavours share a footprint, so the wires stay as routed. The root and trunk keep the one
 # flavour that the tree was built in, because a trunk buffer moves hundreds of sinks at once
 # and a tree of mixed flavours drifts apart between the corners.
+#
+# The leaf stage is every buffer and gate whose loads are sinks or leaf-stage cells, with at
+# most LEAF_STAGE_SINKS sinks below it. The tree builder strings up to three leaf buffers
+# between a trunk buffer and a gate, with 30 to 160 sinks below each, so a late sink whose
+# last buffer and gate are already fastest still has the buffers above them to step.
 
 source [file join [file dirname [info script]] clock_net.tcl]
 source [file join [file dirname [info script]] route_eco.tcl]
@@ -17,6 +22,8 @@ namespace eval route_core_clock {
   variable sink_names {}
   variable sink_pin
   variable arrival
+  variable leaf_stage_sinks 160
+  variable sinks_below [dict create]
 
   proc measure {names} {
     variable scenes
@@ -63,12 +70,13 @@ namespace eval route_core_clock {
   }
 
   proc is_leaf {inst} {
+    variable leaf_stage_sinks
     set gate [clock_net::is_gate $inst]
     if {!$gate && (![clock_net::is_repeater $inst] || [clock_net::is_inverter $inst])} {
       return 0
     }
     set net [clock_net::output_net $inst]
-    if {$net eq "NULL"} {
+    if {$net eq "NULL" || [sink_count $inst] > $leaf_stage_sinks} {
       return 0
     }
     foreach load [clock_net::loads $net] {
@@ -77,12 +85,34 @@ namespace eval route_core_clock {
         continue
       } elseif {$gate && [clock_net::is_repeater $below]} {
         continue
-      } elseif {[clock_net::is_gate $below] && [is_leaf $below]} {
+      } elseif {([clock_net::is_gate $below] || [clock_net::is_repeater $below]) && [is_leaf $below]} {
         continue
       }
       return 0
     }
     return 1
+  }
+
+  # Sinks below a clock cell, through buffers, inverters and gates
+  proc sink_count {inst} {
+    variable sinks_below
+    if {[dict exists $sinks_below $inst]} {
+      return [dict get $sinks_below $inst]
+    }
+    set count 0
+    set net [clock_net::output_net $inst]
+    if {$net ne "NULL"} {
+      foreach load [clock_net::loads $net] {
+        set below [$load getInst]
+        if {[is_sink $load]} {
+          incr count
+        } elseif {[clock_net::is_gate $below] || [clock_net::is_repeater $below]} {
+          incr count [sink_count $below]
+        }
+      }
+    }
+    dict set sinks_below $inst $count
+    return $count
   }
 
   # Flavour one step slower (1) or faster (-1), or empty
