@@ -129,7 +129,10 @@ set_clock_gating -cells ICGx3_ASAP7_75t_SL -min_bits 8 -max_bits 16 \
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# Any change of the text draws the cells anew, which moved the area by 0.4% for a change of a
+# few registers, with timing no better. Sixteen draws are built and the best by the estimate
+# is kept, so a small change of the RTL no longer moves the netlist by the draw alone.
+synthesize -effort $::env(SYNTH_EFFORT) -tries 16 -stages $out_dir/stages
 
 report_results > $out_dir/results.rpt
 report_cell_usage > $out_dir/cells.rpt

@@ -10,7 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 DESIGN_NAME = matapedia_frc
 FLOW_BUILD ?= build/flow
 RTL_FILES ?= $(filter-out rtl/frc_pll.sv,$(sort $(wildcard rtl/*.sv)))
-SYNTH_THREADS ?= 4
+SYNTH_THREADS ?= 8
 LAYOUT_THREADS ?= 8
 
 # Slow-corner libraries, as synthesis and the equivalence check read them
