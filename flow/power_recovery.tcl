@@ -195,13 +195,14 @@ foreach name $late {
 # A path that fell under the lower of the margin and the slack before, through the load of
 # swapped cells on its nets, has those cells put back. The estimates of the nets at a swapped
 # cell move a little, so the worst path may lose a fraction of a picosecond without any swap on
-# it; more than 1 ps stops the run.
+# it. The passes go on while they find swapped cells to put back.
 set floor [expr {min($start_setup, $margin) - 0.05}]
-for {set pass 0} {$pass < 5} {incr pass} {
+for {set pass 0} {$pass < 20} {incr pass} {
   set late [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $floor]
   if {![llength $late]} {
     break
   }
+  set undone_before $undone
   set names {}
   foreach path $late {
     foreach point [get_property $path points] {
@@ -220,6 +221,21 @@ for {set pass 0} {$pass < 5} {incr pass} {
       incr undone
     }
   }
+  if {$undone == $undone_before} {
+    break
+  }
+}
+
+# Where the paths under the floor hold no swapped cell any more and the worst path still lost
+# more than 1 ps, every swap goes back, and the run goes on without recovery.
+if {[lindex [worst_slack max] 0] < $floor - 1.0} {
+  dict for {name entry} $original {
+    lassign $entry inst old
+    $inst swapMaster $old
+    incr undone
+  }
+  set original [dict create]
+  puts "power recovery: every swap taken back, since the worst setup still fell by more than 1 ps"
 }
 lassign [worst_slack max] end_setup end_endpoint
 lassign [worst_slack min] end_hold
