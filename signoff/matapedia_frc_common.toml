@@ -127,6 +127,12 @@ gated_by = ["u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]"]
 reason = "PLL lock and the PLL enable are slow levels, read only through a synchronizer. The enable pin is enable_bit gated by its copy one ring cycle later and by the ring reset's hold, and each change of the pin comes from one of the three alone."
 
 [[crossing]]
+scheme = "other"
+from = ["u_registers.enable_armed", "u_registers.u_pll_hold.chain[1]"]
+to = ["u_clock_reset.u_enable_seen.first_stage"]
+reason = "The PLL enable pin, which u_enable_seen synchronizes, is enable_bit ANDed with its copy one ring cycle later and with the ring reset's hold. The copy rises a ring cycle after the bit and falls after it, and the hold asserts before the bit is cleared and releases two ring edges after it, so each change of the pin comes from one of the three alone and the synchronizer sees one edge for each change of the enable. The clocks-and-resets unit bench watches the pin."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.g_event[*].gray"]
 to = ["u_registers.g_event[*].g_bit[*].u_sync.first_stage"]
