@@ -7,6 +7,19 @@ estimator and the register ring. These notes give what the chip needs to place, 
 reset and test the block. Ports, registers and stream formats are in the Matapedia-FRC interface
 specification. All coordinates are in um from the block's lower-left corner.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 keeps the outline, pins, LEF abstract (the very file of 1.0), power grid, register
+map and both grades of 1.4, with a new layout of mended RTL. An integrator sees three changes. A
+flagged tile's records wait for its whole window on ``lsi``, however slowly the fabric sends it,
+where 1.4 could score it against rows that had not arrived. A core reset, a PLL disable or a
+lock loss no longer loses an event just before it from TILE_COUNT, FLAG_COUNT or RESTART_COUNT.
+The PLL's enable pin is held low from the assertion of ``ring_rst_n`` and rises one ring cycle
+after PLL_CTRL.enable is set, so its mult never changes while the pin is high (interface
+specification, sections Registers and Clock and PLL). The models, netlist, SDC and SPEF of the
+views are new.
+
 Release 1.4
 -----------
 
@@ -552,10 +565,10 @@ running PLL.
 Hand-off figures
 ----------------
 
-This table holds the figures of the last recorded layout, release 1.4, and is replaced with each
-sign-off run. The layout, the views and the figures come from ``make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` at commit 228753d (DEF SHA-256
-``751bc20fc4e5``), which signed the one layout off under both grades' configurations. That run
+This table holds the figures of the last recorded layout, release 1.4.1, and is replaced with
+each sign-off run. The layout, the views and the figures come from ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` at commit e1cdb81 (DEF SHA-256
+``a5215dbbed88``), which signed the one layout off under both grades' configurations. That run
 passed sign-off under both and every own check.
 
 .. list-table::
@@ -583,18 +596,18 @@ passed sign-off under both and every own check.
      - own check ``ref_clk_transition``
    * - ``core_clk`` skew at SS, registers and memory clock pins
      - at most 40 ps
-     - 38.7 ps
-     - 38.7 ps
+     - 29.8 ps
+     - 29.8 ps
      - own check ``clock_tree``
    * - worst setup and hold slack over every mode and corner
      - at least 0
-     - 55.3 ps setup (``func`` at SS), 5.7 ps hold (``bypass`` and ``shift`` at FF)
-     - 14.5 ps setup (``func`` at SS), 5.7 ps hold
+     - 67.9 ps setup (``func`` at SS), 4.3 ps hold (``func`` and ``bypass`` at FF)
+     - 18.1 ps setup (``func`` at SS), 4.3 ps hold
      - sign-off slack check
    * - static drop on ``VDD`` and ``VSS``
      - at most 3%
-     - 0.97% and 2.12%
-     - 1.09% and 2.14%, with the grade's memory powers
+     - 0.73% and 2.08%
+     - 0.83% and 2.09%, with the grade's memory powers
      - sign-off ir check
 
 Each synchronizer's first stage has time to resolve beyond its timed path to the second stage.
@@ -608,16 +621,16 @@ As the setup slack of that path at SS, with the derates and uncertainty of sign-
      - 1188 MHz
      - 1350 MHz
    * - on ``core_clk`` (FIFO pointers, flush, lock and reset chains)
-     - 33
-     - 678.2 to 709.7 ps
-     - 577.2 to 608.6 ps
+     - 34
+     - 677.8 to 710.7 ps
+     - 576.8 to 609.7 ps
    * - on ``fab_clk``
      - 43
-     - 721.7 to 867.6 ps
+     - 709.4 to 867.8 ps
      - the same
    * - on ``ring_clk``
-     - 10
-     - 9,461.6 to 9,589.7 ps
+     - 12
+     - 9,400.9 to 9,589.8 ps
      - the same
 
 Hand-off views

@@ -55,6 +55,10 @@ Removed logic). The row "release 1.4 RTL" comes from
      - two, below
      - 1,827 of 1,830 (99.84%)
      - 804 of 807 (99.63%)
+   * - release 1.4.1 RTL (record run, commit e1cdb81)
+     - two, below
+     - 1,851 of 1,854 (99.84%)
+     - 817 of 820 (99.63%)
 
 In the run with the dead logic removed all twelve bench runs passed, and the mutant check caught 28
 of 30 mutants over all modules and 20 of 20 in control logic. Its two survivors, ``frc_input.sv``
@@ -66,6 +70,11 @@ arms at ``frc_registers.sv`` 121 and ``frc_transform_control.sv`` 254 and 255 an
 ``frc_input.sv`` 359. No line or branch of the 1.4 logic is left uncovered (the configuration
 copies, ``peak_key``, ``gate_advance`` and the clock requests, the half products and the two new
 normalizer stages). Both exclusions still match one point each.
+
+On the 1.4.1 RTL the uncovered points are the same three, with the default arm of
+``frc_registers.sv`` now at line 122. The new logic (the luma halves' written flags,
+``window_ready``, the counters' clearing and hold, ``enable_armed`` and ``mult_reset``) is
+covered in full.
 
 Bench additions
 ---------------

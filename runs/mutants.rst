@@ -1,6 +1,67 @@
 Mutant runs of the top-level bench
 ==================================
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 changes the rematch unit's start of luma reads, the event counters and the PLL
+enable pin, and keeps the locked bench. The default draw ran in both configurations of the
+record run on commit e1cdb81, at ``mult`` 44 and 50, and seeds 1 to 3 ran in a clean clone of
+the same commit with ``signoff run signoff/matapedia_frc.toml --only mutants --seed N -j 2 --out
+build/mut141/seedN``, three at a time, each in 11.5 to 14 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - result
+   * - default (both configurations)
+     - 28 of 30 (93%)
+     - 20 of 20
+     - both bars met
+   * - seed 1
+     - 28 of 30 (93%)
+     - 16 of 20
+     - both bars met
+   * - seed 2
+     - 28 of 30 (93%)
+     - 19 of 20
+     - both bars met
+   * - seed 3
+     - 27 of 30 (90%)
+     - 19 of 20
+     - both bars met
+
+The default, seed 1 and seed 2 draws leave the survivors of release 1.4, with the answers given
+there. Seed 3 leaves the four below; three repeat earlier survivors, and one is new.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - answer
+   * - ``frc_input.sv`` 296, bit 2 of ``frame_number`` inverted
+     - unanswered while the bench is locked (Release 1.3.1); the prover settled it as
+       equivalent in 1.4's seed 3 and left it open here
+   * - ``frc_ring_node.sv`` 83, ring reset of ``answer_data`` stuck at 0
+     - equivalent (Release 1.2)
+   * - ``frc_clock_reset.sv`` 176, ``~test_mode`` stuck at 0 in ``core_hold_seen``
+     - equivalent (Release 1.2)
+   * - ``frc_luma_writer.sv`` 84, ``row[0]`` stuck at 1 as the condition of the odd row
+       buffer's load
+     - equivalent by reading, below
+
+With the mutant the odd row buffer also loads the beats of even rows, while the even row buffer
+loads as before. A slot is written to the RAMs only once the odd row has delivered every beat
+that the slot's three words hold (beats 0 to 2 and 2 to 3 of a tile row, 0 to 2, 2 to 4 and 4 to
+5 of a window row), so at each write the slot's part of the odd buffer holds odd-row data again.
+The next pair's even row starts at beat 0, which the last slot of a row does not hold. The
+prover did not settle it, and no port trace was compared, so the argument rests on reading.
+No draw fell on the new logic: the luma halves' written flags, ``window_ready``, the counters'
+clearing and hold chains, ``enable_armed`` or ``mult_reset``.
+
 Release 1.4
 -----------
 

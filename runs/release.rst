@@ -1,6 +1,231 @@
 Releases
 ========
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 mends three faults of the 1.4 RTL, each with a test that failed on the 1.4 RTL and
+passes now, and lays the mended RTL out again on the 1.4 outline (record Release 1.4.1 layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - cause
+     - mend
+     - test
+   * - a flagged tile whose window beats come slower than about one in 7 ns is scored against
+       window rows of the tile that used its luma half before
+     - the rematch unit took the handoff when idle with the tile's list full, and nothing held
+       its luma reads until the window had been written
+     - the luma writer flags a half once its last window slot (local address 119) is written;
+       the sequencer holds a flagged tile's reads until then (assertion
+       ``a_luma_window_written``)
+     - rematch unit bench, run ``slow_window``: one window beat every 24 cycles and the last
+       held back 3,000 cycles
+   * - an event up to about two ring cycles before a core reset, a PLL stop or a lock loss is
+       lost from TILE_COUNT, FLAG_COUNT or RESTART_COUNT
+     - the core reset cleared the Gray counts, and the ring side ignored every step while it saw
+       the core reset, which it saw before the event's step had crossed
+     - only a ring reset clears the Gray counts, through a core-clock synchronizer set by the
+       ring reset pin, and the ring side holds its last count at 0 until that clearing has
+       crossed
+     - ring registers' unit bench: an event of each kind k core cycles before a core reset and
+       before a PLL stop, k = 0 to 40
+   * - the PLL's mult pins change while its enable pin is high, at a ring reset of a running
+       PLL, on leaving a test mode with scan's values in PLL_CTRL, at power-up, and on a write
+       that enables the PLL with a new mult
+     - enable and mult took their reset values on one edge, and nothing held the enable pin
+       low under the ring reset
+     - the pin is held low from the ring reset's assertion until two ring edges after its
+       release, mult resets one ring cycle after the reset, and the pin rises one ring cycle
+       after the enable bit
+     - clocks-and-resets unit bench: a watcher fails on any change of mult while the pin is
+       high
+
+Each test was run on the 1.4 RTL first. The rematch unit bench failed at its first SAD and gave
+112 of the 128 records of ``slow_window`` wrong; the ring registers' bench lost the event for
+every k from 0 to 22 before a core reset and for every even k from 0 to 22 before a PLL stop; the
+clocks-and-resets bench saw mult change with the pin high or in the same instant at all five
+places. On the mended RTL all three pass::
+
+   [150000] %Error: frc_rematch_tb.sv:296: Assertion failed in frc_rematch_tb: frc_rematch_tb: SAD 0 is block 0 vector 01ffe sad 35402, model block 0 vector 01ffe sad 10483
+   ERROR at 57705000.0 ps: counters lost an event 0 core cycles before a core reset
+   ERROR at 72225000.0 ps: counters lost an event 0 core cycles before a PLL stop, read with the clock stopped
+   ERROR at 4825000.0 ps: PLL mult changed to 50 with the enable pin at 1
+   ERROR at 6038334.0 ps: PLL enable pin still high after the ring reset was asserted
+   (1.4 RTL)
+
+   frc_rematch_tb: PASS, 8 tiles, 128 records, 543 SADs
+   unit-rematch: all runs pass, both bad inputs fail
+   clocks: 7 changes of mult at the PLL pins
+   BENCH PASS
+   (1.4.1 RTL)
+
+At full rate the mends change no cycle: every log of ``make bench`` and ``make bench-1350`` is
+the same as on the 1.4 RTL, with 1,849 and 1,894 tile cycles and 2,840 and 2,885 cycles of
+latency. A flagged tile whose window is still arriving waits for it, about 9,800 to 10,150
+cycles a tile in ``slow_window``; an unflagged tile never waits. The locked top-level bench
+cannot pace the window, so the rematch fault is covered by the unit bench alone, and the
+top-level inputs that showed the three faults were not run again as such.
+
+The top-level bench from random register states (``make bench-random``) then failed in two ways.
+With seed 2 the transform RAM wrapper's check that ``ce`` comes with ``clock_request`` failed on
+the first core edge of ``bypass``, ``reset_ring``, ``pll_relock`` and ``workload`` (7.7 ns in
+``bypass``, 1,281.9 ns once the PLL had locked), on the 1.4 RTL as well. At that edge the core
+is held in reset, but ``advance`` (1) and its copy ``gate_advance`` (0) still hold their drawn
+values, so the enables built from the one differ from the requests built from the other. No
+access is made, since the gate stays closed and the read data never reaches a path; from the
+next edge both are 1 and every term is 0. The wrapper has no reset, so its check went, and the
+transform's ``a_ram_gate`` states the rule with the reset. With seed 3 ``workload`` read
+TILE_COUNT 0x000d for 0x000c on the first mended RTL: the clearing synchronizer was set by the
+ring domain's reset register, which the draw can hold at 1 from time 0 with no edge, so the set
+never came and the drawn Gray counts were counted. The ring reset pin sets it now, as the cells'
+level set does. ``make bench-random`` with seeds 1 to 3 on ``bypass``, ``reset_ring``,
+``pll_relock`` and ``workload`` passed 12 of 12 after both changes.
+
+The record run ran ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_FULL_THREADS=8`` in the work
+tree at commit e1cdb81, on layout F (final DEF SHA-256 ``a5215dbbed88``), and signed the one
+database off under both configurations, each in about 26 minutes, with the own checks after
+each. The LEF abstract has the SHA-256 of the 1.0 file (``2968656bad05``). An earlier whole run
+on commit a734302 had failed the crossings check, since the enable pin's copy and hold reached
+the enable synchronizer with no entry of their own; commit e1cdb81 gives them one, and a run of
+that check alone passed 15 of 15 before the record run.
+
+.. code-block:: text
+
+   PASS  crossings    15 of 15 items passed, 394 s
+   PASS  slack        69 of 69 items passed, 452 s
+   PASS  power        6 of 6 items passed, 882 s
+   PASS  ir           3 of 3 items passed, 1407 s
+   PASS  mutants      2 of 2 items passed, 1544 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS matapedia_frc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   PASS  crossings    15 of 15 items passed, 283 s
+   PASS  slack        69 of 69 items passed, 541 s
+   PASS  power        6 of 6 items passed, 1081 s
+   PASS  mutants      2 of 2 items passed, 1606 s
+   PASS  ir           3 of 3 items passed, 1683 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS matapedia_frc_1350: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. code-block:: text
+
+   CHECK scan_shift PASS 0 0
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK slvt_share PASS 17.6% 32%
+   CHECK pll_rail_drop PASS 0.09% 2%
+   CHECK ref_clk_transition PASS 17.5ps 40ps
+   CHECK keep_out PASS 0 0
+   CHECK utilization PASS 57.1% 48-58%
+   CHECK clock_tree PASS 29.9ps 40ps
+   CHECK test_clock_offset PASS 2.6ps 10ps
+   CHECK hold_cells PASS 1904 2200
+
+   (under matapedia_frc_1350, at 740.74 ps and mult 50)
+   CHECK reset_four_state PASS 0 0
+   CHECK handoff_cycles PASS 8 12
+   CHECK clock_tree PASS 29.9ps 40ps
+
+A clean clone of commit e1cdb81, built from an empty folder at eight layout threads
+(``make final-views``), gave the byte-identical final DEF (``a5215dbbed88``).
+
+The time left to resolve at each synchronizer's first stage (``runs/layout_1_4/sync_resolution.tcl``
+on each run's database) is at least 677.8 ps on the 34 ``core_clk`` synchronizers at 1188 MHz
+and 576.8 ps at 1350 MHz, 709.4 ps on the 43 on ``fab_clk`` and 9,400.9 ps on the 12 on
+``ring_clk``. The core-clock chain that clears the event counts is the one new on
+``core_clk``, and the counters' hold and the PLL enable pin's hold are the two new on
+``ring_clk``.
+
+.. list-table:: Release 1.4.1 goals, record run
+   :header-rows: 1
+
+   * - figure
+     - 1.4
+     - 1.4.1 at 1188 MHz
+     - 1.4.1 at 1350 MHz
+     - goal
+   * - SIGNOFF PASS
+     - pass under both
+     - pass
+     - pass
+     - pass under both
+   * - tile, latency, handoff cycles
+     - 1,849 / 2,840 / 8 (1,894 / 2,885 / 8 at 1350 MHz)
+     - 1,849 / 2,840 / 8
+     - 1,894 / 2,885 / 8
+     - within 2,048 / 3,400 / 12
+   * - worst setup at SS / hold at FF
+     - +55.3 / +5.7 ps (+14.5 ps setup at 1350 MHz)
+     - +67.9 / +4.3 ps
+     - +18.1 / +4.3 ps
+     - at least 0
+   * - power on the workload, TT
+     - 106.4 mW (118.7 mW at 1350 MHz)
+     - 106.9 mW
+     - 119.2 mW
+     - at most 115 mW at 1188 MHz; recorded at 1350 MHz
+   * - leakage
+     - 5.286 mW
+     - 5.331 mW
+     - 5.332 mW
+     - recorded
+   * - standard-cell area
+     - 10,220.4 um2
+     - 10,186.7 um2
+     - the same layout
+     - at most 10,235 um2
+   * - hold cells
+     - 2,065
+     - 1,904
+     - the same layout
+     - at most 2,200
+   * - SLVT share
+     - 9.2%
+     - 17.6%
+     - the same layout
+     - at most 32%
+   * - ``core_clk`` skew at SS / TT / FF
+     - 38.7 / 34.2 / 34.3 ps
+     - 29.8 / 29.0 / 29.9 ps
+     - the same tree
+     - at most 40 ps
+   * - static IR, ``VDD`` / ``VSS``
+     - 0.97 / 2.12% (1.09 / 2.14% at 1350 MHz)
+     - 0.73 / 2.08%
+     - 0.83 / 2.09% (grade's memory powers)
+     - at most 3%
+   * - outline, pins, PLL place, LEF
+     - 1.0's
+     - 1.0's (LEF byte-identical)
+     - the same
+     - unchanged
+
+The worst setup at 1188 MHz is again a fabric port path (``vec_ready`` into
+``u_vec_fifo.u_fifo.head_data``, +67.9 ps), and at 1350 MHz a twiddle product into the next
+butterfly stage of transform path 1 (+18.1 ps against +14.5 ps on 1.4). The SLVT share and the leakage rose because layout F has no
+power recovery (record Release 1.4.1 layout, section Power recovery); the power stays 8.1 mW
+under the goal at 1188 MHz. Mutants and coverage are in their records, sections Release 1.4.1.
+
+Not run or not checked:
+
+* No ``--release`` run was made for 1.4.1; the record run ran in the work tree, and the clean
+  clone's identical DEF stands for a fresh build.
+* The top-level inputs that showed the three faults were not run as such: the locked bench
+  cannot pace the window section or place an event next to a reset, so unit benches cover the
+  faults.
+* The power and area census was not run on the 1.4.1 layout, so power by group and the hold
+  cells by class are not measured for it.
+* The cause of the 2 ps that the power recovery cost the worst path was not found.
+* From earlier releases, still open: DRC samples 98 of 486 windows; LVS is a metal trace; the
+  SRAM views are typical-only, so every timing and power figure is an estimate; no ATPG.
+
 Release 1.4
 -----------
 

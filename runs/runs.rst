@@ -278,3 +278,33 @@ break are not counted).
      - 0
      - 10,220
      - Releases, section Release 1.4
+   * - release 1.4.1, layout D: the three RTL mends with the 1.4 flow (commit 63e1ac6)
+     - GDS
+     - +18.1 at 841.75 ps, +14.7 at 740.74 ps
+     - 0
+     - +4.2
+     - 0
+     - not run
+     - 10,282
+     - Release 1.4.1 layout
+   * - release 1.4.1, layout E: sixteen synthesis draws and the clock trim's leaf stage on the
+       RTL of commit 63e1ac6
+     - GDS
+     - +14.2 at 740.74 ps
+     - 0
+     - +7.4
+     - 0
+     - not run
+     - 10,269
+     - Release 1.4.1 layout
+   * - release 1.4.1, layout F: the last two mends and the power recovery's take-back (whole
+       sign-off run with ``--record`` at commit e1cdb81, under both configurations; a clean
+       clone built the same DEF)
+     - GDS
+     - +67.9 at 841.75 ps, +18.1 at 740.74 ps
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 10,187
+     - Releases, section Release 1.4.1
