@@ -43,8 +43,9 @@ the same views, outline and pins.
      - 740.74 ps
      - 0x3201
 
-The PLL's data sheet must cover ``mult`` 44 and 50 from the 27 MHz reference. The PLL views of
-the project model any ``mult`` from 1 to 63 and carry no arc that depends on it, so the block's
+The PLL's data sheet must cover ``mult`` 44 and 50 from the 27 MHz reference. Only these two
+are rated and signed off; other values are outside the rated clocks. The PLL views of the
+project model any ``mult`` from 1 to 63 and carry no arc that depends on it, so the block's
 timing at a grade follows only from the core period in the functional constraints.
 
 The fabric, ring, test and reference clocks, every port budget, the register map and the pins
@@ -456,7 +457,8 @@ takes its reset value only on a clock edge of its domain. Hold every reset low f
 with ``fab_clk`` and ``ring_clk`` running. ``ring_clk`` matters most, because the PLL_CTRL
 register holds its power-up value until the first ``ring_clk`` edges under ``ring_rst_n``. The
 PLL's enable pin is held low from the moment ``ring_rst_n`` is low, so the PLL does not start
-from that value.
+from that value. ``fab_rst_n`` must stay low for at least three ``fab_clk`` cycles, or the
+fabric can take a record of the tile that the reset drops.
 
 The resets can be released in any order. The ring node takes words from the third ``ring_clk``
 cycle after ``ring_rst_n`` rises. The core runs only once the PLL is enabled and locked, and every

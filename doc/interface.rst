@@ -197,7 +197,11 @@ them inside its input FIFO.
 A tile is malformed when ``lsi_tlast`` comes on any beat but 551, when beat 551 lacks it, or
 when a beat's kind is not the one its place in the tile calls for. The block then restarts its
 pipeline (see Resets), dropping every tile in flight, and discards ``lsi`` and ``cand`` until the
-next frame start. RESTART_COUNT counts such events.
+next frame start. RESTART_COUNT counts such events. The restart also drops the beats already in
+the input FIFO behind the malformed one, so a frame start among them is lost and the block
+resumes at the frame after it. The records of a tile that is not flagged can leave ``vec``
+before its window section has been taken, so a tile found malformed there may have shown some
+or all of its 16 records and be counted in TILE_COUNT.
 
 Admission. ``lsi_tready`` stays low on the first beat of a tile until the core grants the tile.
 A grant is given when the engine can start the tile within about 170 core cycles, the luma half
@@ -280,8 +284,9 @@ Stream alignment
 After power-up and after any reset, lock loss or malformed tile, the core discards ``lsi``
 beats until one with the frame start bit and ``cand`` words until one with the frame start bit.
 If the two frame numbers differ, the stream that is behind (a - b modulo 8 in 1 to 3 means b is
-behind) discards again up to its next frame start, until both stand at the start of the same
-frame. Processing then resumes with tile 0 of that frame. This rules out a pairing of one
+behind, and at a difference of 4 ``lsi`` discards) discards again up to its next frame start,
+until both stand at the start of the same frame. Processing then resumes with tile 0 of that
+frame. This rules out a pairing of one
 frame's tiles with the next frame's candidates after a reset near a frame boundary.
 
 Register ring
@@ -320,7 +325,8 @@ two exceptions.
 
 Valid runs are split into header and data pairs from the first word of each run. After
 ``ring_rst_n`` rises, the node takes words again from the third ``ring_clk`` cycle, once its
-reset synchronizer has released; words in the first two cycles are dropped. The error bit
+reset synchronizer has released; words in the first two cycles are dropped, and pairing starts
+at the first word taken. The error bit
 is set for an unknown address, a write to a read-only register and a refused PLL_CTRL write;
 such a write changes nothing. An address is unknown when the register table does not list it
 (0x07 and 0x0C, for example). RING_ERRORS counts every error
@@ -352,7 +358,7 @@ Registers
      - STATUS
      - RO
      -
-     - ``[0]`` lock, ``[1]`` core running
+     - ``[0]`` lock, ``[1]`` core running (a fabric reset or a malformed tile leaves it set)
    * - 0x03
      - PEAK_RATIO
      - RW
@@ -377,12 +383,13 @@ Registers
      - TILE_COUNT
      - RO
      - 0
-     - tiles whose 16 records have been pushed, modulo 2^16
+     - tiles whose 16 records have been pushed
    * - 0x09
      - FLAG_COUNT
      - RO
      - 0
-     - flagged tiles
+     - flagged tiles, counted when the peak tests flag the tile, so a flagged tile dropped later
+       by a reset or restart is still counted
    * - 0x0A
      - RESTART_COUNT
      - RO
@@ -394,9 +401,9 @@ Registers
      - 0
      - error responses and removed headers
 
-Writes clear the unused bits of RW registers. PLL_CTRL refuses a write that changes mult while
-the current enable bit is 1, with an error response, because the PLL's configuration must stay
-static while it runs. Disabling the PLL and changing mult in one write is refused too; the
+Writes clear the unused bits of RW registers. Every counter wraps modulo 2^16. PLL_CTRL
+refuses a write that changes mult while the current enable bit is 1, with an error response,
+because the PLL's configuration must stay static while it runs. Disabling the PLL and changing mult in one write is refused too; the
 enable bit must be cleared first. STATUS.lock is ``lock`` synchronized to ``ring_clk``, and
 STATUS bit 1 is set while the core clock runs and the core is out of reset.
 
@@ -484,7 +491,7 @@ Resets
      - the record on offer is held until taken; records still queued are dropped
      - tiles in flight dropped, row-above table marked empty, input realigns at the next
        frame start; registers keep their values
-   * - ``fab_rst_n`` low
+   * - ``fab_rst_n`` low, for at least three ``fab_clk`` cycles
      - ready falls from a flop within 3 ``fab_clk`` edges, then the port registers and the
        FIFO's fabric side are reset
      - valid withdrawn from a flop at the third edge, packet abandoned
@@ -502,6 +509,10 @@ Resets
      - as a core reset
      - as a core reset
      - as a core reset; RESTART_COUNT counts it
+
+The ``spo`` and ``vec`` columns apply from the third
+``fab_clk`` edge after the event, so a record or beat can still be offered at the first two. For
+a PLL_CTRL write or a ring reset, the event is the ``ring_clk`` edge at which PLL_CTRL changes.
 
 The fabric side counts the core as held for as long as the core reset itself lasts, which is
 until 8 core cycles after the core clock has started, and not only while ``core_rst_n``, the

@@ -91,8 +91,8 @@ parts. A zero product stays zero. Otherwise the magnitude is estimated as
 m = max + (min >> 2) + (min >> 3) of the absolute parts, which is within 3% of the true
 magnitude. With e the bit length of m, a 9-bit mantissa t = floor(m 2^(9-e)) indexes a
 reciprocal table r = floor(2^18 / t), and each part becomes
-``round(P r 2^(1-e))``, saturated to 12 bits. Unit magnitude is 1024, and every result lies
-within about 12% of it.
+``round(P r 2^(1-e))``, rounded half up (half added, then floor) and saturated to 12 bits.
+Unit magnitude is 1024, and every result lies within about 12% of it.
 
 Inverse transform and correlation surface
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
